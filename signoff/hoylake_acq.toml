@@ -1,0 +1,38 @@
+# Hoylake-ACQ sign-off configuration
+
+include = "signoff/hoylake_acq.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/6_final.odb"
+gds = "build/flow/6_final.gds"
+
+# Modes, main mode first
+[[mode]]
+name = "func"
+sdc = ["constraints/hoylake_acq_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hoylake_acq_shift.sdc"]
+
+# Macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram_256x128"
+
+# The kit's model of the template macro has other ports than its LEF and Liberty
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/models/fakeregfile_64x64.v"]
+
+# Scan is stitched in the layout
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
