@@ -566,7 +566,7 @@ registers from ``0x100`` are on the core side and reset with the core.
      - 0
      - ``[1:0]`` OUTCOME (0 none, 1 locked, 2 failed, 3 aborted),
        ``[6:4]`` CAUSE (0 none, 1 no candidate, 2 weak pilot, 3 frame
-       timeout, 4 marker timeout), ``[11:8]`` attempts made
+       timeout, 4 marker timeout), ``[12:8]`` attempts made (1 to 16)
    * - ``0x104``
      - ``HANDOVER``
      - RO
@@ -614,6 +614,6 @@ registers from ``0x100`` are on the core side and reset with the core.
      - undefined
      - word w (0 to 63), half h: ``[31:0]`` (h = 0) or ``[63:32]`` (h = 1)
 
-Core-side registers hold the values of the current acquisition as they are
+Unused ``CANDIDATES`` entries read 0. Core-side registers hold the values of the current acquisition as they are
 found. Read them once ``STATUS.BUSY`` is 0. A ``START`` clears ``RESULT`` to
 0 at the core's receipt of the command.

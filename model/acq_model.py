@@ -332,13 +332,14 @@ def decode_template(template_words, profile):
 
 
 def encode_template(t_i, t_q):
+    # Use Python integers, because bit 63 of an int64 is its sign
     words = [0] * WORDS_PER_PROFILE
     for i in range(PILOT_LENGTH):
         nibble = 0
         for bit, value in enumerate((t_i[0][i], t_q[0][i], t_i[1][i], t_q[1][i])):
-            if value not in (1, -1):
+            if int(value) not in (1, -1):
                 raise ValueError("template symbol parts must be +1 or -1")
-            nibble |= (value < 0) << bit
+            nibble |= int(int(value) < 0) << bit
         words[i // 16] |= nibble << (4 * (i % 16))
     return words
 
@@ -395,9 +396,7 @@ def pack_handover(profile, offset, order, quadrant_x, quadrant_y):
 
 
 def pack_result(outcome, cause, attempts):
-    if attempts > 15:
-        raise ValueError("%d attempts do not fit RESULT[11:8]" % attempts)
-    return (outcome & 3) | ((cause & 7) << 4) | ((attempts & 0xF) << 8)
+    return (outcome & 3) | ((cause & 7) << 4) | ((attempts & 0x1F) << 8)
 
 
 # Whole acquisition
