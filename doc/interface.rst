@@ -60,6 +60,9 @@ What a reset of one domain does
   response, and a ``START`` write gets ERROR. If ``STATUS.BUSY`` was 1, it is
   cleared and ``IRQ_STATUS.CORE_RESET`` is set, so the lost acquisition is
   reported.
+* While the core logic is in reset, the core's returned start toggle
+  (see Acquisition sequence) follows the fabric's start toggle, so an old
+  completion never clears a later ``BUSY``.
 * Configuration, profiles, the template and interrupt registers keep their
   values.
 
@@ -67,13 +70,17 @@ What a reset of one domain does
 
 * Every fabric register (configuration, profiles, interrupt status and
   enable, ``BUSY``, the command toggles) returns to its reset value. The
-  template macro keeps its contents but reads are undefined until it is
-  written again.
+  template macro has no reset and keeps its contents.
 * The fabric's registered reset reaches the core as a level one fabric
   stage before the fabric's toggles clear. While it is asserted the core
   drops fabric commands and aborts a running acquisition (no strobe). The
   abort posts ``RESULT.OUTCOME`` = aborted in the core, but no interrupt,
-  because the interrupt status is being reset.
+  because the interrupt status is being reset. The core's copies of the
+  command toggles and its returned start toggle follow the fabric's
+  toggles to their reset value.
+* A command written after the reset ends is acted on. If an engine is
+  still finishing the cancel, the sequencer holds the command until the
+  engine is idle, so no command is lost.
 * A transfer whose address phase is sampled while any fabric unit is in
   reset is stalled with ``ahb_hreadyout`` low until the fabric logic is out
   of reset, and then completes normally.
@@ -242,7 +249,7 @@ Correlation
 Let A[n] and B[n] be the rounded complex bins of one polarization (both
 copies hold the same frame). For k = 0 to 127 the lag is
 L(k) = (``LAGS.LAG_FIRST`` + k * ``LAGS.LAG_STEP``) mod 1024. For band b = 0
-to 15 the band sum is
+to 15 the band sum is::
 
     S(k, b) = sum over n = 64b .. 64b+63 and both polarizations of
               A[n] * conj(B[(n + L(k)) mod 1024])
@@ -308,13 +315,13 @@ Pilot search
 ~~~~~~~~~~~~
 
 For each offset d = 0 to 2047 and order o = 0, 1, and each template
-polarization q in {X, Y}, the lane sum is
+polarization q in {X, Y}, the lane sum is::
 
     U(d, o, q) = sum over i = 0 .. 127 of R_(pol)[(d + i) mod 2048] * conj(T_q[i])
 
 where pol is q for o = 0 and the other polarization for o = 1. Real part
 rI*tI + rQ*tQ, imaginary part rQ*tI - rI*tQ. Each part fits 17 bits signed.
-The metric is
+The metric is::
 
     G(d, o) = |U(d, o, X)|**2 + |U(d, o, Y)|**2      (36 bits, unsigned)
 
@@ -390,6 +397,14 @@ the write's data phase and starts an acquisition of at most
    ``clk_core`` cycles after the rising edge at which the marker beat is
    taken at the port. The acquisition ends as locked.
 
+A timeout covers a wait for a frame start or a marker only. Once a capture
+has started it waits for its remaining valid beats without a limit, and a
+tap that stops mid-capture holds the sequencer until ``ABORT`` or a reset.
+
+Lag 0 is computed like any other lag. Because its band sums are the band
+powers, software must program ``LAG_FIRST`` and ``LAG_STEP`` so that no
+L(k) is 0.
+
 A failed attempt starts the next attempt at step 1, with the first frame
 writing its powers again. After the last attempt fails the acquisition
 ends as failed, with the cause of the last failed attempt. A timeout value
@@ -400,7 +415,8 @@ An ``ABORT`` write while busy returns the sequencer to idle within 16
 sequencer has already decided to issue the strobe: a strobe decision is the
 commit point, and an abort that reaches the sequencer after it is ignored
 and the acquisition ends as locked. An abort that reaches it earlier
-suppresses the strobe. ``ABORT`` while idle is accepted and has no effect.
+suppresses the strobe. ``ABORT`` while idle is accepted and has no effect. The 16 cycles count
+from the ``clk_fab`` edge that ends the ``ABORT`` write's data phase.
 
 When an acquisition ends, the core posts ``RESULT`` and returns the start
 command's toggle value to the fabric. ``STATUS.BUSY`` clears only when the
@@ -446,7 +462,8 @@ Wait states
 ~~~~~~~~~~~
 
 * A read whose address phase overlaps the data phase of a write gets one
-  wait state, and returns the value after the write.
+  wait state, and returns the value after the write. If the read also gets
+  ERROR, the two-cycle ERROR response follows the wait state.
 * A template read gets between 1 and 4 wait states.
 * Every other transfer completes with no wait state.
 
