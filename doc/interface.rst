@@ -81,9 +81,15 @@ What a reset of one domain does
 * A command written after the reset ends is acted on. If an engine is
   still finishing the cancel, the sequencer holds the command until the
   engine is idle, so no command is lost.
-* A transfer whose address phase is sampled while any fabric unit is in
-  reset is stalled with ``ahb_hreadyout`` low until the fabric logic is out
-  of reset, and then completes normally.
+* ``ahb_hreadyout`` is 0 while the fabric logic is in reset, so a bus
+  whose ``ahb_hready`` follows it starts no transfer then. A transfer whose
+  address phase is sampled in the first cycle after the reset ends is
+  performed normally.
+* A transfer that is taken while the fabric logic is in reset (only
+  possible when ``ahb_hready`` comes from another slave), or that is still
+  in its data phase when the reset begins, is lost. It completes with OKAY
+  after the reset, has no effect, and a read returns 0. The slave keeps no
+  state across its own reset, so it cannot answer such a transfer.
 
 Both together behave as each alone, and the block ends idle with every
 register at its reset value.
@@ -465,6 +471,10 @@ Wait states
   wait state, and returns the value after the write. If the read also gets
   ERROR, the two-cycle ERROR response follows the wait state.
 * A template read gets between 1 and 4 wait states.
+* A ``CONTROL`` write while ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` is 1
+  gets one wait state, because whether it holds START is known only from
+  ``ahb_hwdata`` in the data phase. It then completes with OKAY (ABORT) or
+  the two-cycle ERROR (START).
 * Every other transfer completes with no wait state.
 
 Same-cycle outcomes
