@@ -1,7 +1,7 @@
 // Hoylake-ACQ top
 
 module hoylake_acq #(
-    parameter int CORRELATION_LANES = 8
+    parameter int CORRELATION_LANES = 4
 ) (
     // core clock, reset and taps
     input  logic         clk_core,
