@@ -22,7 +22,6 @@
     "rtl/pilot_peak.sv",
     "rtl/pilot_square.sv",
     "rtl/pilot_template.sv",
-    "rtl/pipelined_multiplier.sv",
     "rtl/replay_control.sv",
     "rtl/replay_window.sv",
     "rtl/reset_port.sv",
@@ -90,7 +89,8 @@
       "+test=handover",
       "+test=reset_core",
       "+test=reset_fab",
-      "+test=reset_minimum +seed=7"
+      "+test=reset_minimum +seed=7",
+      "+test=reset_minimum +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

@@ -519,7 +519,7 @@ registers from ``0x100`` are on the core side and reset with the core.
      - ``HWCFG``
      - RO
      - see fields
-     - ``[7:0]`` correlation lanes (8), ``[15:8]`` pilot lanes (32),
+     - ``[7:0]`` correlation lanes (4 in this build), ``[15:8]`` pilot lanes (32),
        ``[23:16]`` profiles (8)
    * - ``0x008``
      - ``CONTROL``
@@ -593,7 +593,7 @@ registers from ``0x100`` are on the core side and reset with the core.
      - 0
      - ``[1:0]`` OUTCOME (0 none, 1 locked, 2 failed, 3 aborted),
        ``[6:4]`` CAUSE (0 none, 1 no candidate, 2 weak pilot, 3 frame
-       timeout, 4 marker timeout), ``[12:8]`` attempts made (1 to 16)
+       timeout, 4 marker timeout), ``[12:8]`` attempts started (0 to 16, 0 when an abort comes before the first attempt starts)
    * - ``0x104``
      - ``HANDOVER``
      - RO

@@ -1,0 +1,1741 @@
+// Hoylake-ACQ testbench runs
+
+    // ------------------------------------------------------------------
+    // common steps
+
+    function automatic logic [11:0] result_address(input int index);
+        if (index == 0)
+            return REG_RESULT;
+        if (index == 1)
+            return REG_HANDOVER;
+        if (index < 4)
+            return REG_CANDIDATES + 12'(4 * (index - 2));
+        if (index < 12)
+            return REG_PEAK_METRIC + 12'(4 * (index - 4));
+        return REG_PEAK_LAG + 12'(4 * (index - 12));
+    endfunction
+
+    task automatic do_prepare_case(input string name, output bit ready);
+        phase = name;
+        load_case(name, ready);
+        if (!ready)
+            return;
+        program_case();
+        void'(bus_write(REG_IRQ_ENABLE, 32'hF));
+        bus_go();
+        clear_interrupts();
+    endtask
+
+    int prepare_case_calls = 0;
+    int prepare_case_done = 0;
+    string prepare_case_name;
+    bit prepare_case_ready;
+
+    task automatic prepare_case(input string name, output bit ready);
+        prepare_case_name = name;
+        prepare_case_calls++;
+        wait (prepare_case_done == prepare_case_calls);
+        ready = prepare_case_ready;
+    endtask
+
+    initial forever begin
+        wait (prepare_case_done != prepare_case_calls);
+        do_prepare_case(prepare_case_name, prepare_case_ready);
+        prepare_case_done = prepare_case_calls;
+    end
+
+    // Wait for the next frame start that the spectrum tap sends, and return its edge.
+    task automatic next_frame_start(output longint cycle);
+        int sent_before;
+        sent_before = spectrum.starts_sent;
+        while (spectrum.starts_sent == sent_before)
+            @(negedge clk_core);
+        cycle = spectrum.start_cycle;
+    endtask
+
+    // Let one marker through and return its edge.
+    task automatic release_one_marker(output longint cycle);
+        int sent_before;
+        sent_before = symbols.markers_sent;
+        symbols.markers_allowed = 1;
+        while (symbols.markers_sent == sent_before)
+            @(negedge clk_core);
+        cycle = symbols.marker_cycle;
+    endtask
+
+    // Edge at which the last correlation of the current pass sequence has surely ended,
+    // given the edge of the first frame start that it captured.
+    function automatic longint passes_end(input longint first_start);
+        return first_start + longint'(case_frames - 1) * pass_cycles() + 256 + frame_cycles_nominal();
+    endfunction
+
+    task automatic make_toggles_odd(input bit leave_running);
+        if (abort_commands % 2 == 0) begin
+            void'(bus_write(REG_CONTROL, CONTROL_ABORT));
+            bus_go();
+        end
+        if ((start_commands % 2 == 0) == !leave_running)
+            probe("an even start toggle");
+        if (leave_running) begin
+            clear_interrupts();
+            start_acquisition();
+        end
+        note($sformatf("command toggles: %0d starts, %0d aborts since the fabric reset", start_commands, abort_commands));
+    endtask
+
+    task automatic do_poll_idle(input int bound, output bit idle);
+        logic [31:0] status;
+        longint limit;
+        limit = core_cycle + bound;
+        idle = 0;
+        forever begin
+            read_register(REG_STATUS, status);
+            if (!status[0]) begin
+                idle = 1;
+                break;
+            end
+            if (core_cycle > limit)
+                break;
+            fab_ticks(8);
+        end
+        model_busy = 0;
+    endtask
+
+    int poll_idle_calls = 0;
+    int poll_idle_done = 0;
+    int poll_idle_bound;
+    bit poll_idle_idle;
+
+    task automatic poll_idle(input int bound, output bit idle);
+        poll_idle_bound = bound;
+        poll_idle_calls++;
+        wait (poll_idle_done == poll_idle_calls);
+        idle = poll_idle_idle;
+    endtask
+
+    initial forever begin
+        wait (poll_idle_done != poll_idle_calls);
+        do_poll_idle(poll_idle_bound, poll_idle_idle);
+        poll_idle_done = poll_idle_calls;
+    end
+
+    // ------------------------------------------------------------------
+    // registers
+
+    task automatic test_registers();
+        logic [31:0] patterns [4];
+        logic [11:0] unmapped [$];
+        logic [31:0] value;
+        logic [31:0] result_kept;
+        bit ended;
+        int n;
+
+        patterns = '{32'hFFFF_FFFF, 32'h0000_0000, 32'hA5A5_A5A5, 32'h5A5A_5A5A};
+        unmapped = {12'h018, 12'h01C, 12'h038, 12'h03C, 12'h04C, 12'h05C, 12'h0BC, 12'h0C0, 12'h0FC,
+                    12'h11C, 12'h160, 12'h17C, 12'h180, 12'h400, 12'h7FC, 12'hA00, 12'hFF8, 12'hFFC};
+
+        phase = "reset values";
+        note("reset value of every named register");
+        foreach (named_registers[i]) begin
+            if (named_registers[i] == REG_STATUS || named_registers[i] == REG_IRQ_STATUS || is_core_side(named_registers[i]))
+                void'(bus_read_expect(named_registers[i], 0, 32'hFFFF_FFFF));
+            else
+                void'(bus_read(named_registers[i]));
+        end
+        bus_go();
+        check(irq === 1'b0, "irq raised after reset");
+
+        phase = "register fields";
+        note("all-ones, zero and alternating patterns in every RW register, each read back at once");
+        foreach (read_write_registers[i]) begin
+            foreach (patterns[p]) begin
+                void'(bus_write(read_write_registers[i], patterns[p]));
+                void'(bus_read(read_write_registers[i]));
+            end
+        end
+        bus_go();
+        foreach (read_write_registers[i])
+            void'(bus_write(read_write_registers[i], reset_value(read_write_registers[i])));
+        bus_go();
+        check_fabric_registers(0);
+
+        phase = "read-only registers";
+        note("writes to read-only registers");
+        foreach (named_registers[i]) begin
+            if (is_read_only(named_registers[i])) begin
+                void'(bus_write(named_registers[i], 32'hFFFF_FFFF));
+                void'(bus_idle());
+                if (named_registers[i] == REG_STATUS || is_core_side(named_registers[i]))
+                    void'(bus_read_expect(named_registers[i], 0, 32'hFFFF_FFFF));
+                else
+                    void'(bus_read(named_registers[i]));
+            end
+        end
+        bus_go();
+
+        phase = "control";
+        note("CONTROL reads 0 and ignores unused bits");
+        void'(bus_write(REG_CONTROL, 32'h0));
+        void'(bus_read(REG_CONTROL));
+        void'(bus_write(REG_CONTROL, 32'hFFFF_FFFC));
+        void'(bus_read_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF));
+        void'(bus_read(REG_CONTROL));
+        bus_go();
+
+        phase = "unmapped addresses";
+        note($sformatf("%0d unmapped addresses, read and write", unmapped.size()));
+        foreach (unmapped[i]) begin
+            void'(bus_write(unmapped[i], 32'hFFFF_FFFF));
+            void'(bus_idle());
+            void'(bus_read(unmapped[i]));
+        end
+        bus_go();
+        check_fabric_registers(0);
+
+        phase = "sizes and alignment";
+        note("byte, halfword and wide sizes, and unaligned addresses");
+        for (int size = 0; size < 8; size++) begin
+            if (size == 2)
+                continue;
+            n = bus_add(REG_FRAMES, 1, 32'h55, 3'(size), TRANS_NONSEQ, 1);
+            want_response[n] = ERROR;
+            n = bus_add(REG_FRAMES, 0, 0, 3'(size), TRANS_NONSEQ, 1);
+            want_response[n] = ERROR;
+            want_min_wait[n] = 0;
+        end
+        for (int offset = 1; offset < 4; offset++) begin
+            for (int size = 0; size < 3; size++) begin
+                n = bus_add(REG_FRAMES + 12'(offset), 1, 32'h66, 3'(size), TRANS_NONSEQ, 1);
+                want_response[n] = ERROR;
+                n = bus_add(REG_TEMPLATE + 12'(offset), 0, 0, 3'(size), TRANS_NONSEQ, 1);
+                want_response[n] = ERROR;
+                want_min_wait[n] = 0;
+                want_max_wait[n] = 5;
+            end
+        end
+        bus_go();
+        check_fabric_registers(0);
+
+        phase = "idle and busy transfers";
+        note("IDLE, BUSY and deselected transfers do nothing; SEQ acts as NONSEQ");
+        void'(bus_add(REG_FRAMES, 1, 32'h11, 3'd2, TRANS_IDLE, 1));
+        void'(bus_add(REG_FRAMES, 1, 32'h12, 3'd2, TRANS_BUSY, 1));
+        void'(bus_add(REG_FRAMES, 1, 32'h13, 3'd2, TRANS_NONSEQ, 0));
+        void'(bus_add(REG_CONTROL, 1, CONTROL_START, 3'd2, TRANS_NONSEQ, 0));
+        void'(bus_add(REG_CONTROL, 1, CONTROL_START, 3'd2, TRANS_IDLE, 1));
+        void'(bus_read(REG_FRAMES));
+        void'(bus_read_expect(REG_STATUS, 0, 32'hFFFF_FFFF));
+        void'(bus_add(REG_STATUS, 0, 0, 3'd2, TRANS_BUSY, 1));
+        void'(bus_add(REG_FRAMES, 1, 32'h14, 3'd2, TRANS_SEQ, 1));
+        void'(bus_add(REG_FRAMES, 0, 0, 3'd2, TRANS_SEQ, 1));
+        void'(bus_write(REG_FRAMES, 32'h1));
+        bus_go();
+        check_fabric_registers(0);
+
+        phase = "template";
+        note("128 template writes and reads, then write and read of one word back to back");
+        for (int i = 0; i < 128; i++)
+            void'(bus_write(REG_TEMPLATE + 12'(4 * i), next_random()));
+        bus_go();
+        for (int i = 0; i < 128; i++)
+            void'(bus_read(REG_TEMPLATE + 12'(4 * i)));
+        bus_go();
+        for (int i = 0; i < 16; i++) begin
+            int word;
+            word = int'(next_random() % 64);
+            void'(bus_write(REG_TEMPLATE + 12'(8 * word), next_random()));
+            void'(bus_read(REG_TEMPLATE + 12'(8 * word)));
+            void'(bus_write(REG_TEMPLATE + 12'(8 * word + 4), next_random()));
+            void'(bus_read(REG_TEMPLATE + 12'(8 * word + 4)));
+            void'(bus_read(REG_TEMPLATE + 12'(8 * word)));
+        end
+        bus_go();
+
+        phase = "read after a refused write";
+        note("a read directly after a write that gets ERROR");
+        void'(bus_write(REG_ID, 32'h0));
+        void'(bus_read(REG_FRAMES));
+        bus_go();
+
+        phase = "busy";
+        note("accesses while an acquisition waits for a frame start");
+        probe_setup();
+        void'(bus_write(REG_TIMEOUTS, 32'hFFFF_0010));
+        bus_go();
+        clear_interrupts();
+        start_acquisition();
+        busy_pokes("the wait for a frame start");
+        wait_idle(2000, 1, ended);
+        void'(bus_read_expect(REG_RESULT, PROBE_RESULT, 32'hFFFF_FFFF));
+        n = bus_read_any(REG_ACQ_CYCLES);
+        void'(bus_read_expect(REG_IRQ_STATUS, IRQ_FAILED, 32'hFFFF_FFFF));
+        bus_go();
+        value = bus_data(n);
+        check(value >= 1024 && value <= 1024 + 48, $sformatf("ACQ_CYCLES %0d for a 1024-cycle frame timeout", value));
+        check(irq === 1'b1, "irq not raised by a failed acquisition");
+
+        phase = "interrupts";
+        note("IRQ_STATUS write-one-to-clear and the irq mask");
+        void'(bus_write(REG_IRQ_STATUS, 32'h1));
+        void'(bus_read_expect(REG_IRQ_STATUS, IRQ_FAILED, 32'hFFFF_FFFF));
+        void'(bus_write(REG_IRQ_STATUS, 32'hFFFF_FFFD));
+        void'(bus_read_expect(REG_IRQ_STATUS, IRQ_FAILED, 32'hFFFF_FFFF));
+        bus_go();
+        fab_tick();
+        check(irq === 1'b1, "irq fell when other status bits were written");
+        write_register(REG_IRQ_ENABLE, 32'h0);
+        fab_tick();
+        check(irq === 1'b0, "irq raised with IRQ_ENABLE = 0");
+        write_register(REG_IRQ_ENABLE, 32'h2);
+        fab_tick();
+        check(irq === 1'b1, "irq not raised with IRQ_ENABLE.FAILED = 1");
+        write_register(REG_IRQ_ENABLE, 32'hD);
+        fab_tick();
+        check(irq === 1'b0, "irq raised by a masked status bit");
+        write_register(REG_IRQ_ENABLE, 32'hF);
+        fab_tick();
+        check(irq === 1'b1, "irq not raised again");
+        acknowledge(IRQ_FAILED);
+
+        phase = "timeout of zero";
+        note("a frame timeout of 0 acts as 1");
+        write_register(REG_TIMEOUTS, 32'hFFFF_0000);
+        clear_interrupts();
+        start_acquisition();
+        wait_idle(1000, 0, ended);
+        void'(bus_read_expect(REG_RESULT, PROBE_RESULT, 32'hFFFF_FFFF));
+        n = bus_read_any(REG_ACQ_CYCLES);
+        bus_go();
+        value = bus_data(n);
+        check(value >= 64 && value <= 64 + 48, $sformatf("ACQ_CYCLES %0d for a 64-cycle frame timeout", value));
+
+        phase = "retries";
+        note("two retries after frame timeouts");
+        void'(bus_write(REG_TIMEOUTS, 32'hFFFF_0001));
+        void'(bus_write(REG_RETRIES, 32'h2));
+        bus_go();
+        clear_interrupts();
+        start_acquisition();
+        wait_idle(2000, 0, ended);
+        void'(bus_read_expect(REG_RESULT, 32'h0000_0332, 32'hFFFF_FFFF));
+        n = bus_read_any(REG_ACQ_CYCLES);
+        void'(bus_read_expect(REG_IRQ_STATUS, IRQ_FAILED, 32'hFFFF_FFFF));
+        bus_go();
+        value = bus_data(n);
+        check(value >= 192 && value <= 192 + 3 * 48, $sformatf("ACQ_CYCLES %0d for three 64-cycle timeouts", value));
+        write_register(REG_RETRIES, 32'h0);
+
+        phase = "abort";
+        note("ABORT while busy, while idle, and with START in the same write");
+        write_register(REG_TIMEOUTS, 32'hFFFF_0010);
+        clear_interrupts();
+        start_acquisition();
+        core_ticks(100);
+        abort_and_measure(n);
+        note($sformatf("BUSY cleared %0d cycles after the ABORT write", n));
+        void'(bus_read_expect(REG_RESULT, OUTCOME_ABORTED, 32'h73));
+        void'(bus_read_expect(REG_IRQ_STATUS, IRQ_ABORTED, 32'hFFFF_FFFF));
+        bus_go();
+        read_register(REG_RESULT, result_kept);
+        acknowledge(IRQ_ABORTED);
+
+        void'(bus_write(REG_CONTROL, CONTROL_ABORT));
+        void'(bus_read_expect(REG_STATUS, 0, 32'h3));
+        bus_go();
+        core_ticks(64);
+        void'(bus_read_expect(REG_RESULT, result_kept, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF));
+        void'(bus_write(REG_CONTROL, CONTROL_START | CONTROL_ABORT));
+        void'(bus_read_expect(REG_STATUS, 0, 32'h3));
+        bus_go();
+        core_ticks(64);
+        void'(bus_read_expect(REG_STATUS, 0, 32'h3));
+        void'(bus_read_expect(REG_RESULT, result_kept, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF));
+        bus_go();
+        check(irq === 1'b0, "irq raised by ABORT while idle");
+
+        phase = "irq set against clear";
+        sweep_status_clear();
+    endtask
+
+    // Clear FAILED with writes ending at fabric edges around the one at which the hardware
+    // sets it. A write of 1 in the same cycle as the set must leave the bit set. irq comes from
+    // a fabric register, so the set edge is the edge at which irq is seen or the one before. A
+    // read registers its data at the end of its address phase, so the first read that shows the
+    // bit was sampled at least one fabric edge after the set.
+    task automatic sweep_status_clear();
+        longint irq_edge;
+        longint read_edge;
+        int last_kept;
+        int first_cleared;
+        bit ended;
+        int n;
+        logic [31:0] status;
+
+        note("FAILED cleared at fabric edges around its set");
+        write_register(REG_TIMEOUTS, 32'hFFFF_0001);
+        clear_interrupts();
+        n = bus_write(REG_CONTROL, CONTROL_START);
+        for (int i = 0; i < 80; i++)
+            void'(bus_read_any(REG_IRQ_STATUS));
+        irq_edge = -1;
+        fork
+            bus_go();
+            begin
+                for (int i = 0; i < 400 && irq !== 1'b1; i++)
+                    @(negedge clk_core);
+                irq_edge = core_cycle;
+            end
+        join
+        read_edge = -1;
+        for (int i = 1; i <= 80; i++) begin
+            if (master.result_rdata[n + i][1]) begin
+                read_edge = master.result_taken[n + i];
+                break;
+            end
+        end
+        check(irq_edge > 0 && read_edge > 0, "FAILED not seen within 160 cycles of a 64-cycle timeout");
+        start_done_cycle = master.result_done[n];
+        irq_edge = irq_edge - start_done_cycle;
+        read_edge = read_edge - start_done_cycle;
+        note($sformatf("irq seen %0d cycles and FAILED first read with an address phase %0d cycles after START",
+                       irq_edge, read_edge));
+        model_busy = 0;
+        acknowledge(IRQ_FAILED);
+
+        last_kept = -100;
+        first_cleared = 100;
+        for (int offset = -3; offset <= 2; offset++) begin
+            longint target;
+            clear_interrupts();
+            start_acquisition();
+            target = start_done_cycle + irq_edge + 2 * offset;
+            wait_fab_until(target - 6);
+            n = bus_write(REG_IRQ_STATUS, IRQ_FAILED);
+            bus_go();
+            check(master.result_done[n] == target,
+                  $sformatf("bench: the clearing write ended at %0d, planned %0d", master.result_done[n], target));
+            wait_idle(600, 0, ended);
+            read_register(REG_IRQ_STATUS, status);
+            if (status[1]) begin
+                last_kept = offset;
+                check(first_cleared > offset, "FAILED kept by a later write after an earlier one cleared it");
+            end else if (first_cleared == 100) begin
+                first_cleared = offset;
+            end
+        end
+        note($sformatf("FAILED survives writes up to %0d fabric cycles from the edge irq is seen at", last_kept));
+        check(first_cleared == last_kept + 1, "clearing writes around the set give no single change-over");
+        check(last_kept == 0 || (last_kept == -1 && read_edge <= irq_edge),
+              "a write of 1 in the cycle of the hardware set cleared FAILED");
+        clear_interrupts();
+        write_register(REG_TIMEOUTS, PROBE_TIMEOUTS);
+    endtask
+
+    // ------------------------------------------------------------------
+    // workload
+
+    task automatic test_workload();
+        longint acq_one;
+        longint acq_three;
+        int frames_one;
+        int frames_three;
+        int delay;
+        longint growth;
+
+        phase = "workload";
+        note("workload: one frame then three frames, taps continuous");
+        run_case("workload_f1", 0, 0, 0, 1);
+        acq_one = last_acq_cycles;
+        frames_one = case_frames;
+        delay = last_marker_delay;
+        run_case("workload_f3", 0, 0, 1, 1);
+        acq_three = last_acq_cycles;
+        frames_three = case_frames;
+        if (last_marker_delay > delay)
+            delay = last_marker_delay;
+
+        $display("FIGURE frame_cycles %0d", last_frame_cycles);
+        $display("FIGURE corr_lanes %0d", hwcfg_value[7:0]);
+        $display("FIGURE search_cycles %0d", last_search_cycles);
+        $display("FIGURE marker_to_strobe_cycles %0d", delay);
+
+        check(frames_three > frames_one, $sformatf("workload cases have %0d and %0d frames", frames_one, frames_three));
+        if (frames_three > frames_one) begin
+            check((acq_three - acq_one) % (frames_three - frames_one) == 0,
+                  $sformatf("ACQ_CYCLES %0d and %0d differ by no whole number of cycles per frame", acq_one, acq_three));
+            growth = (acq_three - acq_one) / (frames_three - frames_one);
+            note($sformatf("ACQ_CYCLES %0d with %0d frame, %0d with %0d frames: %0d cycles per added frame",
+                           acq_one, frames_one, acq_three, frames_three, growth));
+            check(growth % 256 == 0, $sformatf("growth per frame %0d is not a multiple of 256", growth));
+            check(growth >= longint'(last_frame_cycles) + 256 && growth <= longint'(last_frame_cycles) + 512,
+                  $sformatf("growth per frame %0d is not frame_cycles %0d plus 256 to 512", growth, last_frame_cycles));
+        end
+        check(longint'(last_frame_cycles) * longint'(hwcfg_value[7:0]) == 262144,
+              $sformatf("frame_cycles %0d times %0d lanes is not 262144", last_frame_cycles, hwcfg_value[7:0]));
+        check_value("search_cycles", last_search_cycles, 32'd32768);
+        check(delay >= 1 && delay <= 4, $sformatf("marker to strobe %0d cycles", delay));
+    endtask
+
+    // ------------------------------------------------------------------
+    // directed cases
+
+    task automatic test_cases();
+        note("R1: a cyclic line at a known lag under strong in-band power; stray frame starts inside the capture");
+        run_case_stray("r1_power");
+
+        phase = "idle resets";
+        note("R9: both resets while the arrays are idle, then R2");
+        both_resets(CORE_RESET_MINIMUM, FAB_RESET_MINIMUM, 0);
+        fab_ticks(4);
+        check_outputs_after_reset(1, 1);
+        note("R2: two profiles of one rate, the pilot matches the second");
+        run_case("r2_same_rate", 0, 1, 1, 0);
+
+        phase = "idle resets";
+        note("R9: core reset while idle, then R3 with gaps and noise on both taps");
+        core_reset(CORE_RESET_MINIMUM);
+        core_ticks(8);
+        note("R3: X and Y rotated by different quadrants");
+        run_case("r3_quadrants", 24, 0, 1, 0);
+
+        phase = "idle resets";
+        note("R9: fabric reset while idle, then the shift case");
+        fab_reset(FAB_RESET_MINIMUM);
+        fab_ticks(4);
+        check_outputs_after_reset(0, 1);
+        run_case("shifts", 0, 1, 0, 0);
+    endtask
+
+    // Frame starts on later beats of the captured frame must be ignored.
+    task automatic run_case_stray(input string name);
+        bit ready;
+        bit ended;
+        longint first;
+
+        prepare_case(name, ready);
+        if (!ready)
+            return;
+        spectrum.starts_allowed = 0;
+        symbols.markers_allowed = -1;
+        start_taps(0, 0);
+        handover.allowed = expected_outcome() == OUTCOME_LOCKED;
+        strobes_before = handover.strobes;
+        start_acquisition();
+        core_ticks(40);
+        spectrum.stray_frames = 1;
+        spectrum.starts_allowed = -1;
+        next_frame_start(first);
+        note($sformatf("case %s: captured frame starts at %0d, stray starts on beats 64, 128 and 192", name, first));
+        wait_until(first + 3000);
+        busy_pokes("the correlation");
+        wait_idle(case_cycle_bound(), 1, ended);
+        handover.allowed = 0;
+        check_case_results(1);
+        acknowledge(IRQ_LOCKED);
+    endtask
+
+    // ------------------------------------------------------------------
+    // failing cases
+
+    task automatic test_failures();
+        note("no profile passes its peak threshold");
+        run_case("fail_no_candidate", 0, 1, 1, 0);
+        note("candidates listed, no pilot passes");
+        run_case("fail_weak_pilot", 0, 1, 0, 0);
+    endtask
+
+    // ------------------------------------------------------------------
+    // timeouts and retries
+
+    task automatic test_timeouts();
+        bit ready;
+        bit ended;
+        int n;
+        logic [31:0] value;
+        longint first;
+        logic [31:0] locked_result;
+
+        prepare_case("r1_power", ready);
+        if (!ready)
+            return;
+
+        phase = "frame starts withheld";
+        note("frame starts withheld, frame timeout 128 cycles");
+        void'(bus_write(REG_TIMEOUTS, 32'h0400_0002));
+        void'(bus_write(REG_RETRIES, 0));
+        bus_go();
+        spectrum.starts_allowed = 0;
+        symbols.markers_allowed = -1;
+        start_taps(0, 0);
+        handover.allowed = 0;
+        clear_interrupts();
+        start_acquisition();
+        wait_idle(2000, 1, ended);
+        void'(bus_read_expect(REG_RESULT, 32'h0000_0132, 32'hFFFF_FFFF));
+        n = bus_read_any(REG_ACQ_CYCLES);
+        void'(bus_read_expect(REG_IRQ_STATUS, IRQ_FAILED, 32'hFFFF_FFFF));
+        bus_go();
+        value = bus_data(n);
+        note($sformatf("frame starts withheld: failed with cause 3 after %0d cycles", value));
+        check(value >= 128 && value <= 128 + 48, $sformatf("ACQ_CYCLES %0d for a 128-cycle frame timeout", value));
+        acknowledge(IRQ_FAILED);
+
+        phase = "markers withheld";
+        note("markers withheld, marker timeout 256 cycles");
+        write_register(REG_TIMEOUTS, 32'h0004_0400);
+        spectrum.starts_allowed = -1;
+        symbols.markers_allowed = 0;
+        clear_interrupts();
+        start_acquisition();
+        wait_idle(case_cycle_bound(), 1, ended);
+        void'(bus_read_expect(REG_RESULT, 32'h0000_0142, 32'hFFFF_FFFF));
+        for (int i = 2; i < 20; i++)
+            if (i != 3)
+                void'(bus_read_expect(result_address(i), case_expect[i], 32'hFFFF_FFFF));
+        n = bus_read_any(REG_ACQ_CYCLES);
+        void'(bus_read_expect(REG_IRQ_STATUS, IRQ_FAILED, 32'hFFFF_FFFF));
+        bus_go();
+        value = bus_data(n);
+        note($sformatf("markers withheld: failed with cause 4 after %0d cycles", value));
+        check(value >= 32'(case_frames * (frame_cycles_nominal() + 256) + 256),
+              $sformatf("ACQ_CYCLES %0d is shorter than the passes and the marker timeout", value));
+        acknowledge(IRQ_FAILED);
+
+        phase = "retry then lock";
+        note("retry: markers withheld in the first attempt, released in the second");
+        void'(bus_write(REG_TIMEOUTS, 32'h0010_0400));
+        void'(bus_write(REG_RETRIES, 1));
+        bus_go();
+        clear_interrupts();
+        symbols.markers_allowed = 0;
+        handover.allowed = 1;
+        strobes_before = handover.strobes;
+        start_acquisition();
+        wait_until(start_done_cycle + longint'(case_frames) * pass_cycles() + 8000);
+        note("first attempt has timed out; markers released");
+        symbols.markers_allowed = -1;
+        wait_idle(case_cycle_bound(), 1, ended);
+        handover.allowed = 0;
+        locked_result = case_expect[0];
+        case_expect[0][11:8] = 4'd2;
+        check_case_results(1);
+        case_expect[0] = locked_result;
+        acknowledge(IRQ_LOCKED);
+
+        phase = "frame start withheld later";
+        prepare_case("workload_f3", ready);
+        if (!ready)
+            return;
+        note($sformatf("%0d frames, only the first frame start sent, frame timeout 256 cycles", case_frames));
+        void'(bus_write(REG_TIMEOUTS, 32'h0400_0004));
+        void'(bus_write(REG_RETRIES, 0));
+        bus_go();
+        clear_interrupts();
+        // Send the first frame start about 150 cycles after START, well inside the timeout.
+        spectrum.starts_allowed = 0;
+        while (spectrum.beat != 100)
+            @(negedge clk_core);
+        spectrum.starts_allowed = 1;
+        start_acquisition();
+        next_frame_start(first);
+        wait_idle(case_cycle_bound(), 1, ended);
+        void'(bus_read_expect(REG_RESULT, 32'h0000_0132, 32'hFFFF_FFFF));
+        n = bus_read_any(REG_ACQ_CYCLES);
+        void'(bus_read_expect(REG_IRQ_STATUS, IRQ_FAILED, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_FRAME_CYCLES, 32'(frame_cycles_nominal()), 32'hFFFF_FFFF));
+        bus_go();
+        value = bus_data(n);
+        begin
+            longint nominal;
+            nominal = first - start_done_cycle + 256 + frame_cycles_nominal() + 256;
+            check(value + 48 >= nominal && value <= nominal + 48,
+                  $sformatf("ACQ_CYCLES %0d for one frame and a 256-cycle timeout, about %0d expected", value, nominal));
+        end
+        acknowledge(IRQ_FAILED);
+    endtask
+
+    // ------------------------------------------------------------------
+    // abort in every phase
+
+    task automatic abort_phase(input int which, input string where);
+        longint first;
+        longint marker;
+        int cycles;
+        int searches;
+
+        phase = {"abort in ", where};
+        clear_interrupts();
+        spectrum.starts_allowed = 0;
+        symbols.markers_allowed = 0;
+        handover.allowed = 0;
+        start_acquisition();
+        searches = expected_searches();
+        if (which == 0) begin
+            core_ticks(200);
+        end else begin
+            core_ticks(20);
+            spectrum.starts_allowed = -1;
+            next_frame_start(first);
+            if (which == 1)
+                wait_until(first + 100);
+            else if (which == 2)
+                wait_until(first + 256 + 8000);
+            else if (which == 3)
+                wait_until(passes_end(first) + 100);
+            else begin
+                wait_until(passes_end(first) + 1500);
+                release_one_marker(marker);
+                if (which == 4)
+                    wait_until(marker + 200);
+                else if (which == 5)
+                    wait_until(marker + 512 + 6000);
+                else
+                    wait_until(marker + 512 + 32768 * searches + 1500);
+            end
+        end
+        abort_and_measure(cycles);
+        note($sformatf("abort in %s: BUSY cleared %0d cycles after the ABORT write", where, cycles));
+        void'(bus_read_expect(REG_RESULT, OUTCOME_ABORTED, 32'h73));
+        void'(bus_read_expect(REG_IRQ_STATUS, IRQ_ABORTED, 32'hF));
+        if (which >= 4) begin
+            for (int i = 2; i < 20; i++)
+                if (i != 3)
+                    void'(bus_read_expect(result_address(i), case_expect[i], 32'hFFFF_FFFF));
+        end
+        if (which == 6)
+            void'(bus_read_expect(REG_PILOT_PEAK, case_expect[3], 32'hFFFF_FFFF));
+        bus_go();
+        acknowledge(IRQ_ABORTED);
+        if (which == 6) begin
+            symbols.markers_allowed = -1;
+            core_ticks(3000);
+            check(irq === 1'b0, "irq raised after the aborted acquisition");
+        end
+    endtask
+
+    task automatic test_abort();
+        bit ready;
+        string phases [7];
+
+        phases = '{"the wait for a frame start", "the capture", "the correlation", "the peak search",
+                   "the pilot capture", "the pilot search", "the wait for the handover marker"};
+        prepare_case("r1_power", ready);
+        if (!ready)
+            return;
+        start_taps(0, 0);
+        for (int which = 0; which < 7; which++) begin
+            note($sformatf("abort in %s", phases[which]));
+            abort_phase(which, phases[which]);
+        end
+    endtask
+
+    // ------------------------------------------------------------------
+    // directed review checks
+
+    task automatic test_review();
+        logic [31:0] value;
+        bit ended;
+        int n;
+        int first_idle;
+        longint start_edge;
+
+        phase = "write then read";
+        note("every RW register read back directly after its write");
+        foreach (read_write_registers[i]) begin
+            void'(bus_write(read_write_registers[i], next_random()));
+            void'(bus_read(read_write_registers[i]));
+        end
+        void'(bus_write(REG_TEMPLATE + 12'h40, next_random()));
+        void'(bus_read(REG_TEMPLATE + 12'h40));
+        bus_go();
+        probe_setup();
+        foreach (read_write_registers[i])
+            if (read_write_registers[i] != REG_TIMEOUTS && read_write_registers[i] != REG_RETRIES
+                && read_write_registers[i] != REG_FRAMES && read_write_registers[i] != REG_IRQ_ENABLE)
+                void'(bus_write(read_write_registers[i], reset_value(read_write_registers[i])));
+        bus_go();
+        note("STATUS directly after START, and IRQ_STATUS directly after its clear");
+        probe("the register writes");
+        start_acquisition();
+        wait_idle(PROBE_WAIT + 400, 0, ended);
+        void'(bus_write(REG_IRQ_STATUS, IRQ_FAILED));
+        void'(bus_read_expect(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF));
+        bus_go();
+
+        phase = "template while busy";
+        note("template read and write while busy get ERROR");
+        void'(bus_write(REG_TEMPLATE + 12'h100, 32'h1234_5678));
+        bus_go();
+        write_register(REG_TIMEOUTS, 32'hFFFF_0010);
+        clear_interrupts();
+        start_acquisition();
+        void'(bus_read(REG_TEMPLATE + 12'h100));
+        void'(bus_write(REG_TEMPLATE + 12'h100, 32'h0BAD_0BAD));
+        void'(bus_read(REG_TEMPLATE + 12'h104));
+        void'(bus_idle());
+        void'(bus_read(REG_TEMPLATE + 12'h100));
+        bus_go();
+        wait_idle(2000, 0, ended);
+        void'(bus_read(REG_TEMPLATE + 12'h100));
+        bus_go();
+        write_register(REG_TIMEOUTS, PROBE_TIMEOUTS);
+
+        phase = "left-over done";
+        for (int variant = 0; variant < 2; variant++) begin
+            if (variant == 0)
+                note("acquisition 2 started as soon as acquisition 1 times out, its result unread");
+            else
+                note("acquisition 2 started as soon as acquisition 1 is aborted");
+            clear_interrupts();
+            start_acquisition();
+            if (variant == 1) begin
+                core_ticks(40);
+                void'(bus_write(REG_CONTROL, CONTROL_ABORT));
+                bus_go();
+            end
+            forever begin
+                n = bus_read_any(REG_STATUS);
+                bus_go();
+                value = bus_data(n);
+                if (!value[0])
+                    break;
+            end
+            model_busy = 0;
+            n = bus_write(REG_CONTROL, CONTROL_START);
+            for (int i = 0; i < 220; i++)
+                void'(bus_read_any(REG_STATUS));
+            bus_go();
+            model_busy = 1;
+            check(!bus_error(n), "START right after the end of acquisition 1 got ERROR");
+            start_edge = master.result_done[n];
+            first_idle = -1;
+            for (int i = 1; i <= 220; i++) begin
+                value = bus_data(n + i);
+                if (first_idle < 0 && !value[0])
+                    first_idle = i;
+                if (first_idle >= 0 && value[0])
+                    fail($sformatf("STATUS.BUSY set again at read %0d after clearing", i));
+            end
+            if (first_idle < 0) begin
+                fail("acquisition 2 did not end within 220 STATUS reads");
+                wait_idle(2000, 0, ended);
+            end else begin
+                value = 32'(master.result_taken[n + first_idle] - start_edge);
+                note($sformatf("acquisition 2 held BUSY for %0d cycles (frame timeout %0d)", value, PROBE_WAIT));
+                check(value >= PROBE_WAIT, $sformatf("BUSY of acquisition 2 cleared after %0d cycles, before its %0d-cycle timeout",
+                                                     value, PROBE_WAIT));
+            end
+            model_busy = 0;
+            void'(bus_read_expect(REG_RESULT, PROBE_RESULT, 32'hFFFF_FFFF));
+            void'(bus_read_expect(REG_IRQ_STATUS, variant == 0 ? IRQ_FAILED : IRQ_FAILED | IRQ_ABORTED, 32'hF));
+            bus_go();
+        end
+
+        phase = "core reset during an acquisition";
+        note("core reset alone while busy: BUSY clears, IRQ_STATUS.CORE_RESET is set, the block works after");
+        write_register(REG_TIMEOUTS, 32'hFFFF_0010);
+        clear_interrupts();
+        start_acquisition();
+        core_ticks(100);
+        core_reset(CORE_RESET_MINIMUM);
+        core_ticks(12);
+        model_busy = 0;
+        void'(bus_read_expect(REG_STATUS, 0, 32'h3));
+        void'(bus_read_expect(REG_IRQ_STATUS, IRQ_CORE_RESET, 32'hF));
+        void'(bus_read_expect(REG_RESULT, 0, 32'hFFFF_FFFF));
+        bus_go();
+        fab_tick();
+        check(irq === 1'b1, "irq not raised for the core reset");
+        core_ticks(1200);
+        void'(bus_read_expect(REG_RESULT, 0, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_STATUS, 0, 32'h3));
+        bus_go();
+        acknowledge(IRQ_CORE_RESET);
+        write_register(REG_TIMEOUTS, PROBE_TIMEOUTS);
+        probe("a core reset during an acquisition");
+    endtask
+
+    // ------------------------------------------------------------------
+    // abort against the handover strobe
+
+    // An ABORT that ends 18 cycles before the marker edge must win, since the sequencer is idle
+    // 16 cycles after it. One that ends 6 cycles after the marker must lose, since the strobe
+    // comes at most 4 cycles after the marker. Between the two, bisect for the commit point.
+    task automatic test_handover();
+        bit ready;
+        int early;
+        int late;
+        int outcome;
+
+        prepare_case("r1_power", ready);
+        if (!ready)
+            return;
+        start_taps(0, 0);
+
+        // measure the wait states of an ABORT while busy, to plan the sweep with them
+        spectrum.starts_allowed = 0;
+        start_acquisition();
+        core_ticks(40);
+        begin
+            int n;
+            n = bus_write(REG_CONTROL, CONTROL_ABORT);
+            bus_go();
+            abort_waits = master.result_waits[n];
+            model_busy = 0;
+            core_ticks(40);
+            clear_interrupts();
+        end
+        note($sformatf("ABORT while busy takes %0d wait state(s)", abort_waits));
+
+        early = -18;
+        late = 6;
+        handover_point(early, outcome);
+        check(outcome == OUTCOME_ABORTED, "ABORT 18 cycles before the handover marker did not abort");
+        handover_point(late, outcome);
+        check(outcome == OUTCOME_LOCKED, "ABORT 6 cycles after the handover marker suppressed the strobe");
+        for (int step = 0; step < 4; step++) begin
+            int middle;
+            middle = early + (late - early) / 2;
+            handover_point(middle, outcome);
+            if (outcome == OUTCOME_ABORTED)
+                early = middle;
+            else
+                late = middle;
+        end
+        phase = "abort against the strobe";
+        note($sformatf("the strobe decision lies between ABORT writes ending %0d and %0d cycles from the marker edge",
+                       early, late));
+    endtask
+
+    int abort_waits;
+
+    // One acquisition with the ABORT write ending `offset` cycles after the edge that takes
+    // the handover marker.
+    task automatic handover_point(input int offset, output int outcome);
+        longint first;
+        longint marker;
+        longint search_end;
+        longint handover_marker;
+        longint abort_edge;
+        int searches;
+        int strobes;
+        int n;
+        bit ended;
+        logic [31:0] result;
+        logic [31:0] word;
+        logic [31:0] status;
+
+        phase = $sformatf("abort %0d cycles from the marker", offset);
+        clear_interrupts();
+        spectrum.starts_allowed = -1;
+        symbols.markers_allowed = 0;
+        handover.allowed = 1;
+        strobes_before = handover.strobes;
+        start_acquisition();
+        wait_until(start_done_cycle + longint'(case_frames) * pass_cycles() + 2500);
+        release_one_marker(marker);
+        searches = expected_searches();
+        search_end = marker + 512 + 32768 * searches + 1000;
+        handover_marker = marker + 512 * ((search_end - marker + 511) / 512);
+
+        // The ABORT write ends on a fabric edge. A one-cycle gap in the symbol tap moves the
+        // marker to the other core phase when the offset needs it.
+        wait_until(marker + 20000);
+        if ((handover_marker + offset - start_done_cycle) % 2 != 0) begin
+            symbols.gap_once = 1;
+            handover_marker++;
+        end
+        note($sformatf("START at %0d, pilot capture marker at %0d, handover marker planned at %0d",
+                       start_done_cycle, marker, handover_marker));
+        wait_until(handover_marker - 256);
+        symbols.markers_allowed = 1;
+        abort_edge = handover_marker + offset;
+        wait_fab_until(abort_edge - 6 - 2 * abort_waits);
+        n = bus_write(REG_CONTROL, CONTROL_ABORT);
+        bus_go();
+        check(master.result_done[n] == abort_edge,
+              $sformatf("bench: ABORT ended at %0d, planned %0d", master.result_done[n], abort_edge));
+        poll_idle(2000, ended);
+        wait_until(handover_marker + 16);
+        check(symbols.marker_cycle == handover_marker,
+              $sformatf("bench: handover marker at %0d, planned %0d", symbols.marker_cycle, handover_marker));
+        check(ended, "acquisition still busy after the ABORT");
+        handover.allowed = 0;
+        void'(bus_read_any(REG_RESULT));
+        void'(bus_read_any(REG_HANDOVER));
+        void'(bus_read_any(REG_IRQ_STATUS));
+        bus_go();
+        result = bus_data(0);
+        word = bus_data(1);
+        status = bus_data(2);
+        strobes = handover.strobes - strobes_before;
+        outcome = int'(result[1:0]);
+        note($sformatf("ABORT ends %0d cycles after the marker edge: %0d strobes, RESULT %08h, HANDOVER %08h, IRQ_STATUS %0h",
+                       offset, strobes, result, word, status));
+        if (strobes == 1) begin
+            check_value("RESULT after the strobe", result, case_expect[0]);
+            check_value("HANDOVER after the strobe", word, handover.strobe_word);
+            check_value("handover word", handover.strobe_word, case_expect[1]);
+            check_value("IRQ_STATUS after the strobe", status, IRQ_LOCKED);
+        end else begin
+            check(strobes == 0, $sformatf("%0d strobes", strobes));
+            check_value("RESULT.OUTCOME without a strobe", result & 32'h73, OUTCOME_ABORTED);
+            check_value("IRQ_STATUS without a strobe", status, IRQ_ABORTED);
+        end
+        clear_interrupts();
+    endtask
+
+    // ------------------------------------------------------------------
+    // reset sweeps around a command
+
+    function automatic string reset_name(input int kind);
+        if (kind == 0)
+            return "core";
+        if (kind == 1)
+            return "fabric";
+        return "both";
+    endfunction
+
+    // A reset of the given kind (0 core, 1 fabric, 2 both, at their minimum lengths) whose first
+    // sampled edge lies `offset` core cycles from the end of a START or ABORT write.
+    task automatic do_reset_around_command(input int kind, input bit abort, input int offset);
+        longint call_edge;
+        longint end_edge;
+        longint reset_edge;
+        longint release_edge;
+        logic [31:0] result_before;
+        logic [31:0] result_after;
+        logic [31:0] status;
+        logic [31:0] irq_status;
+        longint taken;
+        longint done;
+        bit okay;
+        bit idle;
+        int n;
+
+        phase = $sformatf("%s reset %0d cycles from %s", reset_name(kind), offset, abort ? "ABORT" : "START");
+        irq_status = 0;
+        result_after = 0;
+        read_register(REG_RESULT, result_before);
+        clear_interrupts();
+        if (abort) begin
+            start_acquisition();
+            core_ticks(20);
+        end
+
+        fab_tick();
+        call_edge = core_cycle + 8;
+        end_edge = call_edge + 6;
+        reset_edge = end_edge + offset;
+        release_edge = reset_edge + 8;
+        fork
+            begin
+                wait_until(reset_edge - 1);
+                if (kind != 1)
+                    rst_core_n = 0;
+                if (kind != 0)
+                    rst_fab_n = 0;
+                core_ticks(8);
+                rst_core_n = 1;
+                rst_fab_n = 1;
+            end
+            begin
+                wait_fab_until(call_edge);
+                n = bus_write_expect(REG_CONTROL, abort ? CONTROL_ABORT : CONTROL_START, EITHER);
+                want_max_wait[n] = 12;
+                bus_go();
+            end
+        join
+        okay = !bus_error(n);
+        taken = master.result_taken[n];
+        done = master.result_done[n];
+        if (kind == 0 && taken != end_edge - 2)
+            fail($sformatf("bench: command taken at %0d, planned %0d", taken, end_edge - 2));
+        if (kind != 0)
+            model_fab_reset();
+        if (okay && (kind == 0 || taken >= reset_edge + 4)) begin
+            if (abort)
+                abort_commands++;
+            else
+                start_commands++;
+        end
+        core_ticks(24);
+
+        if (kind == 0) begin
+            if (!abort) begin
+                if (taken < reset_edge)
+                    check(okay, "START sampled before the core reset got ERROR");
+                if (taken >= reset_edge + 6 && taken <= release_edge)
+                    check(!okay, "START sampled during the core reset was accepted");
+            end else begin
+                check(okay, "ABORT got ERROR");
+            end
+            poll_idle(PROBE_WAIT + 400, idle);
+            check(idle, "BUSY stuck after the core reset");
+            core_ticks(PROBE_WAIT + 100);
+            read_register(REG_IRQ_STATUS, irq_status);
+            read_register(REG_RESULT, result_after);
+            if (abort) begin
+                check(irq_status == IRQ_ABORTED || irq_status == IRQ_CORE_RESET || irq_status == (IRQ_ABORTED | IRQ_CORE_RESET),
+                      $sformatf("IRQ_STATUS %0h after ABORT and core reset", irq_status));
+                check_value("RESULT after the core reset", result_after, 0);
+            end else if (!okay) begin
+                check_value("IRQ_STATUS after a refused START", irq_status, 0);
+                check_value("RESULT after a refused START", result_after, 0);
+            end else begin
+                check((irq_status == IRQ_CORE_RESET && result_after == 0) || (irq_status == IRQ_FAILED && result_after == PROBE_RESULT),
+                      $sformatf("IRQ_STATUS %0h and RESULT %08h after START and core reset", irq_status, result_after));
+            end
+        end else begin
+            // A command sampled while the fabric is in reset stalls and then acts. One that ended
+            // before the reset reached the units acted before it. One whose data phase spans the
+            // reset edge is not specified either way.
+            check(okay, "a command around a fabric reset got ERROR");
+            read_register(REG_STATUS, status);
+            if (!abort && okay && taken >= reset_edge + 4)
+                check(status[0], "START stalled by the fabric reset did not set BUSY");
+            if (abort || done <= reset_edge + 2)
+                check(!status[0], "BUSY set after the fabric reset");
+            if (status[0]) begin
+                model_busy = 1;
+                abort_and_measure(n);
+                read_register(REG_RESULT, result_after);
+                check_value("RESULT.OUTCOME after aborting the START that followed the reset", result_after & 32'h3, OUTCOME_ABORTED);
+            end else begin
+                read_register(REG_IRQ_STATUS, irq_status);
+                read_register(REG_RESULT, result_after);
+                check_value("IRQ_STATUS after the fabric reset", irq_status, 0);
+                if (kind == 2)
+                    check_value("RESULT after both resets", result_after, 0);
+                else if (abort)
+                    check_value("RESULT.OUTCOME after a fabric reset of a running acquisition", result_after & 32'h3, OUTCOME_ABORTED);
+                else
+                    check(result_after == result_before || result_after[1:0] == OUTCOME_ABORTED,
+                          $sformatf("RESULT %08h after a fabric reset around START (before %08h)", result_after, result_before));
+                core_ticks(PROBE_WAIT + 100);
+                void'(bus_read_expect(REG_RESULT, result_after, 32'hFFFF_FFFF));
+                void'(bus_read_expect(REG_STATUS, 0, 32'h3));
+                bus_go();
+            end
+            probe_setup();
+        end
+        note($sformatf("%s: command %s, then IRQ_STATUS %0h, RESULT %08h", phase, response_name(int'(!okay)),
+                       irq_status, result_after));
+        clear_interrupts();
+        probe("the reset");
+    endtask
+
+    int reset_around_command_calls = 0;
+    int reset_around_command_done = 0;
+    int reset_around_command_kind;
+    bit reset_around_command_abort;
+    int reset_around_command_offset;
+
+    task automatic reset_around_command(input int kind, input bit abort, input int offset);
+        reset_around_command_kind = kind;
+        reset_around_command_abort = abort;
+        reset_around_command_offset = offset;
+        reset_around_command_calls++;
+        wait (reset_around_command_done == reset_around_command_calls);
+    endtask
+
+    initial forever begin
+        wait (reset_around_command_done != reset_around_command_calls);
+        do_reset_around_command(reset_around_command_kind, reset_around_command_abort, reset_around_command_offset);
+        reset_around_command_done = reset_around_command_calls;
+    end
+
+    task automatic reset_sweep(input int kind, input int first, input int last, input int step);
+        note($sformatf("%s reset swept from %0d to %0d cycles around START and ABORT", reset_name(kind), first, last));
+        for (int abort = 0; abort < 2; abort++)
+            for (int offset = first; offset <= last; offset += step)
+                reset_around_command(kind, abort == 1, offset);
+    endtask
+
+    // ------------------------------------------------------------------
+    // first access after a reset
+
+    // Core reset of minimum length; the queue starts `advance` fabric cycles before the first
+    // fabric cycle that follows the release, with the release at either core phase.
+    task automatic core_reset_first_access(input int variant, input int core_phase, input int advance);
+        longint release_edge;
+        bit cleared;
+        bit core_error_after_clear;
+        int n;
+        logic [31:0] value;
+        bit idle;
+
+        phase = $sformatf("first access after core reset, variant %0d, phase %0d, advance %0d", variant, core_phase, advance);
+        clear_interrupts();
+        fab_tick();
+        release_edge = core_cycle + 1 + core_phase + CORE_RESET_MINIMUM;
+        fork
+            begin
+                core_ticks(core_phase);
+                rst_core_n = 0;
+                core_ticks(CORE_RESET_MINIMUM);
+                rst_core_n = 1;
+            end
+            begin
+                wait_fab_until(release_edge - 2 - 2 * advance);
+                model_core_reset = 0;
+                case (variant)
+                    0: begin
+                        for (int i = 0; i < 3; i++) begin
+                            n = bus_read_expect(REG_RESULT, 0, 32'hFFFF_FFFF);
+                            want_response[n] = EITHER;
+                            void'(bus_read_any(REG_STATUS));
+                        end
+                        n = bus_read_expect(REG_HANDOVER, 0, 32'hFFFF_FFFF);
+                        want_response[n] = EITHER;
+                    end
+                    1: begin
+                        void'(bus_write(REG_IRQ_ENABLE, 32'h5));
+                        void'(bus_read(REG_IRQ_ENABLE));
+                        void'(bus_read(REG_ID));
+                        void'(bus_write(REG_IRQ_ENABLE, 32'hF));
+                        void'(bus_read(REG_FRAMES));
+                    end
+                    2: begin
+                        n = bus_write_expect(REG_CONTROL, CONTROL_START, EITHER);
+                        for (int i = 0; i < 4; i++)
+                            void'(bus_read_any(REG_STATUS));
+                    end
+                    3: begin
+                        n = bus_read(REG_TEMPLATE + 12'h20);
+                        want_response[n] = EITHER;
+                        want_max_wait[n] = 5;
+                        void'(bus_read_any(REG_STATUS));
+                        n = bus_read(REG_TEMPLATE + 12'h20);
+                        want_response[n] = EITHER;
+                    end
+                    default: begin
+                        void'(bus_write(REG_RESULT, 32'h1));
+                        void'(bus_idle());
+                        void'(bus_read(REG_HWCFG));
+                        void'(bus_write(REG_HANDOVER, 32'h1));
+                    end
+                endcase
+                bus_go();
+            end
+        join
+
+        // core-side answers may be ERROR only until STATUS first shows the core out of reset
+        cleared = 0;
+        core_error_after_clear = 0;
+        for (int i = 0; i < queued; i++) begin
+            logic [11:0] address;
+            address = master.queue_addr[i];
+            if (address == REG_STATUS && !master.result_error[i] && !master.result_rdata[i][1])
+                cleared = 1;
+            if (((!master.queue_write[i] && (is_core_side(address) || is_template(address)))
+                 || (master.queue_write[i] && address == REG_CONTROL)) && master.result_error[i]) begin
+                if (cleared)
+                    core_error_after_clear = 1;
+                check(master.result_taken[i] < release_edge + 8,
+                      $sformatf("%s: ERROR %0d cycles after the core reset released", describe(i),
+                                master.result_taken[i] - release_edge));
+            end
+        end
+        check(!core_error_after_clear, "a core-side access got ERROR after STATUS showed the core out of reset");
+
+        core_ticks(16);
+        if (variant == 2) begin
+            n = 0;
+            if (!master.result_error[n]) begin
+                check(master.result_rdata[1][0] === 1'b1, "STATUS.BUSY not 1 right after an accepted START");
+                model_busy = 1;
+                start_commands++;
+                note("START in the first cycle was accepted; it must time out");
+                wait_idle(PROBE_WAIT + 400, 0, idle);
+                void'(bus_read_expect(REG_RESULT, PROBE_RESULT, 32'hFFFF_FFFF));
+                bus_go();
+            end else begin
+                core_ticks(PROBE_WAIT + 100);
+                void'(bus_read_expect(REG_RESULT, 0, 32'hFFFF_FFFF));
+                void'(bus_read_expect(REG_STATUS, 0, 32'h3));
+                bus_go();
+            end
+        end
+        void'(bus_read_expect(REG_STATUS, 0, 32'h3));
+        bus_go();
+        clear_interrupts();
+    endtask
+
+    // Fabric reset of minimum length; the queue's first address phase is driven `advance` fabric
+    // cycles before the first fabric cycle after the release.
+    task automatic fab_reset_first_access(input int variant, input int advance);
+        longint reset_edge;
+        longint release_edge;
+        logic [31:0] result_before;
+        int low_cycles;
+        int n;
+
+        phase = $sformatf("first access after fabric reset, variant %0d, advance %0d", variant, advance);
+        read_register(REG_RESULT, result_before);
+        fab_tick();
+        reset_edge = core_cycle + 2;
+        release_edge = reset_edge + 2 * FAB_RESET_MINIMUM;
+        model_fab_reset();
+        fork
+            begin
+                rst_fab_n = 0;
+                fab_ticks(FAB_RESET_MINIMUM);
+                rst_fab_n = 1;
+            end
+            begin
+                // hreadyout low from the fourth fabric edge of the reset until the release
+                low_cycles = 0;
+                wait_fab_until(reset_edge + 6);
+                while (core_cycle <= release_edge) begin
+                    if (ahb_hreadyout !== 1'b0)
+                        fail($sformatf("ahb_hreadyout is 1 at fabric edge %0d of the reset", core_cycle - reset_edge));
+                    fab_tick();
+                end
+            end
+            begin
+                wait_fab_until(release_edge - 2 - 2 * advance);
+                case (variant)
+                    0: begin
+                        void'(bus_write(REG_IRQ_ENABLE, 32'h9));
+                        void'(bus_read(REG_IRQ_ENABLE));
+                        void'(bus_read(REG_ID));
+                        void'(bus_read(REG_FRAMES));
+                        void'(bus_read(REG_TIMEOUTS));
+                    end
+                    1: begin
+                        void'(bus_read(REG_FRAMES));
+                        void'(bus_read_expect(REG_RESULT, result_before, 32'hFFFF_FFFF));
+                        void'(bus_write(REG_RESULT, 32'h1));
+                        void'(bus_idle());
+                        n = bus_read_any(REG_TEMPLATE + 12'h30);
+                    end
+                    default: begin
+                        void'(bus_write(REG_CONTROL, CONTROL_START));
+                        void'(bus_read_expect(REG_STATUS, 32'h1, 32'h3));
+                    end
+                endcase
+                want_max_wait[0] = 2 * FAB_RESET_MINIMUM + 8;
+                want_min_wait[0] = 0;
+                bus_go();
+            end
+        join
+        if (variant == 2) begin
+            model_busy = 1;
+            abort_and_measure(n);
+            void'(bus_read_expect(REG_RESULT, OUTCOME_ABORTED, 32'h3));
+            bus_go();
+        end
+        probe_setup();
+        clear_interrupts();
+    endtask
+
+    // ------------------------------------------------------------------
+    // resets during bus traffic
+
+    // Core reset while fabric and core-side accesses run back to back. Fabric accesses must not
+    // notice; core-side ones get ERROR only in one unbroken stretch around the reset.
+    task automatic core_reset_in_traffic();
+        logic [31:0] result_before;
+        longint reset_edge;
+        longint release_edge;
+        int first_error;
+        int last_error;
+
+        phase = "core reset during bus traffic";
+        note("core reset in the middle of back-to-back transfers");
+        read_register(REG_RESULT, result_before);
+        for (int i = 0; i < 12; i++) begin
+            int n;
+            void'(bus_write(REG_IRQ_ENABLE, next_random()));
+            void'(bus_read(REG_IRQ_ENABLE));
+            n = bus_read_expect(REG_RESULT, result_before, 32'hFFFF_FFFF);
+            want_response[n] = EITHER;
+            want_has_other[n] = 1;
+            want_other[n] = 0;
+            n = bus_read(REG_TEMPLATE + 12'(8 * i));
+            want_response[n] = EITHER;
+            void'(bus_write(REG_TEMPLATE + 12'(8 * i + 4), next_random()));
+            void'(bus_read(REG_ID));
+            void'(bus_read(REG_FRAMES));
+        end
+        fab_tick();
+        reset_edge = core_cycle + 41;
+        release_edge = reset_edge + 16;
+        fork
+            begin
+                core_ticks(40);
+                rst_core_n = 0;
+                core_ticks(16);
+                rst_core_n = 1;
+            end
+            bus_go();
+        join
+
+        first_error = -1;
+        last_error = -1;
+        for (int i = 0; i < queued; i++) begin
+            logic [11:0] address;
+            address = master.queue_addr[i];
+            if (is_core_side(address) || is_template(address)) begin
+                if (master.result_error[i]) begin
+                    if (first_error < 0)
+                        first_error = i;
+                    last_error = i;
+                    check(master.result_taken[i] >= reset_edge && master.result_taken[i] < release_edge + 8,
+                          $sformatf("%s: ERROR outside the core reset", describe(i)));
+                end else if (master.result_taken[i] >= reset_edge + 6 && master.result_taken[i] <= release_edge) begin
+                    fail($sformatf("%s: OKAY while the core is in reset", describe(i)));
+                end
+                if (address == REG_RESULT && !master.result_error[i] && first_error >= 0)
+                    check_value("RESULT read after the core reset", master.result_rdata[i], 0);
+            end
+        end
+        for (int i = first_error; i >= 0 && i <= last_error; i++)
+            if ((is_core_side(master.queue_addr[i]) || is_template(master.queue_addr[i])) && !master.result_error[i])
+                fail($sformatf("%s: OKAY between two ERROR answers of the core reset", describe(i)));
+        check(first_error >= 0, "no core-side access was refused during the core reset");
+        core_ticks(20);
+        check_fabric_registers(1);
+        check_core_registers_clear();
+        clear_interrupts();
+    endtask
+
+    // Fabric reset while reads run back to back. Reads may stall but must complete, and
+    // every fabric register reads either its old value or its reset value, switching once.
+    task automatic fab_reset_in_traffic();
+        logic [31:0] frames_before;
+        logic [31:0] enable_before;
+        longint reset_edge;
+        longint release_edge;
+        bit switched;
+        int n;
+
+        phase = "fabric reset during bus traffic";
+        note("fabric reset in the middle of back-to-back reads");
+        write_register(REG_FRAMES, 32'h5);
+        write_register(REG_IRQ_ENABLE, 32'hA);
+        frames_before = 32'h5;
+        enable_before = 32'hA;
+        for (int i = 0; i < 16; i++) begin
+            void'(bus_read_any(REG_FRAMES));
+            void'(bus_read_any(REG_IRQ_ENABLE));
+            void'(bus_read_any(REG_ID));
+            void'(bus_read_any(REG_HWCFG));
+        end
+        for (int i = 0; i < queued; i++) begin
+            want_max_wait[i] = 2 * FAB_RESET_MINIMUM + 4;
+            want_response[i] = EITHER;
+        end
+        fab_tick();
+        reset_edge = core_cycle + 30;
+        release_edge = reset_edge + 2 * FAB_RESET_MINIMUM;
+        fork
+            begin
+                fab_ticks(14);
+                rst_fab_n = 0;
+                fab_ticks(FAB_RESET_MINIMUM);
+                rst_fab_n = 1;
+            end
+            bus_go();
+        join
+        model_fab_reset();
+
+        switched = 0;
+        for (int i = 0; i < queued; i++) begin
+            logic [11:0] address;
+            bit interrupted;
+            address = master.queue_addr[i];
+            interrupted = master.result_taken[i] >= reset_edge - 2 && master.result_taken[i] <= release_edge + 4;
+            if (master.result_error[i] && !interrupted)
+                fail($sformatf("%s: ERROR away from the fabric reset", describe(i)));
+            if (master.result_error[i] || interrupted)
+                continue;
+            if (address == REG_ID)
+                check_value(describe(i), master.result_rdata[i], ID_VALUE);
+            if (address == REG_HWCFG)
+                check_value(describe(i), master.result_rdata[i], hwcfg_value);
+            if (address == REG_FRAMES)
+                check(master.result_rdata[i] == frames_before || master.result_rdata[i] == reset_value(REG_FRAMES),
+                      $sformatf("%s: read %08h", describe(i), master.result_rdata[i]));
+            if (address == REG_IRQ_ENABLE)
+                check(master.result_rdata[i] == enable_before || master.result_rdata[i] == 0,
+                      $sformatf("%s: read %08h", describe(i), master.result_rdata[i]));
+            if (address == REG_FRAMES || address == REG_IRQ_ENABLE) begin
+                if (master.result_rdata[i] == reset_value(address) && master.result_taken[i] > reset_edge)
+                    switched = 1;
+                else if (switched)
+                    fail($sformatf("%s: old value %08h after the reset value was seen", describe(i), master.result_rdata[i]));
+            end
+        end
+        check(switched, "no read after the fabric reset returned a reset value");
+        fab_ticks(4);
+        check_fabric_registers(0);
+        probe_setup();
+    endtask
+
+    // ------------------------------------------------------------------
+    // core reset
+
+    task automatic test_reset_core();
+        bit ready;
+        bit ended;
+        longint first;
+
+        phase = "setup";
+        probe_setup();
+        probe("setup");
+
+        phase = "core reset while idle";
+        note("core reset while idle with both command toggles at 1");
+        make_toggles_odd(0);
+        core_reset(CORE_RESET_MINIMUM);
+        core_ticks(12);
+        void'(bus_read_expect(REG_STATUS, 0, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF));
+        bus_go();
+        check_core_registers_clear();
+        core_ticks(PROBE_WAIT + 200);
+        void'(bus_read_expect(REG_RESULT, 0, 32'hFFFF_FFFF));
+        bus_go();
+        probe("a core reset while idle");
+
+        phase = "core reset while busy";
+        note("core reset while busy with both command toggles at 1");
+        make_toggles_odd(1);
+        core_ticks(30);
+        core_reset(CORE_RESET_MINIMUM);
+        core_ticks(12);
+        model_busy = 0;
+        void'(bus_read_expect(REG_STATUS, 0, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_IRQ_STATUS, IRQ_CORE_RESET, 32'hFFFF_FFFF));
+        bus_go();
+        check_core_registers_clear();
+        core_ticks(PROBE_WAIT + 200);
+        void'(bus_read_expect(REG_RESULT, 0, 32'hFFFF_FFFF));
+        bus_go();
+        acknowledge(IRQ_CORE_RESET);
+        probe("a core reset while busy");
+
+        phase = "core reset during the correlation";
+        prepare_case("r1_power", ready);
+        if (!ready)
+            return;
+        phase = "core reset during the correlation";
+        note("core reset in the correlation; accesses while the core is in reset");
+        spectrum.starts_allowed = -1;
+        symbols.markers_allowed = -1;
+        start_taps(0, 0);
+        handover.allowed = 0;
+        start_acquisition();
+        wait_until(start_done_cycle + 5000);
+        fork
+            core_reset(48);
+            begin
+                core_ticks(10);
+                model_core_reset = 1;
+                model_busy = 0;
+                void'(bus_read_expect(REG_STATUS, 32'h2, 32'h3));
+                void'(bus_read(REG_RESULT));
+                void'(bus_read(REG_TEMPLATE + 12'h8));
+                void'(bus_write(REG_CONTROL, CONTROL_START));
+                void'(bus_read(REG_FRAMES));
+                void'(bus_read_expect(REG_IRQ_STATUS, IRQ_CORE_RESET, 32'hF));
+                bus_go();
+            end
+        join
+        model_core_reset = 0;
+        core_ticks(12);
+        void'(bus_read_expect(REG_STATUS, 0, 32'hFFFF_FFFF));
+        bus_go();
+        fab_tick();
+        check(irq === 1'b1, "irq not raised for the core reset");
+        check_fabric_registers(1);
+        check_core_registers_clear();
+        acknowledge(IRQ_CORE_RESET);
+        note("a full acquisition after the core reset");
+        run_case("r1_power", 0, 0, 1, 0);
+
+        probe_setup();
+        core_reset_in_traffic();
+        probe("the core reset during traffic");
+
+        note("accesses in the first fabric cycles after a core reset");
+        for (int core_phase = 0; core_phase < 2; core_phase++)
+            for (int variant = 0; variant < 5; variant++)
+                for (int advance = 0; advance < 2; advance++)
+                    core_reset_first_access(variant, core_phase, advance);
+        probe("the first accesses");
+
+        reset_sweep(0, -10, 3, 1);
+    endtask
+
+    // ------------------------------------------------------------------
+    // fabric reset
+
+    task automatic test_reset_fab();
+        bit ready;
+        bit ended;
+        longint first;
+        longint marker;
+        logic [31:0] result;
+        int low_cycles;
+
+        phase = "setup";
+        probe_setup();
+        probe("setup");
+
+        phase = "fabric reset while idle";
+        note("fabric reset while idle with both command toggles at 1");
+        make_toggles_odd(0);
+        fork
+            fab_reset(FAB_RESET_MINIMUM);
+            watch_fabric_reset(FAB_RESET_MINIMUM + 1, low_cycles);
+        join
+        check(low_cycles >= FAB_RESET_MINIMUM - 1, $sformatf("ahb_hreadyout low for only %0d fabric cycles of the reset", low_cycles));
+        fab_ticks(3);
+        check_outputs_after_reset(0, 1);
+        foreach (named_registers[i])
+            if (!is_core_side(named_registers[i]) && named_registers[i] != REG_STATUS && named_registers[i] != REG_IRQ_STATUS)
+                void'(bus_read(named_registers[i]));
+        void'(bus_read_expect(REG_STATUS, 0, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_RESULT, PROBE_RESULT, 32'hFFFF_FFFF));
+        bus_go();
+        core_ticks(PROBE_WAIT + 200);
+        void'(bus_read_expect(REG_RESULT, PROBE_RESULT, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_STATUS, 0, 32'hFFFF_FFFF));
+        bus_go();
+        probe_setup();
+        probe("a fabric reset while idle");
+
+        phase = "fabric reset while busy";
+        note("fabric reset while busy with both command toggles at 1");
+        make_toggles_odd(1);
+        core_ticks(30);
+        fab_reset(FAB_RESET_MINIMUM);
+        fab_ticks(3);
+        void'(bus_read_expect(REG_STATUS, 0, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_RESULT, OUTCOME_ABORTED, 32'h3));
+        bus_go();
+        read_register(REG_RESULT, result);
+        core_ticks(PROBE_WAIT + 200);
+        void'(bus_read_expect(REG_RESULT, result, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_STATUS, 0, 32'hFFFF_FFFF));
+        bus_go();
+        check(irq === 1'b0, "irq raised by the fabric reset");
+        probe_setup();
+        probe("a fabric reset while busy");
+
+        phase = "fabric reset during the correlation";
+        prepare_case("r1_power", ready);
+        if (!ready)
+            return;
+        phase = "fabric reset during the correlation";
+        note("fabric reset in the correlation");
+        spectrum.starts_allowed = -1;
+        symbols.markers_allowed = -1;
+        start_taps(0, 0);
+        handover.allowed = 0;
+        start_acquisition();
+        wait_until(start_done_cycle + 5000);
+        fab_reset(6);
+        fab_ticks(3);
+        check_fabric_registers(0);
+        void'(bus_read_expect(REG_STATUS, 0, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_RESULT, OUTCOME_ABORTED, 32'h3));
+        bus_go();
+        read_register(REG_RESULT, result);
+        core_ticks(2000);
+        void'(bus_read_expect(REG_RESULT, result, 32'hFFFF_FFFF));
+        bus_go();
+
+        phase = "fabric reset before the handover marker";
+        prepare_case("r1_power", ready);
+        phase = "fabric reset before the handover marker";
+        note("fabric reset while the sequencer waits for the handover marker");
+        spectrum.starts_allowed = -1;
+        symbols.markers_allowed = 0;
+        start_acquisition();
+        core_ticks(20);
+        next_frame_start(first);
+        wait_until(passes_end(first) + 1500);
+        release_one_marker(marker);
+        wait_until(marker + 512 + 32768 * expected_searches() + 1500);
+        fab_reset(FAB_RESET_MINIMUM);
+        symbols.markers_allowed = -1;
+        core_ticks(3000);
+        void'(bus_read_expect(REG_RESULT, OUTCOME_ABORTED, 32'h3));
+        void'(bus_read_expect(REG_CANDIDATES, case_expect[2], 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_STATUS, 0, 32'hFFFF_FFFF));
+        bus_go();
+
+        probe_setup();
+        probe("the fabric resets of acquisitions");
+        fab_reset_in_traffic();
+        probe("the fabric reset during traffic");
+
+        note("accesses in the first fabric cycles after a fabric reset");
+        for (int variant = 0; variant < 3; variant++)
+            for (int advance = -1; advance < 2; advance++)
+                fab_reset_first_access(variant, advance);
+        probe("the first accesses");
+
+        reset_sweep(1, -10, 2, 2);
+    endtask
+
+    // ------------------------------------------------------------------
+    // both resets at their minimum lengths from a random state
+
+    task automatic test_reset_minimum(input int seed);
+        bit ready;
+        longint delay;
+        int core_delay;
+        int gaps;
+
+        phase = "random state";
+        prepare_case("r1_power", ready);
+        if (!ready)
+            return;
+        delay = longint'(next_random() % 72000);
+        core_delay = int'(next_random() % 2);
+        gaps = int'(next_random() % 3) * 16;
+        note($sformatf("seed %0d: both resets %0d cycles into an acquisition, core reset %0d cycle(s) after the fabric's, tap gaps %0d/256",
+                       seed, delay, core_delay, gaps));
+        spectrum.starts_allowed = -1;
+        symbols.markers_allowed = -1;
+        start_taps(gaps, gaps > 0);
+        handover.allowed = 1;
+        start_acquisition();
+        wait_until(start_done_cycle + delay);
+        fork
+            both_resets(CORE_RESET_MINIMUM, FAB_RESET_MINIMUM, core_delay);
+            begin
+                core_ticks(3 + core_delay);
+                handover.allowed = 0;
+            end
+        join
+        fab_ticks(4);
+        check_outputs_after_reset(1, 1);
+        foreach (named_registers[i])
+            if (!is_core_side(named_registers[i]) && named_registers[i] != REG_STATUS && named_registers[i] != REG_IRQ_STATUS)
+                void'(bus_read(named_registers[i]));
+        void'(bus_read_expect(REG_STATUS, 0, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF));
+        bus_go();
+        check_core_registers_clear();
+        core_ticks(2000);
+        check_core_registers_clear();
+        check(eq_handover_word === 32'h0, "handover word not 0 after both resets");
+
+        probe_setup();
+        probe("both resets");
+        reset_sweep(2, -8, 2, 2);
+
+        note("a full acquisition after the resets");
+        run_case("r1_power", 0, 0, 1, 0);
+    endtask
