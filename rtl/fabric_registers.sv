@@ -202,18 +202,22 @@ module fabric_registers #(
             endcase
 
             // write window, peak threshold and pilot threshold of a profile
-            if (write_profile_hit) begin
-                case (write_address[3:2])
-                    2'd0: begin
-                        profile_lag_lo[7 * write_profile +: 7] <= write_data[6:0];
-                        profile_lag_hi[7 * write_profile +: 7] <= write_data[14:8];
-                        profile_enable[write_profile] <= write_data[31];
-                    end
-                    2'd1: peak_threshold[32 * write_profile +: 32] <= write_data;
-                    2'd2: pilot_threshold[32 * write_profile +: 32] <= write_data;
-                    default: begin
-                    end
-                endcase
+            // Each profile is decoded on its own, so every part-select below has a
+            // constant index and no tool sees a variable-index write.
+            for (int profile = 0; profile < 8; profile++) begin
+                if (write_profile_hit && write_profile == 3'(profile)) begin
+                    case (write_address[3:2])
+                        2'd0: begin
+                            profile_lag_lo[7 * profile +: 7] <= write_data[6:0];
+                            profile_lag_hi[7 * profile +: 7] <= write_data[14:8];
+                            profile_enable[profile] <= write_data[31];
+                        end
+                        2'd1: peak_threshold[32 * profile +: 32] <= write_data;
+                        2'd2: pilot_threshold[32 * profile +: 32] <= write_data;
+                        default: begin
+                        end
+                    endcase
+                end
             end
         end
     end
