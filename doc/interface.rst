@@ -215,9 +215,11 @@ Port list
      - 32
      - ``SCAN_CLK``
      - south
-     - scan chain outputs, 0 in the RTL until chains are stitched
+     - scan chain outputs, 0 while ``scan_en`` is 0
 
-Every output comes from a register of its clock, through buffers only.
+Every functional output comes from a register of its clock, through
+buffers only. Each ``scan_out[i]`` comes from the last flop of chain i
+through an AND gate with ``scan_en``, so it is 0 whenever ``scan_en`` is 0.
 After reset, ``eq_handover_strobe``, ``eq_handover_word``, ``ahb_hresp``,
 ``ahb_hrdata``, ``irq`` and ``scan_out`` are 0. ``ahb_hreadyout`` is 0
 while the fabric logic is in reset and 1 once it is idle.

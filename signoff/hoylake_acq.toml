@@ -4,6 +4,9 @@ include = "signoff/hoylake_acq.limits.toml"
 design = "design.json"
 patience = 4
 
+# CLK_FAB is CLK_CORE divided by two outside the block, with rising edges aligned
+related_clocks = [["CLK_CORE", "CLK_FAB"]]
+
 [files]
 synth = "build/flow/1_synth.v"
 odb = "build/flow/6_final.odb"
@@ -36,3 +39,9 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops, chains and lockup latches are added by the flow after synthesis"
+
+# Lockup latches where a scan chain changes clock
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch holds the last bit of one clock's chain segment for the next clock's first flop in shift"
