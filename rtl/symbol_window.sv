@@ -11,24 +11,30 @@ module symbol_window (
     output logic [7:0][8:0] lane_difference
 );
 
-    logic [127:0]    read_word;
-    logic [15:0]     entering;
+    logic [7:0][8:0] read_sum;
+    logic [7:0][8:0] read_difference;
     logic [8:0]      entering_sum;
     logic [8:0]      entering_difference;
     logic [7:0][8:0] second_sum;
     logic [7:0][8:0] second_difference;
 
-    // store output register, placed at the macro
+    // Form I + Q and I - Q of every symbol of the word as it leaves the store, so
+    // that the symbol select drives only a multiplexer. Every lane term is one of
+    // them or its negation.
     always_ff @(posedge clock) begin
         if (read_capture) begin
-            read_word <= read_data;
+            for (int symbol = 0; symbol < 8; symbol++) begin
+                read_sum[symbol] <= {read_data[16 * symbol + 7], read_data[16 * symbol +: 8]}
+                                  + {read_data[16 * symbol + 15], read_data[16 * symbol + 8 +: 8]};
+                read_difference[symbol] <= {read_data[16 * symbol + 7], read_data[16 * symbol +: 8]}
+                                         - {read_data[16 * symbol + 15], read_data[16 * symbol + 8 +: 8]};
+            end
         end
     end
 
-    // Form I + Q and I - Q of the entering symbol. Every lane term is one of them or its negation.
-    assign entering = read_word[16 * symbol_select +: 16];
-    assign entering_sum = {entering[7], entering[7:0]} + {entering[15], entering[15:8]};
-    assign entering_difference = {entering[7], entering[7:0]} - {entering[15], entering[15:8]};
+    // select the entering symbol
+    assign entering_sum = read_sum[symbol_select];
+    assign entering_difference = read_difference[symbol_select];
 
     // Keep the window as it stands eight terms into a group. It then holds the next group's first word.
     always_ff @(posedge clock) begin
