@@ -1,0 +1,73 @@
+# Hoylake-ACQ implementation flow
+
+FLOW_HOME ?= /opt/orfs/flow
+BUILD := build/flow
+export FLOW_BUILD := $(CURDIR)/$(BUILD)
+export FUNC_SDC ?= $(CURDIR)/constraints/hoylake_acq_func.sdc
+export SCAN_REPLACE ?= $(wildcard $(CURDIR)/flow/scan_replace.tcl)
+export SCAN_STITCH ?= $(wildcard $(CURDIR)/flow/scan_stitch.tcl)
+SCAN_REPORT := $(if $(SCAN_REPLACE)$(SCAN_STITCH),$(wildcard $(CURDIR)/flow/scan_report.tcl))
+RTL_FILES ?= $(sort $(wildcard $(CURDIR)/rtl/*.sv))
+
+OPENROAD := openroad -no_init -exit -threads 4
+STAGE := flow/stage.sh
+STAMPS := $(BUILD)/stamps
+
+# ORFS synthesis; the platform sets DONT_USE_CELLS itself, so it goes on the command line
+ORFS_RESULTS := $(BUILD)/orfs/results/asap7/hoylake_acq/base
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	WORK_HOME=$(FLOW_BUILD)/orfs NUM_CORES=4 FUNC_SDC=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" \
+	DONT_USE_CELLS="$(DONT_USE)"
+
+.PHONY: synth floorplan floorplan-init macros pins pdn regions gpl place picture clean do-synth
+
+synth:
+	@$(STAGE) 1_synth $(BUILD)/1_synth.v $(RTL_FILES) flow/config.mk flow/synth_report.tcl \
+		-- $(MAKE) --no-print-directory do-synth DONT_USE="$(DONT_USE)"
+
+do-synth:
+	$(ORFS) clean_synth
+	$(ORFS) $(abspath $(ORFS_RESULTS))/1_2_yosys.v
+	cp $(ORFS_RESULTS)/1_2_yosys.v $(BUILD)/1_synth.v
+	mkdir -p $(BUILD)/reports
+	NETLIST=$(FLOW_BUILD)/1_synth.v $(OPENROAD) flow/synth_report.tcl | tee $(BUILD)/reports/synth.txt
+
+# Floorplan, macros, pins and power grid
+floorplan: pdn
+
+floorplan-init: synth
+	@NETLIST=$(FLOW_BUILD)/1_synth.v $(STAGE) 2_floorplan $(BUILD)/2_floorplan.odb $(STAMPS)/1_synth.sum \
+		flow/setup.tcl flow/floorplan.tcl $(SCAN_REPLACE) $(SCAN_REPORT) -- $(OPENROAD) flow/floorplan.tcl
+
+macros: floorplan-init
+	@$(STAGE) 2_macros $(BUILD)/2_macros.odb $(STAMPS)/2_floorplan.sum flow/setup.tcl flow/macros.tcl \
+		-- $(OPENROAD) flow/macros.tcl
+
+pins: macros
+	@$(STAGE) 2_pins $(BUILD)/2_pins.odb $(STAMPS)/2_macros.sum flow/setup.tcl flow/pins.tcl flow/pin_order.txt \
+		-- $(OPENROAD) flow/pins.tcl
+
+pdn: pins
+	@$(STAGE) 2_pdn $(BUILD)/2_pdn.odb $(STAMPS)/2_pins.sum flow/setup.tcl flow/pdn.tcl \
+		-- $(OPENROAD) flow/pdn.tcl
+
+# Regions and placement
+regions: pdn
+	@$(STAGE) 2_regions $(BUILD)/2_regions.odb $(STAMPS)/2_pdn.sum flow/setup.tcl flow/regions.tcl \
+		-- $(OPENROAD) flow/regions.tcl
+
+gpl: regions
+	@$(STAGE) 3_gpl $(BUILD)/3_gpl.odb $(STAMPS)/2_regions.sum flow/setup.tcl flow/global_place.tcl \
+		$(FUNC_SDC) $(SCAN_STITCH) $(SCAN_REPORT) -- $(OPENROAD) flow/global_place.tcl
+
+place: gpl
+	@$(STAGE) 3_place $(BUILD)/3_place.odb $(STAMPS)/3_gpl.sum flow/setup.tcl flow/place.tcl $(FUNC_SDC) \
+		-- $(OPENROAD) flow/place.tcl
+
+picture: place
+	@$(STAGE) picture $(BUILD)/3_place.png $(STAMPS)/3_place.sum flow/picture.py \
+		-- openroad -no_init -exit -python flow/picture.py
+
+clean:
+	rm -rf $(BUILD)

@@ -1,0 +1,36 @@
+# Global placement
+
+source [file join [file dirname [info script]] setup.tcl]
+read_stage 2_regions.odb
+
+# Replace synthesis buffers with port buffers, then place for timing
+remove_buffers
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
+global_placement -timing_driven -routability_driven -density 0.60
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+# Repair slew, capacitance and fanout
+repair_design
+join_regions
+
+# Stitch the scan chains by location
+if {[info exists ::env(SCAN_STITCH)] && $::env(SCAN_STITCH) ne ""} {
+    puts "scan stitch: $::env(SCAN_STITCH)"
+    set ::scan_chain_file $build_dir/reports/scan_chains.txt
+    file mkdir $build_dir/reports
+    source $::env(SCAN_STITCH)
+} else {
+    puts "scan stitch: skipped, no script"
+}
+
+# Repair the chains' nets
+repair_design
+join_regions
+estimate_parasitics -placement
+report_regions
+report_worst_slack -max
+report_worst_slack -min
+
+write_stage 3_gpl
