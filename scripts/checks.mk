@@ -1,0 +1,50 @@
+# Project checks beyond sign-off
+
+CHECK_FLOW ?= $(CURDIR)/build/flow
+CHECK_BUILD ?= $(CURDIR)/build/checks
+# The detailed placement where it is built, else the global one that CI builds
+CHECK_PLACED_ODB ?= $(firstword $(wildcard $(CHECK_FLOW)/3_place.odb) $(CHECK_FLOW)/3_gpl.odb)
+CHECK_FLOORPLAN_ODB ?= $(CHECK_FLOW)/2_macros.odb
+CHECK_SYNTH_NETLIST ?= $(CHECK_FLOW)/1_synth.v
+
+# The final database and netlist once routed, the placed database until then
+CHECK_FINAL_ODB ?= $(firstword $(wildcard $(CHECK_FLOW)/6_final.odb) $(CHECK_PLACED_ODB))
+CHECK_FINAL_NETLIST ?= $(if $(wildcard $(CHECK_FLOW)/6_final.odb),$(CHECK_FLOW)/6_final.v)
+CHECK_SHIFT_NETLIST := $(or $(CHECK_FINAL_NETLIST),$(CHECK_BUILD)/scan_shift/real/netlist.v)
+
+.PHONY: check-floorplan check-targets check-scan-shift check-four-state
+
+check-floorplan:
+	PLACED_ODB=$(CHECK_PLACED_ODB) FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) CHECKS_DIR=$(CHECK_BUILD)/floorplan \
+		scripts/check_floorplan.sh
+
+check-targets:
+	TARGET_ODB=$(CHECK_FINAL_ODB) FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) CHECKS_DIR=$(CHECK_BUILD)/targets \
+		scripts/check_targets.sh
+
+# Shift through every chain, then through a copy of the netlist with chain 7 cut
+check-scan-shift:
+	@status=0; \
+	scripts/scan_shift_sim.sh $(CHECK_FINAL_ODB) "$(CHECK_FINAL_NETLIST)" $(CHECK_BUILD)/scan_shift/real || status=1; \
+	python3 scripts/break_chain.py $(CHECK_SHIFT_NETLIST) $(CHECK_BUILD)/scan_shift/real/scan_chains.txt \
+		$(CHECK_BUILD)/scan_shift/broken.v 7 100 \
+	&& scripts/expect_failure.sh broken-chain '^scan_shift: chain +7,.*FAIL$$' $(CHECK_BUILD)/scan_shift/broken.log \
+		scripts/scan_shift_sim.sh $(CHECK_FINAL_ODB) $(CHECK_BUILD)/scan_shift/broken.v $(CHECK_BUILD)/scan_shift/broken \
+	|| status=1; \
+	rm -f $(CHECK_BUILD)/scan_shift/broken.v; \
+	exit $$status
+
+# Simulate each netlist from reset, then a copy of the synthesized one with rst_fab_n cut
+check-four-state:
+	@status=0; \
+	for netlist in $(CHECK_SYNTH_NETLIST) $(CHECK_FINAL_NETLIST); do \
+		scripts/four_state_sim.sh $$netlist $(CHECK_BUILD)/four_state/$$(basename $$netlist .v) || status=1; \
+	done; \
+	mkdir -p $(CHECK_BUILD)/four_state; \
+	sed -e "s/\.\([A-Za-z_]*\)(rst_fab_n)/.\1(1'bz)/g" $(CHECK_SYNTH_NETLIST) > $(CHECK_BUILD)/four_state/reset_cut.v; \
+	grep -q "(1'bz)" $(CHECK_BUILD)/four_state/reset_cut.v \
+	&& scripts/expect_failure.sh reset-cut '^four_state: FAIL, control outputs unknown' \
+		$(CHECK_BUILD)/four_state/reset_cut.log scripts/four_state_sim.sh $(CHECK_BUILD)/four_state/reset_cut.v \
+	|| status=1; \
+	rm -f $(CHECK_BUILD)/four_state/reset_cut.v; \
+	exit $$status
