@@ -58,11 +58,11 @@ regions: pdn
 		-- $(OPENROAD) flow/regions.tcl
 
 gpl: regions
-	@$(STAGE) 3_gpl $(BUILD)/3_gpl.odb $(STAMPS)/2_regions.sum flow/setup.tcl flow/global_place.tcl \
+	@$(STAGE) 3_gpl $(BUILD)/3_gpl.odb $(STAMPS)/2_regions.sum flow/setup.tcl flow/global_place.tcl flow/stage_checks.tcl \
 		$(FUNC_SDC) $(SCAN_STITCH) $(SCAN_REPORT) -- $(OPENROAD) flow/global_place.tcl
 
 place: gpl
-	@$(STAGE) 3_place $(BUILD)/3_place.odb $(STAMPS)/3_gpl.sum flow/setup.tcl flow/place.tcl $(FUNC_SDC) \
+	@$(STAGE) 3_place $(BUILD)/3_place.odb $(STAMPS)/3_gpl.sum flow/setup.tcl flow/place.tcl flow/stage_checks.tcl $(FUNC_SDC) \
 		-- $(OPENROAD) flow/place.tcl
 
 picture: place
@@ -71,3 +71,28 @@ picture: place
 
 clean:
 	rm -rf $(BUILD)
+
+# Back end and the project's own checks
+include flow/backend.mk
+include scripts/checks.mk
+
+SIGNOFF := signoff run signoff/hoylake_acq.toml -j 8
+
+.PHONY: ci model-test signoff
+
+# Reference model self-test
+model-test:
+	python3 model/test_model.py
+
+# Continuous integration: function checks, the flow through global placement,
+# the early sign-off of its constraints and taps, and the floorplan targets
+ci: model-test
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci
+	$(MAKE) gpl
+	$(SIGNOFF) --early $(BUILD)/3_gpl.odb --out build/signoff/early
+	$(MAKE) check-floorplan
+
+# Every level from a clean checkout to GDS, then sign-off and the own checks
+signoff: views
+	$(SIGNOFF)
+	$(MAKE) check-targets check-scan-shift check-four-state

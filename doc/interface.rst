@@ -85,11 +85,13 @@ What a reset of one domain does
   whose ``ahb_hready`` follows it starts no transfer then. A transfer whose
   address phase is sampled in the first cycle after the reset ends is
   performed normally.
-* A transfer that is taken while the fabric logic is in reset (only
-  possible when ``ahb_hready`` comes from another slave), or that is still
-  in its data phase when the reset begins, is lost. It completes with OKAY
-  after the reset, has no effect, and a read returns 0. The slave keeps no
-  state across its own reset, so it cannot answer such a transfer.
+* A transfer taken at the last ``clk_fab`` edge of the fabric reset (only
+  possible when ``ahb_hready`` comes from another slave) is held with
+  ``ahb_hreadyout`` low and performed once the logic is out of reset.
+* A transfer taken at an earlier edge of the reset, or still in its data
+  phase when the reset begins, is lost. It completes with OKAY after the
+  reset, has no effect, and a read returns 0. The slave keeps no state
+  across its own reset, so it cannot answer such a transfer.
 
 Both together behave as each alone, and the block ends idle with every
 register at its reset value.

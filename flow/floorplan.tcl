@@ -10,6 +10,14 @@ read_verilog $::env(NETLIST)
 link_design hoylake_acq
 read_constraints
 
+# Swap flops for scan flops, so that the core is sized with them
+if {[info exists ::env(SCAN_REPLACE)] && $::env(SCAN_REPLACE) ne ""} {
+    puts "scan replace: $::env(SCAN_REPLACE)"
+    source $::env(SCAN_REPLACE)
+} else {
+    puts "scan replace: skipped, no script"
+}
+
 # Add up cell and macro area
 lassign [netlist_area] cell_count cell_area macro_area
 puts [format "netlist: %d cells, %.1f um2 of cells, %.1f um2 of macros" $cell_count $cell_area $macro_area]
@@ -41,13 +49,5 @@ puts [format "utilization at the floorplan: %.1f%% (cells %.1f%% of the area lef
 # Spread tie cells
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIELOx1_ASAP7_75t_L/L] 0]
 repair_tie_fanout -separation 0 [lindex [get_lib_pins */TIEHIx1_ASAP7_75t_L/H] 0]
-
-# Swap flops for scan flops
-if {[info exists ::env(SCAN_REPLACE)] && $::env(SCAN_REPLACE) ne ""} {
-    puts "scan replace: $::env(SCAN_REPLACE)"
-    source $::env(SCAN_REPLACE)
-} else {
-    puts "scan replace: skipped, no script"
-}
 
 write_stage 2_floorplan

@@ -3,6 +3,9 @@
 source [file join [file dirname [info script]] setup.tcl]
 read_stage 2_regions.odb
 
+# Keep signals on M2 to M7, so that the placer's congestion estimate matches the router
+set_routing_layers -signal M2-M7 -clock M4-M7
+
 # Replace synthesis buffers with port buffers, then place for timing
 remove_buffers
 buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
@@ -32,5 +35,10 @@ estimate_parasitics -placement
 report_regions
 report_worst_slack -max
 report_worst_slack -min
+
+# Tie the new buffers to the supplies, then stop on gaps in constraints, macros or supplies
+global_connect
+source [file join [file dirname [info script]] stage_checks.tcl]
+check_stage [list $func_sdc]
 
 write_stage 3_gpl

@@ -11,15 +11,37 @@ repair_timing -hold -hold_margin 5 -max_buffer_percent 10
 set_dont_use $hold_cells
 join_regions
 
-# Legalize
-detailed_placement -max_displacement {50 45}
+# Tie the new buffers to the supplies
+global_connect
+
+# Release the fences, then legalize. The legalizer's own fence handling tore
+# the arrays apart (a hole in the pilot array, wire length up 184%), while the
+# arrays already stand in their regions from global placement. Each array
+# stays a group, with its region's box as a property, for the reports.
+set block [ord::get_db_block]
+foreach region [$block getRegions] {
+    set name [$region getName]
+    set fenced [lindex [$region getGroups] 0]
+    set box [[odb::dbStringProperty_find $fenced box] getValue]
+    set members [$fenced getInsts]
+    foreach inst $members {
+        $fenced removeInst $inst
+    }
+    odb::dbGroup_destroy $fenced
+    odb::dbRegion_destroy $region
+    set group [odb::dbGroup_create $block $name]
+    odb::dbStringProperty_create $group box $box
+    foreach inst $members {
+        $group addInst $inst
+    }
+}
+detailed_placement
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement
 
 # Cells, area and regions
 lassign [netlist_area] cell_count cell_area macro_area tap_area
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
@@ -48,6 +70,7 @@ foreach clock {CLK_CORE CLK_FAB} {
 # Worst paths
 set report $build_dir/reports/3_place_timing.txt
 file mkdir [file dirname $report]
+file delete $report
 foreach clock {CLK_CORE CLK_FAB} {
     report_checks -path_delay max -corner slow -path_group $clock -group_path_count 5 \
         -fields {fanout cap slew} -format full_clock_expanded >> $report
@@ -57,4 +80,8 @@ report_checks -path_delay min -corner fast -group_path_count 5 -fields {fanout c
 puts "wrote $report"
 
 write_def $build_dir/3_place.def
+# Stop on gaps in constraints, macros or supplies
+source [file join [file dirname [info script]] stage_checks.tcl]
+check_stage [list $func_sdc]
+
 write_stage 3_place

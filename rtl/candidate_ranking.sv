@@ -86,8 +86,15 @@ module candidate_ranking (
             listed <= '0;
         end else if (commit && best_found) begin
             candidate_count <= candidate_count + 4'd1;
-            candidate_list[3*candidate_count[2:0] +: 3] <= best_profile;
             listed[best_profile] <= 1'b1;
+
+            // Write the entry by a constant index. A variable part-select came out of
+            // the netlist conversion as a negative offset, which one simulator misreads.
+            for (int entry = 0; entry < 8; entry++) begin
+                if (candidate_count[2:0] == 3'(entry)) begin
+                    candidate_list[3*entry +: 3] <= best_profile;
+                end
+            end
         end
     end
 

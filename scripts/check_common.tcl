@@ -71,7 +71,9 @@ proc open_placed {odb} {
     }
 }
 
-# Cells, taps and macros over the core, from another database
+# Standard cells and macros over the core, from another database
+# Taps and end caps are counted apart and left out of the figure, as the
+# floorplan sizes the core from the netlist's cells and macros.
 proc floorplan_utilization {odb} {
     if {![file exists $odb]} {
         error "no database $odb"
@@ -90,7 +92,7 @@ proc floorplan_utilization {odb} {
     set core [$block getCoreArea]
     set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
     odb::dbDatabase_destroy $db
-    set used [expr {[dict get $areas cells] + [dict get $areas taps] + [dict get $areas macros]}]
+    set used [expr {[dict get $areas cells] + [dict get $areas macros]}]
     return [list [expr {100 * $used / $core_area}] {*}[dict values $areas] $core_area]
 }
 

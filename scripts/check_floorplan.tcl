@@ -28,8 +28,8 @@ check utilization {
     puts "check_floorplan: floorplan database $floorplan_odb"
     lassign [floorplan_utilization $floorplan_odb] percent cells taps macros area
     report utilization [expr {abs($percent - 53.0) <= 1.0}] [format \
-        "%.2f%% (cells %.1f, taps %.1f, macros %.1f um2 over %.1f um2 of core, 53%% within 1 point)" \
-        $percent $cells $taps $macros $area]
+        "%.2f%% (cells %.1f and macros %.1f um2 over %.1f um2 of core, taps %.1f um2 aside, 53%% within 1 point)" \
+        $percent $cells $macros $area $taps]
 }
 
 # Macros by path, and their boxes in microns

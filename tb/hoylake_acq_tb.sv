@@ -276,8 +276,13 @@ module hoylake_acq_tb;
         return address >= REG_WINDOW && address <= 12'h0B8 && address[3:2] != 2'b11;
     endfunction
 
+    // Keep calls of these helpers out of the right side of || and && in a return or an
+    // assignment. Verilator 5.046 with --coverage-line crashes on that form when the caller
+    // runs in a loop, so each test is a separate return.
     function automatic bit is_config(input logic [11:0] address);
-        return (address >= REG_FRAMES && address <= REG_TIMEOUTS) || is_profile(address);
+        if (address >= REG_FRAMES && address <= REG_TIMEOUTS)
+            return 1;
+        return is_profile(address);
     endfunction
 
     function automatic bit is_core_side(input logic [11:0] address);
@@ -291,15 +296,23 @@ module hoylake_acq_tb;
     function automatic bit is_mapped(input logic [11:0] address);
         if (address[1:0] != 0)
             return 0;
-        return address <= REG_IRQ_ENABLE || is_config(address) || is_core_side(address) || is_template(address);
+        if (address <= REG_IRQ_ENABLE || is_config(address))
+            return 1;
+        if (is_core_side(address))
+            return 1;
+        return is_template(address);
     endfunction
 
     function automatic bit is_read_only(input logic [11:0] address);
-        return address == REG_ID || address == REG_HWCFG || address == REG_STATUS || is_core_side(address);
+        if (address == REG_ID || address == REG_HWCFG || address == REG_STATUS)
+            return 1;
+        return is_core_side(address);
     endfunction
 
     function automatic bit is_read_write(input logic [11:0] address);
-        return address == REG_IRQ_ENABLE || is_config(address);
+        if (address == REG_IRQ_ENABLE)
+            return 1;
+        return is_config(address);
     endfunction
 
     function automatic logic [31:0] field_mask(input logic [11:0] address);
@@ -1238,6 +1251,10 @@ module hoylake_acq_tb;
         acknowledge_done = acknowledge_calls;
     end
 
+    // marker beat and frame start delay of the next case, 0 for the usual timing
+    int case_marker_beat = 0;
+    int case_start_delay = 0;
+
     // One acquisition of the loaded case, from programming to the result.
     task automatic do_run_case(input string name, input int gaps, input bit pokes, input bit by_irq, input bit aligned);
         bit ready;
@@ -1254,6 +1271,14 @@ module hoylake_acq_tb;
         void'(bus_write(REG_IRQ_ENABLE, 32'hF));
         bus_go();
         clear_interrupts();
+
+        // A marker on beat k starts the pilot capture at symbol 4k of the frame. The lane sums
+        // move to offset d - 4k modulo 2048 and the peak keeps its metric, order and quadrants.
+        if (case_marker_beat != 0) begin
+            symbols.marker_beat = case_marker_beat;
+            case_expect[1][13:3] = case_expect[1][13:3] - 11'(4 * case_marker_beat);
+            note($sformatf("case %s: markers on beat %0d, expected HANDOVER %08h", name, case_marker_beat, case_expect[1]));
+        end
 
         spectrum.starts_allowed = -1;
         symbols.markers_allowed = -1;
@@ -1274,6 +1299,15 @@ module hoylake_acq_tb;
         note($sformatf("case %s: START", name));
         start_acquisition();
 
+        // Whether the capture takes a frame start at the very start of its wait or the next
+        // one, the frame it captures must give the case's results.
+        if (case_start_delay > 0) begin
+            spectrum.start_at = start_done_cycle + case_start_delay;
+            check(core_cycle + 1 < spectrum.start_at,
+                  $sformatf("bench: frame start planned at %0d, after cycle %0d has passed", spectrum.start_at, core_cycle));
+            note($sformatf("case %s: frame start %0d cycles after the START write", name, case_start_delay));
+        end
+
         if (pokes) begin
             wait_until(start_done_cycle + 3000);
             busy_pokes("the correlation");
@@ -1289,6 +1323,7 @@ module hoylake_acq_tb;
         note($sformatf("case %s: ended", name));
         check_case_results(1);
         acknowledge(outcome == OUTCOME_LOCKED ? IRQ_LOCKED : IRQ_FAILED);
+        symbols.marker_beat = 0;
     endtask
 
     int run_case_calls = 0;

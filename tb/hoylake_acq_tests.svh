@@ -542,8 +542,13 @@
     task automatic test_failures();
         note("no profile passes its peak threshold");
         run_case("fail_no_candidate", 0, 1, 1, 0);
-        note("candidates listed, no pilot passes");
+
+        // This build's spectrum engine begins to wait 7 cycles after the START write ends. The case
+        // has a single attempt, so its results come from the frame that this capture took.
+        note("candidates listed, no pilot passes; a frame start as the capture begins to wait");
+        case_start_delay = 7;
         run_case("fail_weak_pilot", 0, 1, 0, 0);
+        case_start_delay = 0;
     endtask
 
     // ------------------------------------------------------------------
@@ -556,6 +561,8 @@
         logic [31:0] value;
         longint first;
         logic [31:0] locked_result;
+        longint marker;
+        longint nominal;
 
         prepare_case("r1_power", ready);
         if (!ready)
@@ -624,11 +631,50 @@
         case_expect[0] = locked_result;
         acknowledge(IRQ_LOCKED);
 
+        // The handover wait has the marker timeout of the capture wait. Its failure keeps the
+        // peak search and pilot results and issues no strobe. The pilot search may end up to
+        // 1000 cycles after its 32,768 products, as the handover sweep also allows.
+        phase = "handover marker withheld";
+        note("pilot found, the next marker withheld, marker timeout 4096 cycles");
+        void'(bus_write(REG_TIMEOUTS, 32'h0040_0400));
+        void'(bus_write(REG_RETRIES, 0));
+        bus_go();
+        clear_interrupts();
+        spectrum.starts_allowed = 0;
+        symbols.markers_allowed = 0;
+        handover.allowed = 0;
+        start_acquisition();
+        core_ticks(20);
+        spectrum.starts_allowed = -1;
+        next_frame_start(first);
+        wait_until(passes_end(first) + 1500);
+        release_one_marker(marker);
+        wait_idle(case_cycle_bound(), 1, ended);
+        void'(bus_read_expect(REG_RESULT, 32'h0000_0142, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_HANDOVER, case_expect[1], 32'hFFFF_FFFF));
+        for (int i = 2; i < 20; i++)
+            void'(bus_read_expect(result_address(i), case_expect[i], 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_SEARCH_CYCLES, 32'd32768, 32'hFFFF_FFFF));
+        n = bus_read_any(REG_ACQ_CYCLES);
+        void'(bus_read_expect(REG_IRQ_STATUS, IRQ_FAILED, 32'hFFFF_FFFF));
+        bus_go();
+        value = bus_data(n);
+        nominal = marker - start_done_cycle + 512 + 32768 * expected_searches() + 4096;
+        note($sformatf("handover marker withheld: failed with cause 4 after %0d cycles, about %0d expected", value, nominal));
+        check(value + 16 >= nominal && value <= nominal + 1000,
+              $sformatf("ACQ_CYCLES %0d for a 4096-cycle handover marker timeout, about %0d expected", value, nominal));
+        symbols.markers_allowed = -1;
+        core_ticks(2000);
+        acknowledge(IRQ_FAILED);
+
         phase = "frame start withheld later";
         prepare_case("workload_f3", ready);
         if (!ready)
             return;
-        note($sformatf("%0d frames, only the first frame start sent, frame timeout 256 cycles", case_frames));
+        // FRAMES above 64 acts as 64, so the attempt must wait for a second frame like the case's own
+        // three. Counting all 64 frames would take over four million cycles.
+        note("FRAMES 127, only the first frame start sent, frame timeout 256 cycles");
+        void'(bus_write(REG_FRAMES, 32'h7F));
         void'(bus_write(REG_TIMEOUTS, 32'h0400_0004));
         void'(bus_write(REG_RETRIES, 0));
         bus_go();
@@ -659,6 +705,59 @@
     // ------------------------------------------------------------------
     // abort in every phase
 
+    // Set each peak threshold to the case's PEAK_METRIC, so that every enabled profile passes by
+    // the least margin, except the one of the given rank, which misses by one. The candidate list
+    // then follows from the metrics: a profile passes when its peak >= 16 * threshold, which is
+    // PEAK_METRIC >= threshold, and the list runs from the largest peak down. Returns 0 when two
+    // enabled profiles share a metric, since their order then depends on the low peak bits.
+    logic [31:0] trial_threshold [8];
+
+    function automatic bit plan_thresholds(input int failing_rank, output logic [31:0] list);
+        bit enabled [8];
+        int order [$];
+        int count;
+        logic [31:0] window;
+
+        for (int p = 0; p < 8; p++) begin
+            window = 0;
+            for (int i = 0; i < case_write_count; i++)
+                if (case_writes[i][43:32] == REG_WINDOW + 12'(16 * p))
+                    window = case_writes[i][31:0];
+            enabled[p] = window[31] && window[6:0] <= window[14:8];
+        end
+        for (int p = 0; p < 8; p++) begin
+            int place;
+            if (!enabled[p])
+                continue;
+            place = 0;
+            while (place < order.size() && case_expect[4 + order[place]] >= case_expect[4 + p]) begin
+                if (case_expect[4 + order[place]] == case_expect[4 + p])
+                    return 0;
+                place++;
+            end
+            order.insert(place, p);
+        end
+
+        list = 0;
+        count = 0;
+        for (int rank = 0; rank < order.size(); rank++) begin
+            int p;
+            p = order[rank];
+            if (rank == failing_rank) begin
+                trial_threshold[p] = case_expect[4 + p] + 1;
+            end else begin
+                trial_threshold[p] = case_expect[4 + p];
+                list[3 * count +: 3] = 3'(p);
+                count++;
+            end
+        end
+        for (int p = 0; p < 8; p++)
+            if (!enabled[p])
+                trial_threshold[p] = 0;
+        list[27:24] = 4'(count);
+        return 1;
+    endfunction
+
     task automatic abort_phase(input int which, input string where);
         longint first;
         longint marker;
@@ -666,6 +765,19 @@
         int searches;
 
         phase = {"abort in ", where};
+        if (which == 4) begin
+            logic [31:0] list;
+            if (plan_thresholds(3, list)) begin
+                for (int p = 0; p < 8; p++)
+                    void'(bus_write(REG_PEAK_THRESHOLD + 12'(16 * p), trial_threshold[p]));
+                bus_go();
+                case_expect[2] = list;
+                note($sformatf("peak thresholds at the metrics, the fourth strongest profile missing by one: CANDIDATES %08h expected",
+                               list));
+            end else begin
+                fail("bench: the case has equal peak metrics, so no threshold trial");
+            end
+        end
         clear_interrupts();
         spectrum.starts_allowed = 0;
         symbols.markers_allowed = 0;
@@ -708,6 +820,11 @@
             void'(bus_read_expect(REG_PILOT_PEAK, case_expect[3], 32'hFFFF_FFFF));
         bus_go();
         acknowledge(IRQ_ABORTED);
+        if (which == 4) begin
+            bit ready;
+            prepare_case(case_name, ready);
+            phase = {"abort in ", where};
+        end
         if (which == 6) begin
             symbols.markers_allowed = -1;
             core_ticks(3000);
@@ -1555,8 +1672,10 @@
         check_fabric_registers(1);
         check_core_registers_clear();
         acknowledge(IRQ_CORE_RESET);
-        note("a full acquisition after the core reset");
+        note("a full acquisition after the core reset, markers on beat 1");
+        case_marker_beat = 1;
         run_case("r1_power", 0, 0, 1, 0);
+        case_marker_beat = 0;
 
         probe_setup();
         core_reset_in_traffic();
@@ -1736,6 +1855,9 @@
         probe("both resets");
         reset_sweep(2, -8, 2, 2);
 
-        note("a full acquisition after the resets");
-        run_case("r1_power", 0, 0, 1, 0);
+        // The seed picks the case and an odd marker beat, to move the pilot peak to other lanes.
+        case_marker_beat = seed % 2 == 1 ? seed % 512 : (seed + 1) % 512;
+        note($sformatf("a full acquisition after the resets, markers on beat %0d", case_marker_beat));
+        run_case(seed % 3 == 0 ? "r2_same_rate" : seed % 3 == 1 ? "r3_quadrants" : "shifts", 0, 0, 1, 0);
+        case_marker_beat = 0;
     endtask

@@ -17,6 +17,7 @@ module spectrum_tap (
     int          starts_allowed;
     int          stray_frames;
     int          gap_once;
+    longint      start_at;
     int unsigned random_state;
 
     // observations
@@ -32,6 +33,7 @@ module spectrum_tap (
         starts_allowed = -1;
         stray_frames = 0;
         gap_once = 0;
+        start_at = 0;
         random_state = 32'h1234_5678;
         beat = 0;
         starts_sent = 0;
@@ -72,6 +74,10 @@ module spectrum_tap (
             if (noise)
                 fft_data = {6{next_random()}};
         end else begin
+            if (start_at > 0 && cycle + 1 == start_at) begin
+                beat = 0;
+                start_at = 0;
+            end
             fft_valid = 1;
             fft_data = frame[beat];
             fft_frame_start = 0;

@@ -15,6 +15,7 @@ module symbol_tap (
     int          gap_per_256;
     bit          noise;
     int          markers_allowed;
+    int          marker_beat;
     int          gap_once;
     int unsigned random_state;
 
@@ -29,6 +30,7 @@ module symbol_tap (
         gap_per_256 = 0;
         noise = 0;
         markers_allowed = -1;
+        marker_beat = 0;
         gap_once = 0;
         random_state = 32'h8765_4321;
         beat = 0;
@@ -73,7 +75,7 @@ module symbol_tap (
             eq_symbol_valid = 1;
             eq_symbol_data = frame[beat];
             eq_symbol_marker = 0;
-            if (beat == 0 && markers_allowed != 0) begin
+            if (beat == marker_beat && markers_allowed != 0) begin
                 eq_symbol_marker = 1;
                 if (markers_allowed > 0)
                     markers_allowed--;
