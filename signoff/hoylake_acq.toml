@@ -45,3 +45,24 @@ reason = "scan flops, chains and lockup latches are added by the flow after synt
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch holds the last bit of one clock's chain segment for the next clock's first flop in shift"
+
+# Coverage exclusions
+[[coverage.exclude]]
+module = "acquisition_sequencer"
+text = ["default: begin"]
+reason = "the state register is reset to IDLE and every arm of the case moves it to a named state, so the four unused codes of the 4-bit state never occur"
+
+[[coverage.exclude]]
+module = "spectrum_engine"
+text = ["default: begin"]
+reason = "the engine state is forced to IDLE while the unit is in reset and every arm of the case moves it to a named state, so the three unused codes of the 3-bit state never occur"
+
+[[coverage.exclude]]
+module = "fabric_registers"
+text = ["default: begin"]
+reason = "the slave answers the unnamed fourth word of each profile (0x04C + 16p) with ERROR, so no write to it commits"
+
+[[coverage.exclude]]
+module = "band_accumulator"
+text = ["assign saturated = accumulated[32]"]
+reason = "a band power is at most 2**25 and an attempt accumulates at most 64 frames, so a sum never exceeds 2**31 and bit 32 is never set"
