@@ -12,3 +12,4 @@ design, and use the interface page when you program or verify the block.
    interface
    design_review
    integration
+   verification

@@ -17,6 +17,7 @@ COLORS = {
     "tap": (205, 205, 205),
     "correlation": (59, 111, 182),
     "pilot": (58, 154, 91),
+    "equalizer": (190, 60, 150),
     "macro": (70, 74, 82),
     "macro_pins": (214, 64, 64),
     "text": (20, 20, 20),
@@ -82,6 +83,7 @@ GLYPHS = {
     "W": "10001 10001 10001 10101 10101 10101 01010",
     "X": "10001 10001 01010 00100 01010 10001 10001",
     "Y": "10001 10001 01010 00100 00100 00100 00100",
+    "Z": "11111 00001 00010 00100 01000 10000 11111",
 }
 
 
@@ -161,17 +163,21 @@ for inst in block.getInsts():
         color = COLORS["cell"]
     fill(microns(inst.getBBox()), color)
 
-# Regions and their densities
+# Regions, from each array group's box, with their densities
 print("drawing regions")
-for region in block.getRegions():
-    box = microns(region.getBoundaries()[0])
-    cells = region.getGroups()[0].getInsts()
+for group in block.getGroups():
+    box = odb.dbStringProperty.find(group, "box")
+    if box is None:
+        continue
+    box = [int(value) / dbu for value in box.getValue().split()]
+    cells = [cell for cell in group.getInsts()
+             if box[0] <= cell.getLocation()[0] / dbu < box[2] and box[1] <= cell.getLocation()[1] / dbu < box[3]]
     area = sum(cell.getMaster().getWidth() * cell.getMaster().getHeight() for cell in cells) / dbu / dbu
     density = 100 * area / ((box[2] - box[0]) * (box[3] - box[1]))
-    outline(box, COLORS[region.getName()])
-    label = f"{region.getName().upper()} {density:.0f}%"
+    outline(box, COLORS[group.getName()])
+    label = f"{group.getName().upper()} {density:.0f}%"
     text(image, int(box[0] * SCALE) + 4, int((die_height - box[1]) * SCALE) - 12, label, COLORS["text"])
-    print(f"region {region.getName()}: {len(cells)} cells, density {density:.1f}%")
+    print(f"region {group.getName()}: {len(cells)} cells, density {density:.1f}%")
 
 # Macros, with their pin edge in red
 print("drawing macros")
@@ -200,7 +206,8 @@ for bterm in block.getBTerms():
 print("drawing legend")
 x = 6
 y = height + 10
-for label, color in [("CORRELATION", COLORS["correlation"]), ("PILOT", COLORS["pilot"]), ("OTHER", COLORS["cell"]),
+for label, color in [("CORRELATION", COLORS["correlation"]), ("PILOT", COLORS["pilot"]),
+                     ("EQ PORT FLOPS", COLORS["equalizer"]), ("OTHER", COLORS["cell"]),
                      ("MACRO", COLORS["macro"]), ("PIN EDGE", COLORS["macro_pins"]), ("FFT", PIN_COLORS[0][1]),
                      ("EQ", PIN_COLORS[1][1]), ("CLK RST", PIN_COLORS[2][1]), ("AHB IRQ", PIN_COLORS[4][1]),
                      ("SCAN", PIN_COLORS[6][1])]:

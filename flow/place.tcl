@@ -49,6 +49,13 @@ puts [format "placed: %d cells, %.1f um2 of cells, %.1f um2 of taps, utilization
     $cell_area $tap_area [expr {100 * ($cell_area + $tap_area + $macro_area) / $core_area}]]
 report_regions
 
+# Measure how far the equalizer's port flops stand from the north edge
+set farthest 0.0
+foreach inst [[$block findGroup equalizer] getInsts] {
+    set farthest [expr {max($farthest, double([[$block getDieArea] yMax] - [lindex [$inst getLocation] 1]) / $dbu)}]
+}
+puts [format "equalizer port flops: at most %.2f um below the north edge" $farthest]
+
 # Slack by clock at each corner
 proc clock_slack {clock corner delay} {
     set worst [get_property [lindex [find_timing_paths -path_group $clock -path_delay $delay -scenes $corner] 0] slack]

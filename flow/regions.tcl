@@ -14,7 +14,7 @@ proc macro_box {path} {
     return [$inst getBBox]
 }
 
-# Each region is its channel and the south band under it, up to the band's top
+# Take each channel and the south band under it, up to the band's top
 set band_top [[macro_box spectrum/accumulators/accumulator_0/macro] yMax]
 set boxes [dict create \
     correlation [list [[macro_box spectrum/store/copy_a_x_macro/macro] xMax] [$core yMin] \
@@ -22,13 +22,31 @@ set boxes [dict create \
     pilot [list [[macro_box pilot/store_x/macro] xMax] [$core yMin] \
         [[macro_box pilot/store_y/macro] xMin] $band_top]]
 
+# Hold the equalizer's port flops within 10 um of their pins, in a strip
+# along the north edge over the pilot pair
+set strip_height 6.48
+dict set boxes equalizer [list [[macro_box pilot/store_x/macro] xMin] \
+    [expr {[$core yMax] - round($strip_height * $dbu)}] [[macro_box pilot/store_y/macro] xMax] [$core yMax]]
+set port_flops {}
+foreach cell [concat [get_fanout -from [get_ports {eq_symbol_*}] -endpoints_only -only_cells] \
+                  [get_fanin -to [get_ports {eq_handover_*}] -startpoints_only -only_cells]] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ne "NULL" && [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        lappend port_flops $inst
+    }
+}
+set members [dict create equalizer [lsort -unique $port_flops] \
+    correlation [array_cells [dict get $array_paths correlation]] \
+    pilot [array_cells [dict get $array_paths pilot]]]
+
 # Fence each array's cells into its region
 dict for {name box} $boxes {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
     odb::dbBox_create $region {*}$box
     set group [odb::dbGroup_create $region $name]
-    set cells [array_cells [dict get $array_paths $name]]
+    odb::dbStringProperty_create $group box [join $box]
+    set cells [dict get $members $name]
     if {[llength $cells] == 0} {
         error "no cells match the $name array"
     }

@@ -24,7 +24,7 @@ foreach {corner process} {slow SS fast FF} {
     }
 }
 
-# Physical views, read by the floorplan only
+# List the physical views, which only the floorplan reads
 set lef_files [list $platform_dir/lef/asap7_tech_1x_201209.lef]
 foreach vt {L R SL} {
     lappend lef_files $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
@@ -33,7 +33,7 @@ foreach name $macro_names {
     lappend lef_files $platform_dir/lef/$name.lef
 }
 
-# Cells kept out of repair. The HB delay cells are freed for hold repair only.
+# Keep cells out of repair. The HB delay cells are freed for hold repair only.
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7* DLLx*}
 set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
@@ -59,7 +59,7 @@ proc write_stage {name} {
     puts "wrote $build_dir/$name.odb"
 }
 
-# Array regions, by instance path prefix
+# Define the array regions by instance path prefix
 set array_paths [dict create \
     correlation {spectrum/correlation/ spectrum/store/ spectrum/capture/rounding} \
     pilot {pilot/control/ pilot/window_x/ pilot/window_y/ pilot/template_feed/ pilot/offsets pilot/metric_pipeline/ pilot/peak/}]
@@ -135,19 +135,33 @@ proc join_regions {} {
     }
 }
 
+# Report each array's density in its region. The group keeps the region's box
+# as a property, also once the fence is released.
 proc report_regions {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
-    foreach region [$block getRegions] {
-        set box [lindex [$region getBoundaries] 0]
-        set area [expr {double([$box getDX]) * [$box getDY] / $dbu / $dbu}]
-        set cells [[lindex [$region getGroups] 0] getInsts]
-        puts [format "region %-12s %6d cells, %7.1f um2 in %7.1f um2, density %.1f%%" [$region getName] \
-            [llength $cells] [cell_area $cells] $area [expr {100 * [cell_area $cells] / $area}]]
+    foreach group [$block getGroups] {
+        set property [odb::dbStringProperty_find $group box]
+        if {$property eq "NULL"} {
+            continue
+        }
+        lassign [$property getValue] x0 y0 x1 y1
+        set area [expr {double($x1 - $x0) * ($y1 - $y0) / $dbu / $dbu}]
+        set cells [$group getInsts]
+        set inside {}
+        foreach inst $cells {
+            lassign [$inst getLocation] x y
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+                lappend inside $inst
+            }
+        }
+        puts [format "region %-12s %6d cells (%d inside), %7.1f um2 in %7.1f um2, density %.1f%%" \
+            [$group getName] [llength $cells] [llength $inside] [cell_area $cells] $area \
+            [expr {100 * [cell_area $inside] / $area}]]
     }
 }
 
-# Standard cells, macros and taps of the linked netlist
+# Add up standard cells, macros and taps
 proc netlist_area {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
     set cells 0

@@ -28,6 +28,10 @@ stamps=$FLOW_BUILD/stamps
 logs=$FLOW_BUILD/logs
 mkdir -p "$stamps" "$logs"
 
+# Take the build's lock, so that two runs in one build wait for each other
+exec 9> "$FLOW_BUILD/stage.lock"
+flock 9
+
 # Checksum the inputs' contents and the command. The stage reruns when this
 # differs from the stamp of its last good run, whatever the files' dates.
 sum=$(

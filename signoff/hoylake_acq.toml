@@ -1,6 +1,6 @@
 # Hoylake-ACQ sign-off configuration
 
-include = "signoff/hoylake_acq.limits.toml"
+include = ["signoff/hoylake_acq.limits.toml", "signoff/hoylake_acq.power.toml"]
 design = "design.json"
 patience = 4
 
