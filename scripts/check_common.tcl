@@ -181,13 +181,31 @@ proc trace_chains {file} {
     return [list $problems $lengths $lockups]
 }
 
+# Box of each array region: from its fence while the fence stands, else from
+# the box that the flow keeps on the array's group once the fence is released
+proc region_boxes {} {
+    set block [ord::get_db_block]
+    set boxes {}
+    foreach region [$block getRegions] {
+        set box [lindex [$region getBoundaries] 0]
+        dict set boxes [$region getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach group [$block getGroups] {
+        set property [odb::dbStringProperty_find $group box]
+        if {$property ne "NULL" && ![dict exists $boxes [$group getName]]} {
+            dict set boxes [$group getName] [$property getValue]
+        }
+    }
+    return $boxes
+}
+
 # Cells and taps whose centre lies in each region: {name area cell_area percent}
 proc region_density {} {
     set block [ord::get_db_block]
     set result {}
-    foreach region [$block getRegions] {
-        set box [lindex [$region getBoundaries] 0]
-        set area [expr {[um [$box getDX]] * [um [$box getDY]]}]
+    dict for {name corners} [region_boxes] {
+        lassign $corners x0 y0 x1 y1
+        set area [expr {[um [expr {$x1 - $x0}]] * [um [expr {$y1 - $y0}]]}]
         set cell_area 0.0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
@@ -197,11 +215,11 @@ proc region_density {} {
             set bounds [$inst getBBox]
             set x [expr {([$bounds xMin] + [$bounds xMax]) / 2}]
             set y [expr {([$bounds yMin] + [$bounds yMax]) / 2}]
-            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+            if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
                 set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
             }
         }
-        lappend result [list [$region getName] $area $cell_area [expr {100 * $cell_area / $area}]]
+        lappend result [list $name $area $cell_area [expr {100 * $cell_area / $area}]]
     }
     return $result
 }

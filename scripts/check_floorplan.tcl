@@ -324,9 +324,11 @@ check scan {
 
 # Array region density
 check density {
-    set regions [region_density]
+    set regions [lmap region [region_density] {
+        expr {[dict exists $array_paths [lindex $region 0]] ? $region : [continue]}
+    }]
     if {[llength $regions] != [dict size $array_paths]} {
-        error "[llength $regions] regions, the flow makes [dict size $array_paths]"
+        error "[llength $regions] array regions found, the flow makes [dict size $array_paths]"
     }
     set dense 0
     foreach region $regions {

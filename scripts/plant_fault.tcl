@@ -140,9 +140,15 @@ switch $fault {
     density {
         # Move 1,000 um2 of cells from outside into the middle of the pilot region
         set region [$block findRegion pilot]
-        set box [lindex [$region getBoundaries] 0]
-        set x [expr {([$box xMin] + [$box xMax]) / 2}]
-        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$region ne "NULL"} {
+            set box [lindex [$region getBoundaries] 0]
+            set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        } else {
+            set corners [[odb::dbStringProperty_find [$block findGroup pilot] box] getValue]
+        }
+        lassign $corners x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
         set moved 0.0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]

@@ -1,5 +1,5 @@
-R01: correlation lane count at the first synthesis
-==================================================
+S01: correlation lane count at the first synthesis
+=================================================
 
 The first full-size synthesis of ``hoylake_acq`` was run twice from the same
 RTL, once for each allowed value of ``CORRELATION_LANES``. Both runs used the

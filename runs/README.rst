@@ -1,0 +1,50 @@
+Runs
+====
+
+Each row is one run of the flow at full size. Slack is in ps, at SS for setup
+and FF for hold, with ideal clocks before the tree. Area is standard-cell area
+without taps. A record of each run that decided something is in this folder.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (CLK_CORE)
+     - TNS
+     - Hold WNS
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - S01
+     - ``3886000``
+     - synthesis, 8 and 4 lanes
+     - not timed
+     -
+     -
+     -
+     -
+     - 9,991 and 8,555
+     - ``S01_lane_count.rst``
+   * - P01
+     - ``af547f2``
+     - placement (8-lane netlist)
+     - -89.0
+     - not kept
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - ``P01_P02_placement.rst``
+   * - P02
+     - ``e1ce5dd``
+     - placement (4 lanes)
+     - +70.5
+     - 0
+     - +4.2
+     - not run
+     - not run
+     - 9,045
+     - ``P01_P02_placement.rst``
