@@ -213,7 +213,8 @@ Open items
    * - Item
      - Value
    * - Die and core size, pin positions
-     - to be measured (frozen at RTL freeze)
+     - die 215.244 x 166.320 µm, core 210.924 x 162.000 µm, pins from
+       ``flow/pin_order.txt`` (run P02); frozen at RTL freeze
    * - ``CLK_CORE`` and ``CLK_FAB`` insertion at each corner
      - to be measured
    * - Mean clock arrival at the port registers at each corner
@@ -226,9 +227,11 @@ Open items
    * - Power at the workload
      - to be measured
    * - Chain lengths and lockup latch count
-     - to be measured
-   * - File names of the hand-off views, the chain report and the feed
-       points, and the Makefile target that builds them
-     - to be filled
+     - 32 chains of 296 to 297 flops, 1 lockup latch (run P02); the chain
+       list is ``build/flow/reports/scan_chains.txt``
+   * - File names of the hand-off views and the Makefile target that
+       builds them
+     - ``make views`` writes them under ``build/flow/views/``; the feed
+       points are ``signoff/hoylake_acq.power.toml``
    * - Liberty view for ``shift``
      - to be decided

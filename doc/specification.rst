@@ -835,8 +835,8 @@ SLVT is held under 28% of cells (about 16% expected). Hold buffers stay under
 through little logic and the replay window fans out from four macros to
 every lane, so those paths will draw hold buffers at FF.
 
-Figures to be measured
-----------------------
+Measured figures
+----------------
 
 .. list-table::
    :header-rows: 1
@@ -846,40 +846,40 @@ Figures to be measured
      - Measured
    * - Cells, area after synthesis
      - about 50,000, about 6,500 µm²
-     - to be measured
+     - 68,971 cells, 8,645 µm² at four lanes (run P02)
    * - Core size
      - about 193 x 148 µm
-     - to be measured
+     - 210.9 x 162.0 µm, 52.7% at the floorplan (run P02)
    * - Lane region density after repair
      - at most 65%
-     - to be measured
+     - 36.3% (correlation), 57.0% (pilot) after placement (run P02)
    * - Setup and hold, both modes
      - met at SS with 5% OCV, hold also at TT and FF
-     - to be measured
+     - after placement with ideal clocks: CLK_CORE +70.5 ps, CLK_FAB +202.0 ps, hold +4.2 ps at FF (run P02); not yet routed or extracted
    * - ``CLK_CORE`` insertion, skew
      - at most 350 ps, at most 80 ps
-     - to be measured
+     - not yet measured on a routed tree
    * - ``CLK_FAB`` skew, insertion match
      - at most 80 ps, within 20 ps
-     - to be measured
+     - not yet measured on a routed tree
    * - Scan chain balance
      - within 5%
-     - to be measured
+     - 32 chains of 296 to 297 flops, 1 lockup latch (run P02)
    * - SLVT share
      - at most 28% of cells
-     - to be measured
+     - 23.5% of cells after placement (run P02)
    * - Hold buffers
      - under 8% of standard-cell area
-     - to be measured
+     - 348 after placement, about 0.3% of cell area (run P02); not yet measured after routing
    * - Static IR drop
      - at most 3% per rail
-     - to be measured
+     - not yet run
    * - ``frame_cycles`` x lanes
      - 262,144
-     - to be measured
+     - 65,536 x 4 = 262,144 (bench)
    * - ``search_cycles``
      - 32,768
-     - to be measured
+     - 32,768 (bench)
    * - Marker to strobe
      - 1 to 4 cycles
-     - to be measured
+     - 1 cycle (bench)
