@@ -1,0 +1,72 @@
+# Hoylake-ACQ back end: clock tree, routing, fill, ECO and hand-off views
+
+export SHIFT_SDC ?= $(CURDIR)/constraints/hoylake_acq_shift.sdc
+SUBMAKE := $(MAKE) --no-print-directory $(foreach file,$(MAKEFILE_LIST),-f $(file))
+REPORT := flow/stage_report.tcl
+
+.PHONY: cts grt route final eco views do-cts do-grt do-route do-final do-eco do-views
+
+# Clock tree and post-tree repair in both modes
+cts: place
+	@$(STAGE) 4_cts $(BUILD)/4_cts.odb $(STAMPS)/3_place.sum flow/setup.tcl flow/cts.tcl flow/cts_shift.tcl \
+		$(REPORT) $(FUNC_SDC) $(SHIFT_SDC) -- $(SUBMAKE) do-cts
+
+do-cts:
+	$(OPENROAD) flow/cts.tcl
+	$(OPENROAD) flow/cts_shift.tcl
+	STAGE=4_cts MODE=func $(OPENROAD) $(REPORT)
+	STAGE=4_cts MODE=shift $(OPENROAD) $(REPORT)
+
+# Global routing, judged before detailed routing
+grt: cts
+	@$(STAGE) 5_grt $(BUILD)/5_grt.odb $(STAMPS)/4_cts.sum flow/setup.tcl flow/global_route.tcl \
+		flow/congestion.py $(REPORT) -- $(SUBMAKE) do-grt
+
+do-grt:
+	$(OPENROAD) flow/global_route.tcl
+	openroad -no_init -exit -python flow/congestion.py
+	STAGE=5_grt MODE=func $(OPENROAD) $(REPORT)
+	STAGE=5_grt MODE=shift $(OPENROAD) $(REPORT)
+
+# Detailed routing
+route: grt
+	@$(STAGE) 5_route $(BUILD)/5_route.odb $(STAMPS)/5_grt.sum flow/setup.tcl flow/detail_route.tcl $(REPORT) \
+		-- $(SUBMAKE) do-route
+
+do-route:
+	$(OPENROAD) flow/detail_route.tcl
+	STAGE=5_route MODE=func $(OPENROAD) $(REPORT)
+	STAGE=5_route MODE=shift $(OPENROAD) $(REPORT)
+
+# Fill, final database, GDS and picture
+final: route
+	@$(STAGE) 6_final $(BUILD)/6_final.gds $(STAMPS)/5_route.sum flow/setup.tcl flow/final.tcl \
+		flow/layout_picture.py $(REPORT) -- $(SUBMAKE) do-final
+
+do-final:
+	$(OPENROAD) flow/final.tcl
+	klayout -zz -rd gds=$(FLOW_BUILD)/6_final.gds -rd picture=$(FLOW_BUILD)/6_final.png -r flow/layout_picture.py
+	STAGE=6_final MODE=func $(OPENROAD) $(REPORT)
+	STAGE=6_final MODE=shift $(OPENROAD) $(REPORT)
+
+# Timing ECO on the routed block, functional mode first
+eco: final
+	@$(STAGE) 7_eco $(BUILD)/7_eco.odb $(STAMPS)/6_final.sum flow/setup.tcl flow/eco.tcl $(REPORT) \
+		$(FUNC_SDC) $(SHIFT_SDC) -- $(SUBMAKE) do-eco
+
+do-eco:
+	MODE=func $(OPENROAD) flow/eco.tcl
+	MODE=shift $(OPENROAD) flow/eco.tcl
+	STAGE=7_eco MODE=func $(OPENROAD) $(REPORT)
+	STAGE=7_eco MODE=shift $(OPENROAD) $(REPORT)
+
+# Hand-off views, one session a corner
+views: eco
+	@$(STAGE) views $(BUILD)/views/hoylake_acq_FF.lib $(STAMPS)/7_eco.sum flow/views.tcl $(FUNC_SDC) \
+		$(SHIFT_SDC) -- $(SUBMAKE) do-views
+
+do-views:
+	rm -rf $(BUILD)/views
+	CORNER=SS $(OPENROAD) flow/views.tcl
+	CORNER=TT $(OPENROAD) flow/views.tcl
+	CORNER=FF $(OPENROAD) flow/views.tcl

@@ -1,0 +1,25 @@
+# Detailed routing
+
+source [file join [file dirname [info script]] setup.tcl]
+set ::clock_tree_built 1
+read_stage 5_grt.odb
+if {![grt::have_routes]} {
+    error "5_grt.odb holds no global routes"
+}
+
+# Route on M2 to M7 along the global routes
+set drc_file $build_dir/reports/5_route_drc.rpt
+file mkdir [file dirname $drc_file]
+detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 10 -verbose 1
+
+# Count what the router left
+set violations [drt::detailed_route_num_drvs]
+set file [open $build_dir/reports/5_route_drc_count.txt w]
+puts $file "detailed route: $violations violations"
+close $file
+puts "detailed route: $violations violations"
+if {![design_is_routed]} {
+    error "nets are left unrouted"
+}
+
+write_stage 5_route

@@ -1,0 +1,159 @@
+# Timing ECO on the routed block
+
+source [file join [file dirname [info script]] setup.tcl]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "$project_root/constraints/hoylake_acq_shift.sdc"}]
+set source_stage [dict get {func 6_final shift 7_eco_func} $mode]
+set target_stage [dict get {func 7_eco_func shift 7_eco} $mode]
+set scratch $project_root/build/backend
+file mkdir $scratch
+
+# Read the routed block and the mode's constraints on the built tree
+set ::clock_tree_built 1
+read_db $build_dir/$source_stage.odb
+set block [ord::get_db_block]
+if {$mode eq "func"} {
+    read_constraints
+} else {
+    read_sdc $shift_sdc
+    source $platform_dir/setRC.tcl
+    set_dont_use $dont_use_cells
+}
+set_propagated_clock [all_clocks]
+sta::set_analysis_type_cmd on_chip_variation
+sta::set_recovery_removal_checks_enabled 1
+sta::set_gated_clk_checks_enabled 1
+
+# Extract with the kit's via resistances and read the result at both corners
+proc extract {name} {
+    global platform_dir scratch
+    set tech [ord::get_db_tech]
+    foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
+        [$tech findLayer $layer] setResistance $ohms
+    }
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $scratch/$name.spef
+    foreach corner {slow fast} {
+        read_spef -corner $corner $scratch/$name.spef
+    }
+}
+proc misses {} {
+    set setup [sta::worst_slack_cmd max]
+    set hold [sta::worst_slack_cmd min]
+    set slews [sta::max_slew_violation_count]
+    set caps [sta::max_capacitance_violation_count]
+    puts [format "setup WNS %s ps, hold WNS %s ps, %d slew and %d capacitance violations" \
+        [sta::format_time $setup 1] [sta::format_time $hold 1] $slews $caps]
+    return [list [expr {$setup < 0}] [expr {$hold < 0}] [expr {$slews + $caps > 0}]]
+}
+extract ${target_stage}_before
+puts -nonewline "eco $mode before: "
+lassign [misses] setup_miss hold_miss electrical_miss
+if {$mode eq "shift"} {
+    set setup_miss 0
+}
+
+# Record every cell's master and place, to find what the repair touches
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+if {$setup_miss || $hold_miss || $electrical_miss} {
+    remove_fillers
+    global_route -start_incremental
+
+    # Repair what is missed, hold last and with the delay cells freed
+    if {$electrical_miss} {
+        repair_design
+    }
+    if {$setup_miss} {
+        repair_timing -setup -repair_tns 100 -max_passes 4
+    }
+    if {$hold_miss} {
+        unset_dont_use $hold_cells
+        repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+        set_dont_use $hold_cells
+    }
+
+    # Legalize only the new and changed cells
+    set changed {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
+            if {![$inst isFixed]} {
+                $inst setPlacementStatus LOCKED
+            }
+        } else {
+            lappend changed $inst
+        }
+    }
+    puts "eco $mode: [llength $changed] new or changed cells"
+    join_regions
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus PLACED
+        }
+    }
+
+    # Take the wires off every net of a new, resized or moved cell, and route them again
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    foreach net [dict values $nets] {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    puts "eco $mode: [dict size $nets] nets to route again"
+    global_route -end_incremental
+    detailed_route -output_drc $build_dir/reports/${target_stage}_drc.rpt -bottom_routing_layer M2 \
+        -top_routing_layer M7 -verbose 1
+    puts "eco $mode: [drt::detailed_route_num_drvs] router violations"
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    global_connect
+    check_placement -verbose
+
+    extract ${target_stage}_after
+    puts -nonewline "eco $mode after: "
+    misses
+} else {
+    puts "eco $mode: nothing to repair"
+}
+write_stage $target_stage
+
+# Write the ECO's own DEF, netlist and GDS once both modes are done
+if {$mode eq "shift"} {
+    write_def $build_dir/7_eco.def
+    set physical_only {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+                lappend physical_only [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical_only $build_dir/7_eco.v
+    set cell_gds {}
+    foreach vt {L R SL} {
+        lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+    }
+    set ::env(GDS_ALLOW_EMPTY) {fake.*}
+    exec klayout -zz -rd design_name=hoylake_acq -rd in_def=$build_dir/7_eco.def -rd in_files=[join $cell_gds] \
+        -rd seal_file= -rd out_file=$build_dir/7_eco.gds -rd tech_file=$build_dir/klayout.lyt -rd layer_map= \
+        -r $platform_dir/../../util/def2stream.py >@ stdout 2>@ stderr
+    puts "wrote $build_dir/7_eco.gds"
+}
