@@ -48,3 +48,13 @@ without taps. A record of each run that decided something is in this folder.
      - not run
      - 9,045
      - ``P01_P02_placement.rst``
+   * - C01
+     - ``c1503d7``
+     - clock tree, both modes
+     - +7.8
+     - 0
+     - +8.8
+     - not run
+     - not run
+     - 9,569
+     - ``C01_clock_tree.rst``
