@@ -17,25 +17,32 @@ accumulator pair.
 ## Status
 
 The block is **not signed off**. The RTL, testbench, constraints and the flow
-through placement are complete at full size; the clock tree, routing and the
-whole sign-off run are the open work. Every miss stands in `signoff/pending`
-with its figure.
+through the clock tree are complete at full size. Routing, extraction and the
+whole sign-off run are the open work, and the RTL is not frozen yet. Every
+miss stands in `signoff/pending` with its figure.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
 | Correlation products per frame (frame cycles x lanes) | 262,144 | 65,536 x 4 = 262,144 | bench, commit `dbb7391` |
 | Pilot search cycles | 32,768 | 32,768 | bench, commit `dbb7391` |
 | Frame marker to handover strobe | at most 4 cycles | 1 | bench, commit `dbb7391` |
-| Setup, CLK_CORE at SS, placed | WNS >= 0 | see P03 | P03 |
-| Hold at FF, placed | >= 0 | see P03 | P03 |
-| Utilization at the floorplan | 53% | see P03 | P03 |
-| Scan chains balanced | within 5% | see P03 | P03 |
-| SLVT share of cells | at most 28% | see P03 | P03 |
-| Hold buffers | under 8% of cell area | not measured after routing | open |
-| CLK_CORE insertion and skew | 350 ps, 80 ps | not measured on a routed tree | open |
-| CLK_FAB skew | 80 ps | not measured on a routed tree | open |
-| Static IR drop per rail | 3% | not measured | open |
-| Setup and hold in both modes, SS/TT/FF, extracted | met | not run | open |
+| Setup at SS after the tree, func (placement parasitics) | WNS >= 0 | CLK_CORE +7.8 ps, CLK_FAB +155.5 ps | C01 |
+| Hold at FF after the tree, func and shift | >= 0 | +8.8 ps, +10.0 ps | C01 |
+| Utilization at the floorplan | 53% | 52.7% | P02 |
+| Lane region density | at most 65% | 36.3%, 57.0% | P02 |
+| Scan chains balanced | within 5% | 296 to 297 flops in 32 chains | P02 |
+| SLVT share of cells | at most 28% | 22.3% | C01 |
+| Hold buffers | under 8% of cell area | 3.06% before routing | C01 |
+| CLK_CORE insertion | at most 350 ps | 374.5 ps, missed | C01 |
+| CLK_CORE skew | at most 80 ps | 81.5 ps, missed | C01 |
+| CLK_FAB skew | at most 80 ps | 9.0 ps | C01 |
+| Insertion match of the two trees | within 20 ps | 9.9 ps | C01 |
+| Static IR drop per rail | 3% | not run | open |
+| Setup and hold in both modes, SS/TT/FF, extracted | met | not run (not routed) | open |
+
+The clock and placement figures use placement parasitics and the SRAMs'
+typical-only timing view, so they are estimates until the routed block is
+extracted and signed off.
 
 ## Tools
 
