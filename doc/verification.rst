@@ -41,10 +41,12 @@ bench``. Each run is one ``+test=NAME`` entry of ``design.json``.
      - ABORT in every phase, and a ranking trial with thresholds set at the
        measured peaks
    * - ``review``
-     - START followed back to back by a STATUS read
+     - every RW register read directly after its write, STATUS directly
+       after START, template reads and writes while busy, a second
+       acquisition started while the first one's result is unread, and a
+       core reset alone while busy
    * - ``handover``
-     - ABORT swept across the strobe decision, a result left unread from the
-       previous acquisition, and template reads while busy
+     - ABORT swept across the cycles around the handover marker
    * - ``reset_core``, ``reset_fab``
      - each reset alone in mid-traffic and an access in the first cycle after
        it ends
