@@ -23,7 +23,8 @@ grt: cts
 		flow/congestion.py $(REPORT) -- $(SUBMAKE) do-grt
 
 do-grt:
-	$(OPENROAD) flow/global_route.tcl
+	$(OPENROAD) flow/global_route.tcl || { CONGESTION_STAGE=5_grt_congested \
+		openroad -no_init -exit -python flow/congestion.py; exit 1; }
 	openroad -no_init -exit -python flow/congestion.py
 	STAGE=5_grt MODE=func $(OPENROAD) $(REPORT)
 	STAGE=5_grt MODE=shift $(OPENROAD) $(REPORT)

@@ -37,8 +37,9 @@ def colour(ratio):
 
 
 build = os.environ["FLOW_BUILD"]
+stage = os.environ.get("CONGESTION_STAGE", "5_grt")
 database = odb.dbDatabase.create()
-odb.read_db(database, os.path.join(build, "5_grt.odb"))
+odb.read_db(database, os.path.join(build, f"{stage}.odb"))
 block = database.getChip().getBlock()
 dbu = block.getDbUnitsPerMicron()
 die = block.getDieArea()
@@ -47,26 +48,27 @@ width = int(die.xMax() / dbu * SCALE) + 1
 height = int(die_height * SCALE) + 1
 image = numpy.full((height, width, 3), 255, dtype=numpy.uint8)
 
-# Read each gcell's demand against its capacity, both directions together
+# Add up each gcell's usage and capacity over the signal layers
 grid = block.getGCellGrid()
 if grid is None:
-    raise SystemExit("5_grt.odb has no gcell grid")
+    raise SystemExit(f"{stage}.odb has no gcell grid")
 grid_x = list(grid.getGridX()) + [die.xMax()]
 grid_y = list(grid.getGridY()) + [die.yMax()]
-congestion = grid.getDirectionCongestionMap()
-print(f"gcells: {len(grid_x) - 1} x {len(grid_y) - 1}, {len(congestion)} with data")
+layers = [database.getTech().findLayer(f"M{index}") for index in range(2, 8)]
 worst = 0.0
 overflowing = 0
-for (column, row), data in congestion.items():
-    capacity = data.horizontal_capacity + data.vertical_capacity
-    usage = data.horizontal_usage + data.vertical_usage
-    ratio = usage / capacity if capacity else (2.0 if usage else 0.0)
-    worst = max(worst, ratio)
-    overflowing += ratio > 1.0
+for column in range(len(grid_x) - 1):
     left, right = int(grid_x[column] / dbu * SCALE), int(grid_x[column + 1] / dbu * SCALE)
-    top, bottom = int((die_height - grid_y[row + 1] / dbu) * SCALE), int((die_height - grid_y[row] / dbu) * SCALE)
-    image[top:bottom, left:right] = colour(ratio)
-print(f"worst gcell usage {100 * worst:.0f}%, {overflowing} gcells over capacity")
+    for row in range(len(grid_y) - 1):
+        usage = sum(grid.getUsage(layer, column, row) for layer in layers)
+        capacity = sum(grid.getCapacity(layer, column, row) for layer in layers)
+        ratio = usage / capacity if capacity > 0 else 0.0
+        worst = max(worst, ratio)
+        overflowing += ratio > 1.0
+        top, bottom = int((die_height - grid_y[row + 1] / dbu) * SCALE), int((die_height - grid_y[row] / dbu) * SCALE)
+        image[top:bottom, left:right] = colour(ratio)
+print(f"gcells: {len(grid_x) - 1} x {len(grid_y) - 1}, fullest at {100 * worst:.0f}% of M2 to M7, "
+      f"{overflowing} gcells over capacity")
 
 # Outline the macros
 for inst in block.getInsts():
@@ -80,6 +82,6 @@ for inst in block.getInsts():
     image[top:top + 2, left:right] = (40, 40, 40)
     image[bottom - 2:bottom, left:right] = (40, 40, 40)
 
-path = os.path.join(build, "5_grt_congestion.png")
+path = os.path.join(build, f"{stage}_congestion.png")
 write_png(path, image)
 print(f"wrote {path} ({width} x {height} pixels)")

@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Upsize the clock gates. The RTL's ICGx1 (RVT) adds about 20 ps to every
+# Upsize the clock gates. The RTL's ICGx1 (RVT) adds about 10 ps to every
 # gated branch against ICGx4 (LVT), which the tree then pads on every free
 # branch too.
 set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
@@ -98,9 +98,7 @@ clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_L -buf_list $tree_buffer -sink_c
 set_propagated_clock [all_clocks]
 
 # Move each tree buffer whose loads all lie far to one side onto their
-# centroid. The H-tree puts branch points at the geometric centre of the whole
-# clock's sinks, which left the port registers along the north edge on a
-# 150 um net and 45 ps behind the rest.
+# centroid
 foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} {
         continue
@@ -231,9 +229,10 @@ proc add_feed {kind clock name x y loads branch} {
     lappend feeds [list $kind $clock $loads $buffer $branch $level]
 }
 
-# Feed each group of late leaves from above their slow parent. A branch
-# point that the H-tree put in the middle of the die left the port registers
-# along the north edge on a 150 um net and up to 100 ps behind the rest.
+# Feed each late leaf from above its slow parent. The H-tree puts branch
+# points at the geometric centre of the clock's sinks, which left the port
+# registers along the north edge on 150 um nets and up to 100 ps behind the
+# rest.
 estimate_parasitics -placement
 set leaf_arrivals [dict create]
 set clock_arrivals [dict create]
@@ -244,44 +243,28 @@ dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
         dict lappend clock_arrivals $clock $arrival
     }
 }
-set late_groups [dict create]
-dict for {clock values} $clock_arrivals {
-    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-    dict for {key values} $leaf_arrivals {
-        lassign $key leaf_clock net
-        if {$leaf_clock ne $clock} {
-            continue
-        }
-        set leaf_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver [$iterm getInst]
-            }
-        }
-        if {$leaf_mean < $mean + 25.0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
-            continue
-        }
-        set parent [[$driver findITerm A] getNet]
-        dict lappend late_groups $parent [list $driver $clock $leaf_mean $mean]
-    }
-}
 set index 0
-dict for {parent leaves} $late_groups {
-    set loads {}
-    set xs {}
-    set ys {}
-    foreach leaf $leaves {
-        lassign $leaf driver clock leaf_mean mean
-        lappend loads [$driver findITerm A]
-        lassign [$driver getLocation] x y
-        lappend xs $x
-        lappend ys $y
-        puts [format "late leaf %s: %.1f ps against the %s mean of %.1f ps" [$driver getName] $leaf_mean $clock $mean]
+dict for {key values} $leaf_arrivals {
+    lassign $key clock net
+    set all [dict get $clock_arrivals $clock]
+    set mean [expr {[tcl::mathop::+ {*}$all] / [llength $all]}]
+    set leaf_mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set driver ""
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
     }
-    set branch [branch_above $parent]
-    add_feed leaves $clock clock_feed_$index [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] \
-        [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}] $loads $branch
+    if {$leaf_mean < $mean + 20.0 || $driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        continue
+    }
+    set branch [branch_above [[$driver findITerm A] getNet]]
+    if {[llength $branch] < 2} {
+        continue
+    }
+    puts [format "late leaf %s: %.1f ps against the %s mean of %.1f ps" [$driver getName] $leaf_mean $clock $mean]
+    lassign [$driver getLocation] x y
+    add_feed leaves $clock clock_feed_$index $x $y [list [$driver findITerm A]] $branch
     incr index
 }
 
@@ -593,7 +576,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 unset_dont_use $hold_cells
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 8} message]} {
     puts "hold repair stopped early: $message"
 }
 set_dont_use $hold_cells

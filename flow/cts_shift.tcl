@@ -24,7 +24,7 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] 1
 }
 unset_dont_use $hold_cells
-if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 5} message]} {
+if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 8} message]} {
     puts "hold repair stopped early: $message"
 }
 set_dont_use $hold_cells

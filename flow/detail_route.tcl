@@ -8,9 +8,10 @@ if {![grt::have_routes]} {
 }
 
 # Route on M2 to M7 along the global routes
+set_routing_layers -signal M2-M7 -clock M4-M7
 set drc_file $build_dir/reports/5_route_drc.rpt
 file mkdir [file dirname $drc_file]
-detailed_route -output_drc $drc_file -bottom_routing_layer M2 -top_routing_layer M7 -drc_report_iter_step 10 -verbose 1
+detailed_route -output_drc $drc_file -drc_report_iter_step 10 -verbose 1
 
 # Count what the router left
 set violations [drt::detailed_route_num_drvs]

@@ -62,6 +62,7 @@ foreach inst [$block getInsts] {
 
 if {$setup_miss || $hold_miss || $electrical_miss} {
     remove_fillers
+    set_routing_layers -signal M2-M7 -clock M4-M7
     global_route -start_incremental
 
     # Repair what is missed, hold last and with the delay cells freed
@@ -73,7 +74,9 @@ if {$setup_miss || $hold_miss || $electrical_miss} {
     }
     if {$hold_miss} {
         unset_dont_use $hold_cells
-        repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+        if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
+            puts "hold repair stopped early: $message"
+        }
         set_dont_use $hold_cells
     }
 
@@ -120,8 +123,7 @@ if {$setup_miss || $hold_miss || $electrical_miss} {
     }
     puts "eco $mode: [dict size $nets] nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/${target_stage}_drc.rpt -bottom_routing_layer M2 \
-        -top_routing_layer M7 -verbose 1
+    detailed_route -output_drc $build_dir/reports/${target_stage}_drc.rpt -verbose 1
     puts "eco $mode: [drt::detailed_route_num_drvs] router violations"
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
     global_connect

@@ -43,7 +43,9 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 4
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin 5 -max_buffer_percent 2
+if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
+    puts "hold repair stopped early: $message"
+}
 set_dont_use $hold_cells
 join_regions
 detailed_placement

@@ -58,3 +58,13 @@ without taps. A record of each run that decided something is in this folder.
      - not run
      - 9,569
      - ``C01_clock_tree.rst``
+   * - G01
+     - ``24dc833``
+     - global route (stopped before saving)
+     - +17.5 after repair (-34.4 before)
+     - not kept
+     - +5.0 after repair (-12.5 before)
+     - 0
+     - not run
+     - not kept
+     - ``G01_global_route.rst``
