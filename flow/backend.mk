@@ -1,7 +1,7 @@
 # Hoylake-ACQ back end: clock tree, routing, fill, ECO and hand-off views
 
 export SHIFT_SDC ?= $(CURDIR)/constraints/hoylake_acq_shift.sdc
-SUBMAKE := $(MAKE) --no-print-directory $(foreach file,$(MAKEFILE_LIST),-f $(file))
+SUBMAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 REPORT := flow/stage_report.tcl
 
 .PHONY: cts grt route final eco views do-cts do-grt do-route do-final do-eco do-views

@@ -39,7 +39,7 @@ if {$routed} {
     foreach corner {slow fast} {
         read_spef -corner $corner $spef
     }
-} elseif {$stage eq "5_grt"} {
+} elseif {$stage eq "5_grt" && [grt::have_routes]} {
     estimate_parasitics -global_routing
 } else {
     estimate_parasitics -placement
@@ -53,7 +53,7 @@ proc say {line} {
     puts $line
     puts $report $line
 }
-say "$stage, mode $mode, [expr {$routed ? "extracted" : ($stage eq "5_grt" ? "global-route" : "placement")}] parasitics"
+say "$stage, mode $mode, [expr {$routed ? "extracted" : ($stage eq "5_grt" && [grt::have_routes] ? "global-route" : "placement")}] parasitics"
 
 # Slack by clock: setup at the slow corner, hold at both
 say ""
