@@ -448,6 +448,97 @@ dict for {key values} $leaf_arrivals {
 }
 estimate_parasitics -placement
 
+# Pull in the late tail. The feeds above hang on the upper branch nets and
+# slow the other subtrees there: at the first global route a whole quadrant
+# (the sequencer and the peak search, nine leaves) came 60 ps after the mean
+# and set both the insertion (383 ps) and the skew (81 ps). Each round finds
+# the highest tree buffer whose registers all arrive late on average, and
+# hangs it one level higher, skipping its parent. A move stays only if the
+# clock's latest arrival falls and its spread does not grow.
+proc tree_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set inst [$iterm getInst]
+            if {[string match BUF* [[$inst getMaster] getName]]} {
+                return $inst
+            }
+        }
+    }
+    return ""
+}
+proc arrival_spread {} {
+    estimate_parasitics -placement
+    set spread [dict create]
+    dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+        set values {}
+        set subtrees [dict create]
+        dict for {pin corners} $pins {
+            set arrival [expr {[dict get $corners slow] * 1e12}]
+            lappend values $arrival
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            for {set level 0} {$level < 16} {incr level} {
+                set driver [tree_driver $net]
+                if {$driver eq ""} {
+                    break
+                }
+                dict lappend subtrees [$driver getName] $arrival
+                set net [[$driver findITerm A] getNet]
+            }
+        }
+        set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+        set latest [tcl::mathfunc::max {*}$values]
+        set earliest [tcl::mathfunc::min {*}$values]
+        dict set spread $clock [list $mean $latest [expr {$latest - $earliest}] $subtrees]
+    }
+    return $spread
+}
+set tried_late {}
+for {set round 0} {$round < 8} {incr round} {
+    set spread [arrival_spread]
+    lassign [dict get $spread CLK_CORE] mean latest skew subtrees
+    puts [format "late tail round %d: CLK_CORE mean %.1f ps, latest %.1f ps, spread %.1f ps" $round $mean $latest $skew]
+    if {$latest <= $mean + 25.0} {
+        break
+    }
+    # The largest subtree that is late on average and can still go up a level
+    set best ""
+    set best_count 0
+    dict for {name values} $subtrees {
+        set count [llength $values]
+        set subtree_mean [expr {[tcl::mathop::+ {*}$values] / $count}]
+        if {$subtree_mean < $mean + 20.0 || $count <= $best_count || $name in $tried_late} {
+            continue
+        }
+        set inst [$block findInst $name]
+        set parent [tree_driver [[$inst findITerm A] getNet]]
+        if {$parent eq "" || [tree_driver [[$parent findITerm A] getNet]] eq ""} {
+            continue
+        }
+        set best $inst
+        set best_count $count
+    }
+    if {$best eq ""} {
+        puts "late tail: no late subtree left to move"
+        break
+    }
+    lappend tried_late [$best getName]
+    set old_net [[$best findITerm A] getNet]
+    set parent [tree_driver $old_net]
+    set new_net [[$parent findITerm A] getNet]
+    [$best findITerm A] disconnect
+    [$best findITerm A] connect $new_net
+    lassign [dict get [arrival_spread] CLK_CORE] new_mean new_latest new_skew
+    if {$new_latest < $latest - 2.0 && $new_skew <= $skew} {
+        puts [format "late tail: %s (%d registers) moved above %s, latest %.1f ps, spread %.1f ps" \
+            [$best getName] $best_count [$parent getName] $new_latest $new_skew]
+    } else {
+        [$best findITerm A] disconnect
+        [$best findITerm A] connect $old_net
+        puts [format "late tail: %s (%d registers) left under %s, the move gave latest %.1f ps, spread %.1f ps" \
+            [$best getName] $best_count [$parent getName] $new_latest $new_skew]
+    }
+}
+
 # Match the insertion of the two trees at the slow corner. The shorter tree
 # gets a chain of tree buffers at its root. The second stage is measured, and
 # the gap is closed to the nearest whole stage at that delay.

@@ -83,9 +83,13 @@ set pilot_x_x [round_grid [expr {$accumulator_1_x + $column_width}]]
 set pilot_y_x [round_grid [expr {$core_x1 - $column_width}]]
 
 # The band is 84 um tall with 24 um of core above it. Its bottom lies on the
-# 2.16 um grid, so every macro's M4 pins sit on M4 tracks.
+# 2.16 um grid, so every macro's M4 pins sit on M4 tracks. The two copies of a
+# column stand 2.16 um apart: the upper one's rd_out[0] lies 0.048 um above its
+# bottom edge, and abutted, its M4 access broke the spacing to the lower copy's
+# obstruction (two violations that detailed routing kept to iteration 45).
 set band_y [expr {$core_y1 - 24.0 - 84.0}]
-set upper_y [expr {$band_y + 42.0}]
+set copy_gap 2.16
+set upper_y [expr {$band_y + 42.0 + $copy_gap}]
 
 place_fixed fakeram_256x64 spectrum/store/copy_a_x_macro/macro $copy_a_x $upper_y MY
 place_fixed fakeram_256x64 spectrum/store/copy_a_y_macro/macro $copy_a_x $band_y MY
@@ -112,11 +116,13 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Cut rows around the macros and insert taps and end caps
+# Cut rows around the macros and insert taps and end caps. The rows cut
+# above and below each macro close the gap between two copies, which is left
+# to the pins' wires.
 tapcell -distance 25 \
     -tapcell_master TAPCELL_ASAP7_75t_L \
     -endcap_master TAPCELL_ASAP7_75t_L \
-    -halo_width_x 0.54 -halo_width_y 0.54
+    -halo_width_x 0.54 -halo_width_y [expr {$copy_gap / 2}]
 
 # Check for short rows that got no tap
 set short_rows 0
