@@ -217,7 +217,9 @@ proc add_feed {kind clock name x y loads branch} {
     set buffer [odb::dbInst_create $block $feed_buffer $name]
     $buffer setLocation [expr {round($x)}] [expr {round($y)}]
     $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block $name]
+    # A net may not share its buffer's name: the netlist would declare the
+    # name twice
+    set net [odb::dbNet_create $block ${name}_net]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     foreach iterm $loads {

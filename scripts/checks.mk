@@ -22,7 +22,8 @@ check-targets:
 	TARGET_ODB=$(CHECK_FINAL_ODB) FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) CHECKS_DIR=$(CHECK_BUILD)/targets \
 		scripts/check_targets.sh
 
-# Shift through every chain, then through a copy of the netlist with chain 7 cut
+# Shift through every chain, then through a copy of the netlist with chain 7 cut, then with scan_en
+# dropped just before a compare, which the testbench's scan_en assertion must catch
 check-scan-shift:
 	@status=0; \
 	scripts/scan_shift_sim.sh $(CHECK_FINAL_ODB) "$(CHECK_FINAL_NETLIST)" $(CHECK_BUILD)/scan_shift/real || status=1; \
@@ -32,6 +33,10 @@ check-scan-shift:
 		scripts/scan_shift_sim.sh $(CHECK_FINAL_ODB) $(CHECK_BUILD)/scan_shift/broken.v $(CHECK_BUILD)/scan_shift/broken \
 	|| status=1; \
 	rm -f $(CHECK_BUILD)/scan_shift/broken.v; \
+	SCAN_SHIFT_ARGS=+scan_en_glitch=320 scripts/expect_failure.sh scan-en-glitch '^scan_shift: FAIL, scan_en protocol$$' \
+		$(CHECK_BUILD)/scan_shift/glitch.log scripts/scan_shift_sim.sh $(CHECK_FINAL_ODB) "$(CHECK_FINAL_NETLIST)" \
+		$(CHECK_BUILD)/scan_shift/glitch \
+	|| status=1; \
 	exit $$status
 
 # Simulate each netlist from reset, then a copy of the synthesized one with rst_fab_n cut

@@ -59,6 +59,7 @@ grep -v 'sorry: ifnone with an edge-sensitive path' "$work/compile.log"
 
 # Shift and judge by the testbench's last line
 echo "scan_shift: simulating"
-vvp -n "$work/scan_shift.vvp" 2>&1 | tee "$work/sim.log"
+# SCAN_SHIFT_ARGS passes plusargs, such as the bad input +scan_en_glitch=N
+vvp -n "$work/scan_shift.vvp" ${SCAN_SHIFT_ARGS:-} 2>&1 | tee "$work/sim.log"
 tail -n 2 "$work/sim.log" | grep -q '^scan_shift: PASS' || fail "see $work/sim.log"
 echo "scan_shift: PASS $netlist"

@@ -11,7 +11,7 @@ module scan_shift_tb;
     localparam int CYCLES = LONGEST + EXTRA_BITS;
 
     logic         scan_clk = 1'b0;
-    logic         scan_en = 1'b1;
+    logic         scan_en = 1'b0;
     logic [31:0]  scan_in = '0;
     wire  [31:0]  scan_out;
     wire  [31:0]  eq_handover_word;
@@ -63,6 +63,17 @@ module scan_shift_tb;
     int failed_chains = 0;
     logic expected;
 
+    // The shift constraints cut scan_en from the scan_out gates. That holds
+    // only while the tester keeps scan_en at 1 for at least one SCAN_CLK
+    // period before each scan_out compare; every compare checks it here.
+    // +scan_en_glitch=N drops scan_en for 1 ns ahead of shift cycle N, the
+    // bad input that this assertion must catch.
+    localparam realtime SCAN_PERIOD = 10.0;
+    realtime scan_en_changed = 0.0;
+    int protocol_errors = 0;
+    int glitch_cycle = -1;
+    always @(scan_en) scan_en_changed = $realtime;
+
     initial begin
         // Make a random pattern, one bit a chain and cycle
         for (cycle = 0; cycle < CYCLES; cycle++) begin
@@ -74,15 +85,28 @@ module scan_shift_tb;
             unknowns[chain] = 0;
         end
         $display("scan_shift: %0d chains, longest %0d flops, shifting %0d cycles", CHAINS, LONGEST, CYCLES);
+        void'($value$plusargs("scan_en_glitch=%d", glitch_cycle));
+
+        // Two capture cycles, then scan_en rises at a falling edge
+        repeat (2) @(posedge scan_clk);
+        @(negedge scan_clk);
+        scan_en = 1'b1;
 
         // Shift: scan_in changes at the falling edge, scan_out is read 4 ns after the rising edge
         for (cycle = 0; cycle < CYCLES; cycle++) begin
             @(negedge scan_clk);
             scan_in = pattern[cycle];
+            if (cycle == glitch_cycle) begin
+                scan_en = 1'b0;
+                #1 scan_en = 1'b1;
+            end
             @(posedge scan_clk);
             #4;
             for (chain = 0; chain < CHAINS; chain++) begin
                 if (cycle >= chain_length(chain) - 1) begin
+                    if (scan_en !== 1'b1 || $realtime - scan_en_changed < SCAN_PERIOD) begin
+                        protocol_errors++;
+                    end
                     expected = pattern[cycle - chain_length(chain) + 1][chain] ^ chain_polarity(chain);
                     compared[chain]++;
                     if ($isunknown(scan_out[chain])) begin
@@ -106,8 +130,13 @@ module scan_shift_tb;
                      chain, chain_length(chain), chain_polarity(chain), compared[chain], mismatches[chain],
                      unknowns[chain], mismatches[chain] || unknowns[chain] || compared[chain] < EXTRA_BITS ? "FAIL" : "PASS");
         end
-        if (failed_chains == 0) begin
+        if (protocol_errors) begin
+            $display("scan_shift: scan_en changed within one SCAN_CLK period of %0d scan_out compares", protocol_errors);
+        end
+        if (failed_chains == 0 && protocol_errors == 0) begin
             $display("scan_shift: PASS, all %0d chains shift", CHAINS);
+        end else if (failed_chains == 0) begin
+            $display("scan_shift: FAIL, scan_en protocol");
         end else begin
             $display("scan_shift: FAIL, %0d of %0d chains", failed_chains, CHAINS);
         end
