@@ -35,8 +35,10 @@ set_output_delay {*}$scan_edge -max 5000 [get_ports {scan_out[*]}]
 set_output_delay {*}$scan_edge -min 0 [get_ports {scan_out[*]}]
 
 # Cut scan_en from the scan_out gates, because the tester settles scan_en
-# before the first shift edge and compares scan_out only after it. The gates
-# exist once the chains are stitched.
+# before the first shift edge and compares scan_out only after it. The scan
+# shift testbench (scripts/scan_shift_tb.sv) asserts this at every scan_out
+# compare: scan_en has been 1 for a full SCAN_CLK period. The gates exist once
+# the chains are stitched.
 if {[llength [get_cells -quiet scan_out_gate_*]]} {
     set_false_path -from [get_ports scan_en] -to [get_ports {scan_out[*]}]
 }
