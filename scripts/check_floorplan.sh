@@ -40,7 +40,7 @@ negative() {
 export -f negative
 export root work
 echo "check_floorplan: negative tests, one planted fault each"
-printf '%s\n' aspect utilization keep-out halo orientation pairs pins routing layers scan lockup density \
+printf '%s\n' aspect utilization keep-out pin-clearance halo orientation pairs pins routing layers scan lockup density \
     | xargs -P 4 -I{} bash -c 'negative {}' || status=1
 
 if [ $status -ne 0 ]; then

@@ -79,35 +79,96 @@ proc facing {name direction} {
     return [list [expr {round($gap * 1000) / 1000.0}] $nearest]
 }
 
-# Keep-outs: every facing gap is 0 or at least 15 um
+# The flow's tap cell halo around every macro
+proc flow_halo {} {
+    global flow_dir
+    set text [read [set file [open $flow_dir/macros.tcl]]]
+    close $file
+    # The y halo is a number or half the copy gap
+    if {[regexp -- {-halo_width_x\s+([0-9.]+)\s+-halo_width_y\s+([0-9.]+)} $text -> halo_x halo_y]} {
+        return [list $halo_x $halo_y]
+    }
+    if {[regexp -- {-halo_width_x\s+([0-9.]+)\s+-halo_width_y\s+\[expr \{\$copy_gap / 2\}\]} $text -> halo_x] &&
+        [regexp -- {\nset copy_gap ([0-9.]+)\n} $text -> copy_gap]} {
+        return [list $halo_x [expr {$copy_gap / 2}]]
+    }
+    error "no tapcell halo in $flow_dir/macros.tcl"
+
+}
+
+# Keep-outs: every facing gap is 0, a pin-access gap that the halo closes to
+# rows, or at least 15 um
 check keep-out {
+    lassign [flow_halo] halo_x halo_y
     set narrow {}
     set smallest ""
+    set closed 0
     dict for {name box} $macros {
         foreach direction {west east south north} {
             lassign [facing $name $direction] gap nearest
             if {$gap > 0 && ($smallest eq "" || $gap < $smallest)} {
                 set smallest $gap
             }
-            if {$gap > 0 && $gap < 15.0} {
+            set halo [expr {$direction in {west east} ? $halo_x : $halo_y}]
+            if {$gap > 0 && $nearest ne "core edge" && $gap <= 2 * $halo + 0.0005} {
+                incr closed
+            } elseif {$gap > 0 && $gap < 15.0} {
                 lappend narrow "$name $direction $gap um to $nearest"
             }
         }
     }
     report keep-out [expr {[llength $narrow] == 0}] \
-        "[llength $narrow] gaps between 0 and 15 um, smallest open gap $smallest um"
+        "[llength $narrow] gaps between 0 and 15 um that rows can reach, smallest open gap $smallest um,\
+         $closed macro sides on a gap that the halo closes"
     foreach line $narrow {
+        puts "    $line"
+    }
+}
+
+# Pin clearance: every macro pin stands at least 1 um from any other macro,
+# so that its wire can leave without crossing the other's obstruction
+check pin-clearance {
+    set close {}
+    set pins 0
+    set nearest_gap ""
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            set rect [$iterm getBBox]
+            incr pins
+            dict for {other box} $macros {
+                if {$other eq [$inst getName]} {
+                    continue
+                }
+                lassign $box x0 y0 x1 y1
+                set dx [expr {max(0.0, max($x0 - [um [$rect xMax]], [um [$rect xMin]] - $x1))}]
+                set dy [expr {max(0.0, max($y0 - [um [$rect yMax]], [um [$rect yMin]] - $y1))}]
+                set gap [expr {hypot($dx, $dy)}]
+                if {$nearest_gap eq "" || $gap < $nearest_gap} {
+                    set nearest_gap $gap
+                }
+                if {$gap < 1.0} {
+                    lappend close [format "%s/%s %.3f um from %s" [$inst getName] [[$iterm getMTerm] getName] \
+                        $gap $other]
+                }
+            }
+        }
+    }
+    report pin-clearance [expr {$pins > 0 && [llength $close] == 0}] [format \
+        "%d of %d macro pins within 1 um of another macro, nearest %.3f um" [llength $close] $pins $nearest_gap]
+    foreach line [lrange $close 0 4] {
         puts "    $line"
     }
 }
 
 # Halo: the flow's tap cell halo keeps rows off every macro
 check halo {
-    set text [read [set file [open $flow_dir/macros.tcl]]]
-    close $file
-    if {![regexp -- {-halo_width_x\s+([0-9.]+)\s+-halo_width_y\s+([0-9.]+)} $text -> halo_x halo_y]} {
-        error "no tapcell halo in $flow_dir/macros.tcl"
-    }
+    lassign [flow_halo] halo_x halo_y
     set crossed {}
     foreach row [$block getRows] {
         set box [$row getBBox]

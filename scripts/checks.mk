@@ -7,9 +7,11 @@ CHECK_PLACED_ODB ?= $(firstword $(wildcard $(CHECK_FLOW)/3_place.odb) $(CHECK_FL
 CHECK_FLOORPLAN_ODB ?= $(CHECK_FLOW)/2_macros.odb
 CHECK_SYNTH_NETLIST ?= $(CHECK_FLOW)/1_synth.v
 
-# The final database and netlist once routed, the placed database until then
-CHECK_FINAL_ODB ?= $(firstword $(wildcard $(CHECK_FLOW)/6_final.odb) $(CHECK_PLACED_ODB))
-CHECK_FINAL_NETLIST ?= $(if $(wildcard $(CHECK_FLOW)/6_final.odb),$(CHECK_FLOW)/6_final.v)
+# The ECO's database and netlist once routed (the block that sign-off reads),
+# else the final one, else the placed database
+CHECK_FINAL_STAGE ?= $(firstword $(patsubst %.odb,%,$(notdir $(wildcard $(CHECK_FLOW)/7_eco.odb $(CHECK_FLOW)/6_final.odb))))
+CHECK_FINAL_ODB ?= $(if $(CHECK_FINAL_STAGE),$(CHECK_FLOW)/$(CHECK_FINAL_STAGE).odb,$(CHECK_PLACED_ODB))
+CHECK_FINAL_NETLIST ?= $(if $(CHECK_FINAL_STAGE),$(CHECK_FLOW)/$(CHECK_FINAL_STAGE).v)
 CHECK_SHIFT_NETLIST := $(or $(CHECK_FINAL_NETLIST),$(CHECK_BUILD)/scan_shift/real/netlist.v)
 
 .PHONY: check-floorplan check-targets check-scan-shift check-four-state

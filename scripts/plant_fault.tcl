@@ -49,6 +49,13 @@ switch $fault {
         set accumulator [[find spectrum/accumulators/accumulator_0/macro] getBBox]
         shift_macro pilot/templates/macro 0 [expr {double([$accumulator yMin] - [$template yMax]) / $dbu - 5.0}]
     }
+    pin-clearance {
+        # Lower copy A's upper macro onto the lower one, abutted as the copies
+        # first stood
+        set upper [[find spectrum/store/copy_a_x_macro/macro] getBBox]
+        set lower [[find spectrum/store/copy_a_y_macro/macro] getBBox]
+        shift_macro spectrum/store/copy_a_x_macro/macro 0 [expr {double([$lower yMax] - [$upper yMin]) / $dbu}]
+    }
     halo {
         # Add a row that starts 0.1 um east of copy A
         set macro [[find spectrum/store/copy_a_x_macro/macro] getBBox]

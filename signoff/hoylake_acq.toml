@@ -7,10 +7,15 @@ patience = 4
 # CLK_FAB is CLK_CORE divided by two outside the block, with rising edges aligned
 related_clocks = [["CLK_CORE", "CLK_FAB"]]
 
+# The flow's build folder and its last stage: the ECO on the routed block
+[vars]
+flow = "build/flow"
+stage = "7_eco"
+
 [files]
-synth = "build/flow/1_synth.v"
-odb = "build/flow/6_final.odb"
-gds = "build/flow/6_final.gds"
+synth = "$flow/1_synth.v"
+odb = "$flow/$stage.odb"
+gds = "$flow/$stage.gds"
 
 # Modes, main mode first
 [[mode]]
