@@ -47,9 +47,15 @@ bench``. Each run is one ``+test=NAME`` entry of ``design.json``.
        core reset alone while busy
    * - ``handover``
      - ABORT swept across the cycles around the handover marker
-   * - ``reset_core``, ``reset_fab``
-     - each reset alone in mid-traffic and an access in the first cycle after
-       it ends
+   * - ``reset_core``
+     - a core reset alone in mid-traffic and an access in the first cycle
+       after it ends
+   * - ``reset_fab``
+     - a fabric reset alone in mid-traffic and an access in the first cycle
+       after it ends, a fabric reset of 32 cycles while busy (``ACQ_CYCLES``
+       must stop within 24 cycles of the edge that takes the reset), and
+       transfers taken at the last and at earlier edges of a fabric reset
+       with the bus ready from another slave
    * - ``reset_minimum`` (two seeds)
      - both resets at their minimum lengths, alone and together, from a
        random point of an acquisition and at each phase of a transfer
@@ -76,22 +82,16 @@ lock,design,bench,coverage,mutants,goals`` on the RTL of commit ``dbb7391``.
      - every point but six, which the exclusions in
        ``signoff/hoylake_acq.toml`` give with their reasons
    * - Mutants
-     - within both bars, with six survivors (below)
+     - within both bars, with four survivors (below)
 
 Known weaknesses
 ----------------
 
 These are not covered, or are covered only in part:
 
-* Six mutants survive. Three are judged equivalent in practice by reading
-  the RTL, which is argument and not proof: the reset value of
-  ``pilot.peak.held_valid``, the enable of ``pilot.peak.held_quadrant_y``,
-  and the ``counting`` term of ``spectrum.correlation.frame_cycles``. The
-  sequencer's ``drain_ending`` inversion flips back before it is read. The
-  template read enable of ``command_crossing`` stuck at 1 only reads the
-  macro more often. The ``ahb_slave`` ``shape_valid`` survivor lies in the
-  logic for a transfer taken at the last edge of a fabric reset, which the
-  bench does not drive yet.
+* Four mutants of the mutants check survive. Each is judged equivalent by
+  reading the RTL, which is argument and not proof. The table below gives
+  the reason that no port can see each one.
 * The FRAMES clamp at exactly 64 is not run (it takes 4.2 million cycles).
   Only a value of 127 is shown to behave as more than one frame.
 * Accumulator saturation is unreachable with legal inputs and is excluded
@@ -100,3 +100,55 @@ These are not covered, or are covered only in part:
   ``scripts/`` checks the chains on the placed and routed netlists.
 * The abort-against-strobe sweep narrows the meeting point to within two
   cycles, not to the exact cycle.
+
+.. list-table:: Surviving mutants
+   :header-rows: 1
+
+   * - Mutant
+     - Why no port sees it
+   * - ``pilot.peak.held_valid`` set instead of cleared by a core reset or
+       a cancel
+     - ``held_last`` is still cleared, so no search finishes early. The
+       flag only sets ``best_valid`` and loads the best-so-far registers
+       with stale values. Every search begins with a search command that
+       clears ``best_valid``, so its first candidate overwrites them before
+       a result is posted. A cancel also flushes the metric pipeline, so no
+       candidate of the cancelled search follows it.
+   * - the enable of ``pilot.peak.held_quadrant_y`` stuck at 1
+     - The register then loads in every lane clock cycle, not only with a
+       candidate. It is read only in the cycle after a candidate, when
+       ``held_valid`` is set, and the lane clock runs in the candidate's
+       cycle because candidates come only while a search is active. The
+       value read is the candidate's in both cases.
+   * - the ``counting`` term of ``spectrum.correlation.frame_cycles`` stuck
+       at 1
+     - The frame-last token of the replay ends a run that began at beat 0 of
+       lag 0, whose frame-first token sets ``counting``. An abort (every
+       core reset and cancel) clears ``counting``, the run and the token
+       pipeline together. ``counting`` is therefore always 1 when the
+       frame-last token arrives.
+   * - the toggle compare of ``command_crossing.template_read_enable``
+       stuck at 1
+     - The host side then reads the template macro in every cycle outside
+       the resets, and only while the search does not own the port. The
+       slave takes the captured word four core cycles after its toggle. In
+       that time the select cannot change, because the bus waits on
+       ``ahb_hreadyout``, and no template write can happen, because writes
+       use the same bus. The original drops a toggle only while the core or
+       the fabric is in reset. Such a read is then lost (fabric reset), or
+       the word is cleared in both (core reset, which outlasts the read).
+
+Two more mutants of the draw are killed only by ``reset_fab``:
+
+* ``slave.transfer_taken`` inverted as the load enable of
+  ``slave.shape_valid``. The register is only read by a transfer held
+  through the last edge of a fabric reset, which then takes the shape of
+  the cycle before. The byte write, the halfword read and the unaligned
+  write taken at that edge must get ERROR, and they get OKAY.
+* The next value of ``sequencer.drain_ending`` inverted. The flag then
+  toggles every cycle and is right again at the third drain cycle, but a
+  fabric reset holds the stop request, so the sequencer restarts its abort
+  drain in every cycle of the reset and the acquisition ends only after the
+  release. After the 32-cycle fabric reset ``ACQ_CYCLES`` reads 105
+  cycles for a reset taken 38 cycles after START, where at most 62 are
+  allowed.

@@ -541,6 +541,10 @@ for {set round 0} {$round < 8} {incr round} {
     }
 }
 
+# Estimate again after the last reconnection, or the next buffer insertion
+# stops on stale parasitics (EST-0104)
+estimate_parasitics -placement
+
 # Match the insertion of the two trees at the slow corner. The shorter tree
 # gets a chain of tree buffers at its root. The second stage is measured, and
 # the gap is closed to the nearest whole stage at that delay.

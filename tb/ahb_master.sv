@@ -51,9 +51,14 @@ module ahb_master (
         ahb_hwdata = 0;
     end
 
-    // A single slave, so the bus ready is its own ready, driven away from the edge.
+    // A single slave, so the bus ready is its own ready, driven away from the edge. While
+    // other_ready is set the bus ready comes from another slave instead and stays 1.
+    bit other_ready;
+
+    initial other_ready = 0;
+
     always @(negedge clk_core)
-        ahb_hready = ahb_hreadyout;
+        ahb_hready = ahb_hreadyout | other_ready;
 
     // Wait for the next fabric edge, then move to the falling core edge after it.
     task automatic tick();
@@ -174,6 +179,65 @@ module ahb_master (
         if (index >= 0 && index < DEPTH && result_fault[index] == "")
             result_fault[index] = text;
     endfunction
+
+    // Take one transfer at the next fabric edge with the bus ready from another slave, then
+    // follow its data phase on this slave's ready. Call it on the falling core edge after a
+    // fabric edge, with no queue running.
+    task automatic other_slave_transfer(input logic [11:0] address, input bit write, input logic [31:0] data,
+                                        input logic [2:0] size, output bit error, output logic [31:0] rdata,
+                                        output int waits, output string fault);
+        bit error_first;
+        int stall;
+
+        error = 0;
+        rdata = 0;
+        waits = 0;
+        fault = "";
+        error_first = 0;
+
+        // address phase
+        other_ready = 1;
+        ahb_hready = 1;
+        ahb_hsel = 1;
+        ahb_haddr = address;
+        ahb_htrans = 2'b10;
+        ahb_hwrite = write;
+        ahb_hsize = size;
+        tick();
+
+        // data phase
+        other_ready = 0;
+        ahb_hready = ahb_hreadyout;
+        drive_idle();
+        if (write)
+            ahb_hwdata = data;
+        for (stall = 0; stall < STALL_LIMIT; stall++) begin
+            if (!ahb_hreadyout && !ahb_hresp) begin
+                if (error_first)
+                    fault = "ERROR first cycle followed by a wait state";
+                waits++;
+            end else if (!ahb_hreadyout && ahb_hresp) begin
+                if (error_first)
+                    fault = "ERROR first cycle repeated";
+                error_first = 1;
+            end else if (ahb_hreadyout && ahb_hresp) begin
+                if (!error_first)
+                    fault = "one-cycle ERROR response";
+                error = 1;
+                break;
+            end else begin
+                if (error_first)
+                    fault = "ERROR first cycle followed by OKAY";
+                rdata = ahb_hrdata;
+                break;
+            end
+            tick();
+        end
+        if (stall >= STALL_LIMIT)
+            fault = "slave stalled the bus";
+        if (fault != "")
+            faults++;
+    endtask
 
     // Drive nothing for a number of fabric cycles.
     task automatic idle(input int cycles);

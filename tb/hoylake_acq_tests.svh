@@ -1450,6 +1450,160 @@
     endtask
 
     // ------------------------------------------------------------------
+    // transfers taken in the last cycles of a fabric reset
+
+    // One transfer with the bus ready from another slave, taken `offset` fabric edges after the
+    // edge at which the reset port takes the release. The units leave reset one edge later, so
+    // offset 1 is the last edge of the reset and smaller offsets are earlier edges.
+    task automatic fab_reset_other_slave(input int variant);
+        int offset;
+        logic [11:0] address;
+        bit write;
+        logic [31:0] data;
+        logic [2:0] size;
+        int response;
+        logic [31:0] enable_after;
+        logic [31:0] read_after;
+        bit error;
+        logic [31:0] rdata;
+        int waits;
+        string fault;
+        string what;
+
+        // pick the transfer and its expected answer
+        offset = 1;
+        address = REG_IRQ_ENABLE;
+        write = 1;
+        data = 32'h9;
+        size = 3'd2;
+        response = OKAY;
+        enable_after = 32'h0;
+        read_after = 32'h0;
+        case (variant)
+            0: begin
+                offset = -1;
+                data = 32'h5;
+            end
+            1: begin
+                offset = 0;
+                address = REG_ID;
+                write = 0;
+            end
+            2: begin
+                enable_after = 32'h9;
+            end
+            3: begin
+                data = 32'h6;
+                size = 3'd0;
+                response = ERROR;
+            end
+            4: begin
+                address = REG_ID;
+                write = 0;
+                read_after = ID_VALUE;
+            end
+            5: begin
+                address = REG_ID;
+                write = 0;
+                size = 3'd1;
+                response = ERROR;
+            end
+            6: begin
+                address = REG_IRQ_ENABLE + 12'h2;
+                data = 32'h3;
+                response = ERROR;
+            end
+            7: begin
+                address = REG_ID;
+                response = ERROR;
+            end
+            default: begin
+                address = REG_TIMEOUTS;
+                write = 0;
+                read_after = reset_value(REG_TIMEOUTS);
+            end
+        endcase
+        what = $sformatf("read %03h of size %0d", address, size);
+        if (write)
+            what = $sformatf("write %03h of size %0d", address, size);
+        if (offset == 1)
+            what = {what, " taken at the last edge of the fabric reset"};
+        else
+            what = {what, " taken at an earlier edge of the fabric reset"};
+        phase = $sformatf("transfer at the end of a fabric reset, variant %0d", variant);
+        note(what);
+
+        // reset of minimum length with the transfer on its way
+        fab_tick();
+        fork
+            begin
+                rst_fab_n = 0;
+                fab_ticks(FAB_RESET_MINIMUM);
+                rst_fab_n = 1;
+            end
+            begin
+                fab_ticks(FAB_RESET_MINIMUM + offset);
+                master.other_slave_transfer(address, write, data, size, error, rdata, waits, fault);
+            end
+        join
+        model_fab_reset();
+
+        // check the answer and its effect
+        checks++;
+        if (fault != "")
+            fail($sformatf("%s: protocol fault, %s", what, fault));
+        check(int'(error) == response, $sformatf("%s: %s response, expected %s", what, response_name(int'(error)),
+                                                 response_name(response)));
+        check(waits <= 2 * FAB_RESET_MINIMUM + 4, $sformatf("%s: %0d wait states", what, waits));
+        if (offset == 1)
+            check(waits >= 1, $sformatf("%s: no wait state while the logic leaves reset", what));
+        if (!write && !error)
+            check_value($sformatf("%s: read data", what), rdata, read_after);
+        if (write && response == OKAY && enable_after != 0)
+            model_write(address, data);
+        void'(bus_read_expect(REG_IRQ_ENABLE, enable_after, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_STATUS, 32'h0, 32'h3));
+        bus_go();
+    endtask
+
+    // A fabric reset well past its minimum length. The acquisition ends as soon as the core sees
+    // the reset level, so ACQ_CYCLES stops within the abort bound of the edge that takes the reset.
+    task automatic fab_reset_long_while_busy();
+        localparam int RESET_CYCLES = 32;
+        longint reset_taken;
+        longint elapsed;
+        logic [31:0] value;
+        int n;
+
+        phase = "long fabric reset while busy";
+        note($sformatf("fabric reset of %0d cycles while an acquisition waits for a frame start", RESET_CYCLES));
+        clear_interrupts();
+        start_acquisition();
+        core_ticks(30);
+        fab_tick();
+        rst_fab_n = 0;
+        fab_tick();
+        reset_taken = core_cycle;
+        fab_ticks(RESET_CYCLES - 1);
+        rst_fab_n = 1;
+        model_fab_reset();
+        fab_ticks(3);
+        void'(bus_read_expect(REG_RESULT, OUTCOME_ABORTED, 32'h3));
+        n = bus_read_any(REG_ACQ_CYCLES);
+        void'(bus_read_expect(REG_STATUS, 0, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_IRQ_STATUS, 0, 32'hFFFF_FFFF));
+        bus_go();
+        value = bus_data(n);
+        elapsed = reset_taken - start_done_cycle;
+        note($sformatf("ACQ_CYCLES %0d with the reset taken %0d cycles after the START write", value, elapsed));
+        check(longint'(value) + 8 >= elapsed && longint'(value) <= elapsed + ABORT_BOUND_CYCLES,
+              $sformatf("ACQ_CYCLES %0d for a fabric reset taken %0d cycles after START", value, elapsed));
+        check(irq === 1'b0, "irq raised by the long fabric reset");
+        probe_setup();
+        probe("a long fabric reset while busy");
+    endtask
+
+    // ------------------------------------------------------------------
     // resets during bus traffic
 
     // Core reset while fabric and core-side accesses run back to back. Fabric accesses must not
@@ -1748,6 +1902,7 @@
         check(irq === 1'b0, "irq raised by the fabric reset");
         probe_setup();
         probe("a fabric reset while busy");
+        fab_reset_long_while_busy();
 
         phase = "fabric reset during the correlation";
         prepare_case("r1_power", ready);
@@ -1803,6 +1958,12 @@
             for (int advance = -1; advance < 2; advance++)
                 fab_reset_first_access(variant, advance);
         probe("the first accesses");
+
+        note("transfers taken in the last fabric cycles of a reset, with the bus ready from another slave");
+        for (int variant = 0; variant < 9; variant++)
+            fab_reset_other_slave(variant);
+        probe_setup();
+        probe("the transfers at the end of a fabric reset");
 
         reset_sweep(1, -10, 2, 2);
     endtask
