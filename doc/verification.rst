@@ -64,8 +64,11 @@ bench``. Each run is one ``+test=NAME`` entry of ``design.json``.
 Measured figures
 ----------------
 
-These figures come from the sign-off run ``--only
+The cycle figures come from the sign-off run ``--only
 lock,design,bench,coverage,mutants,goals`` on the RTL of commit ``dbb7391``.
+The coverage and mutant figures come from the runs ``--only design,bench``,
+``--only mutants`` and ``--only coverage`` on the testbench of commit
+``a1a3528``, whose RTL is the same.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +147,11 @@ Two more mutants of the draw are killed only by ``reset_fab``:
   ``slave.shape_valid``. The register is only read by a transfer held
   through the last edge of a fabric reset, which then takes the shape of
   the cycle before. The byte write, the halfword read and the unaligned
-  write taken at that edge must get ERROR, and they get OKAY.
+  write taken at that edge must get ERROR. With the mutant they get OKAY.
 * The next value of ``sequencer.drain_ending`` inverted. The flag then
   toggles every cycle and is right again at the third drain cycle, but a
   fabric reset holds the stop request, so the sequencer restarts its abort
   drain in every cycle of the reset and the acquisition ends only after the
-  release. After the 32-cycle fabric reset ``ACQ_CYCLES`` reads 105
-  cycles for a reset taken 38 cycles after START, where at most 62 are
-  allowed.
+  release. With the mutant, ``ACQ_CYCLES`` after the 32-cycle fabric
+  reset reads 105 cycles for a reset taken 38 cycles after START, where at
+  most 62 are allowed (42 without it).
