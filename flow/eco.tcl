@@ -125,7 +125,8 @@ if {$setup_miss || $hold_miss || $electrical_miss} {
     global_route -end_incremental
     detailed_route -output_drc $build_dir/reports/${target_stage}_drc.rpt -verbose 1
     puts "eco $mode: [drt::detailed_route_num_drvs] router violations"
-    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
     check_placement -verbose
 

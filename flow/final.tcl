@@ -6,8 +6,10 @@ read_stage 5_route.odb
 set block [ord::get_db_block]
 
 # Fill every gap in the rows. The fillers carry only the M1 rails, so the
-# routed wires stay as they are.
-filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# routed wires stay as they are. Each threshold voltage needs its own filler,
+# since a gap takes the implant of the cells beside it (DPL-0050).
+filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+    FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
 
