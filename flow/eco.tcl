@@ -1,6 +1,7 @@
 # Timing ECO on the routed block
 
 source [file join [file dirname [info script]] setup.tcl]
+set_thread_count 8
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "$project_root/constraints/hoylake_acq_shift.sdc"}]
 set source_stage [dict get {func 6_final shift 7_eco_func} $mode]
@@ -45,8 +46,11 @@ proc misses {} {
     set caps [sta::max_capacitance_violation_count]
     puts [format "setup WNS %s ps, hold WNS %s ps, %d slew and %d capacitance violations" \
         [sta::format_time $setup 1] [sta::format_time $hold 1] $slews $caps]
-    return [list [expr {$setup < 0}] [expr {$hold < 0}] [expr {$slews + $caps > 0}]]
+    return [list [expr {$setup < 0}] [expr {$hold < $::hold_floor}] [expr {$slews + $caps > 0}]]
 }
+# Repair hold below 5 ps. The first sign-off read shift hold 12 ps worse
+# than this session did, one corner at a time against the port's own mean.
+set hold_floor 5e-12
 extract ${target_stage}_before
 puts -nonewline "eco $mode before: "
 lassign [misses] setup_miss hold_miss electrical_miss
@@ -74,7 +78,7 @@ if {$setup_miss || $hold_miss || $electrical_miss} {
     }
     if {$hold_miss} {
         unset_dont_use $hold_cells
-        if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
+        if {[catch {repair_timing -hold -hold_margin 10 -max_buffer_percent 2} message]} {
             puts "hold repair stopped early: $message"
         }
         set_dont_use $hold_cells

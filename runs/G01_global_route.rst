@@ -23,5 +23,7 @@ global-route database was saved and detailed routing was not started. The
 script's report line is the fix for the next run. With no overflow and timing
 met after repair, the placement and tree are fit for detailed routing.
 
-Not run: detailed routing, extraction, the congestion picture, and every
-sign-off check that needs a routed database.
+With the report line fixed, the stage was run again on the same tree and
+saved ``5_grt.odb`` (setup +11.4 ps and hold +5.0 ps in its report, with
+global-route parasitics). That database is the start of R01
+(``R01_first_route_and_signoff.rst``).
