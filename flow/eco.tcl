@@ -64,10 +64,67 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-if {$setup_miss || $hold_miss || $electrical_miss} {
+# Compare the two trees' mean insertion on the extracted clock. The clock
+# tree stage matches them with placement parasitics, and extraction took
+# CLK_CORE 27 ps further down than CLK_FAB's chain of root stages at R02.
+proc mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    return [expr {[dict get $means slow] * 1e12}]
+}
+set match_gap 0.0
+if {$mode eq "func"} {
+    set match_gap [expr {[mean_arrival CLK_FAB] - [mean_arrival CLK_CORE]}]
+    puts [format "eco func: CLK_FAB mean insertion %.1f ps after CLK_CORE" $match_gap]
+}
+set match_miss [expr {$match_gap > 20.0}]
+
+if {$setup_miss || $hold_miss || $electrical_miss || $match_miss} {
     remove_fillers
     set_routing_layers -signal M2-M7 -clock M4-M7
     global_route -start_incremental
+    set rerouted {}
+
+    # Take the last match stage off the CLK_FAB root chain, and repair hold
+    # after it, since every CLK_FAB register then clocks earlier
+    if {$match_miss} {
+        set last ""
+        foreach inst [$block getInsts] {
+            if {![string match clock_match_clk_fab_* [$inst getName]]} {
+                continue
+            }
+            set next_is_match 0
+            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+                if {[$iterm isInputSignal] && [string match clock_match_* [[$iterm getInst] getName]]} {
+                    set next_is_match 1
+                }
+            }
+            if {!$next_is_match} {
+                set last $inst
+            }
+        }
+        if {$last eq ""} {
+            error "no match stage on the CLK_FAB root chain"
+        }
+        set input_net [[$last findITerm A] getNet]
+        set output_net [[$last findITerm Y] getNet]
+        set loads {}
+        foreach iterm [$output_net getITerms] {
+            if {[$iterm getInst] ne $last} {
+                lappend loads $iterm
+            }
+        }
+        [$last findITerm A] disconnect
+        [$last findITerm Y] disconnect
+        foreach iterm $loads {
+            $iterm disconnect
+            $iterm connect $input_net
+        }
+        puts "eco func: [$last getName] taken off the CLK_FAB root, [llength $loads] loads moved to [$input_net getName]"
+        odb::dbInst_destroy $last
+        odb::dbNet_destroy $output_net
+        lappend rerouted $input_net
+        set hold_miss 1
+    }
 
     # Repair what is missed, hold last and with the delay cells freed
     if {$electrical_miss} {
@@ -118,6 +175,9 @@ if {$setup_miss || $hold_miss || $electrical_miss} {
                 dict set nets [$net getName] $net
             }
         }
+    }
+    foreach net $rerouted {
+        dict set nets [$net getName] $net
     }
     foreach net [dict values $nets] {
         set wire [$net getWire]
