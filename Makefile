@@ -78,7 +78,7 @@ include scripts/checks.mk
 
 SIGNOFF := signoff run signoff/hoylake_acq.toml -j 8
 
-.PHONY: ci model-test signoff
+.PHONY: ci model-test signoff routed-picture
 
 # Reference model self-test
 model-test:
@@ -96,3 +96,7 @@ ci: model-test
 signoff: views
 	$(SIGNOFF)
 	$(MAKE) check-targets check-scan-shift check-four-state
+
+# Picture of the routed wiring on M4 to M7, for the run records
+routed-picture:
+	klayout -zz -rd gds=$(FLOW_BUILD)/7_eco.gds -rd picture=$(FLOW_BUILD)/7_eco_wiring.png -r flow/routed_picture.py

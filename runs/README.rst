@@ -2,8 +2,10 @@ Runs
 ====
 
 Each row is one run of the flow at full size. Slack is in ps, at SS for setup
-and FF for hold, with ideal clocks before the tree. Area is standard-cell area
-without taps. A record of each run that decided something is in this folder.
+and FF for hold, with ideal clocks before the tree and the parasitics of the
+stage (placement, global route or extraction). Area is standard-cell area
+without taps. DRC counts the detailed router's violations. A record of each
+run that decided something is in this folder.
 
 .. list-table::
    :header-rows: 1
@@ -68,3 +70,43 @@ without taps. A record of each run that decided something is in this folder.
      - not run
      - not kept
      - ``G01_global_route.rst``
+   * - R01
+     - ``91b1ef6``
+     - G01 rerun, detailed route, GDS, whole sign-off (FAIL)
+     - +51.0 (sign-off)
+     - 0
+     - -11.7 (sign-off, shift at SS)
+     - 0
+     - 2
+     - 9,540
+     - ``R01_first_route_and_signoff.rst``
+   * - P03
+     - ``a92ae43``
+     - placement, store copies 2.16 um apart
+     - +119.0
+     - 0
+     - +4.8
+     - not run
+     - not run
+     - 9,045
+     - ``P03_C02_G02_second_pass.rst``
+   * - C02
+     - ``a1a3528``
+     - clock tree with the late-tail step
+     - +81.5
+     - 0
+     - +10.0
+     - not run
+     - not run
+     - 9,464
+     - ``P03_C02_G02_second_pass.rst``
+   * - G02
+     - ``a1a3528``
+     - global route
+     - +65.2
+     - 0
+     - +5.0
+     - 0
+     - not run
+     - 9,472
+     - ``P03_C02_G02_second_pass.rst``

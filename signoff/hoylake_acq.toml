@@ -51,6 +51,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch holds the last bit of one clock's chain segment for the next clock's first flop in shift"
 
+# Outputs and inputs that the interface fixes
+[[allow]]
+what = "constant_output"
+names = ["eq_handover_word[19]", "eq_handover_word[20]", "eq_handover_word[21]", "eq_handover_word[22]", "eq_handover_word[23]", "eq_handover_word[24]", "eq_handover_word[25]", "eq_handover_word[26]", "eq_handover_word[27]", "eq_handover_word[28]", "eq_handover_word[29]", "eq_handover_word[30]", "eq_handover_word[31]"]
+reason = "bits [31:19] of the handover word are 0 (Hoylake-ACQ interface, Handover word)"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave treats NONSEQ like SEQ and BUSY like IDLE, so only ahb_htrans[1] decides whether a transfer is taken (Hoylake-ACQ interface, AHB-Lite slave)"
+
 # Coverage exclusions
 [[coverage.exclude]]
 module = "acquisition_sequencer"
