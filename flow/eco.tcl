@@ -1,7 +1,6 @@
 # Timing ECO on the routed block
 
 source [file join [file dirname [info script]] setup.tcl]
-set_thread_count 8
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "$project_root/constraints/hoylake_acq_shift.sdc"}]
 set source_stage [dict get {func 6_final shift 7_eco_func} $mode]
