@@ -163,7 +163,10 @@ The block has full scan in 32 chains, from ``scan_in[i]`` to ``scan_out[i]``,
 balanced within 5% of each other. For shift, the tester drives ``SCAN_CLK``
 at 100 MHz onto ``clk_core`` and ``clk_fab`` from one source and holds
 ``scan_en`` at 1. Capture runs at the same clock with ``scan_en`` at 0, and
-the ``shift`` constraints time it. Lockup latches (``DLLx1``) sit wherever a
+the ``shift`` constraints time it. ``scan_en`` must be at 1 for a full
+``SCAN_CLK`` period before the first ``scan_out`` compare and stay there to
+the last, because the ``shift`` constraints cut the path from ``scan_en``
+through the ``scan_out`` gates. Lockup latches (``DLLx1``) sit wherever a
 chain passes from one clock tree to the other. The macros are not in the
 chains.
 

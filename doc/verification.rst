@@ -100,7 +100,12 @@ These are not covered, or are covered only in part:
 * Accumulator saturation is unreachable with legal inputs and is excluded
   from coverage.
 * ``scan_out`` is not checked by the bench. The scan shift simulation in
-  ``scripts/`` checks the chains on the placed and routed netlists.
+  ``scripts/`` (``make check-scan-shift``) shifts a random pattern through
+  every chain of the placed or routed netlist. At every ``scan_out``
+  compare it also asserts that ``scan_en`` has been 1 for a full
+  ``SCAN_CLK`` period, which is what the ``shift`` false path from
+  ``scan_en`` to ``scan_out`` rests on. A run with ``scan_en`` dropped
+  just before a compare (``+scan_en_glitch=320``) must fail, and does.
 * The abort-against-strobe sweep narrows the meeting point to within two
   cycles, not to the exact cycle.
 

@@ -209,7 +209,7 @@ proc region_density {} {
         set cell_area 0.0
         foreach inst [$block getInsts] {
             set master [$inst getMaster]
-            if {[$master isBlock] || ![$inst isPlaced]} {
+            if {[$master isBlock] || ![$inst isPlaced] || [$master getType] eq "CORE_SPACER"} {
                 continue
             }
             set bounds [$inst getBBox]
