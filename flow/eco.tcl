@@ -47,14 +47,45 @@ proc misses {} {
         [sta::format_time $setup 1] [sta::format_time $hold 1] $slews $caps]
     return [list [expr {$setup < 0}] [expr {$hold < $::hold_floor}] [expr {$slews + $caps > 0}]]
 }
-# Repair hold below 5 ps. The first sign-off read shift hold 12 ps worse
-# than this session did, one corner at a time against the port's own mean.
-set hold_floor 5e-12
+# Repair hold below 0 ps
+set hold_floor 0.0
 extract ${target_stage}_before
 puts -nonewline "eco $mode before: "
 lassign [misses] setup_miss hold_miss electrical_miss
 if {$mode eq "shift"} {
     set setup_miss 0
+}
+
+# Match the two trees' mean insertion on the extracted clock. The clock tree
+# stage matches them with placement parasitics, and extraction took CLK_CORE
+# 27 ps further down than CLK_FAB's chain of root stages at R02. The chain's
+# stages are swapped from LVT to SLVT, one at a time, until the means stand
+# within 10 ps. A swap keeps the footprint and the pins, so no
+# wire changes.
+proc mean_arrival {clock} {
+    lassign [::clock_arrival::measure $clock] name pins means
+    return [expr {[dict get $means slow] * 1e12}]
+}
+if {$mode eq "func"} {
+    set chain {}
+    foreach inst [$block getInsts] {
+        if {[string match clock_match_clk_fab_* [$inst getName]] && [string match *_L [[$inst getMaster] getName]]} {
+            lappend chain $inst
+        }
+    }
+    set gap [expr {[mean_arrival CLK_FAB] - [mean_arrival CLK_CORE]}]
+    puts [format "eco func: CLK_FAB mean insertion %.1f ps after CLK_CORE, %d LVT match stages" $gap [llength $chain]]
+    foreach inst $chain {
+        if {$gap <= 10.0} {
+            break
+        }
+        set master [[$inst getMaster] getName]
+        $inst swapMaster [[ord::get_db] findMaster [string range $master 0 end-1]SL]
+        set gap [expr {[mean_arrival CLK_FAB] - [mean_arrival CLK_CORE]}]
+        puts [format "eco func: %s swapped to SLVT, CLK_FAB now %.1f ps after CLK_CORE" [$inst getName] $gap]
+    }
+    puts -nonewline "eco func after the match: "
+    lassign [misses] setup_miss hold_miss electrical_miss
 }
 
 # Record every cell's master and place, to find what the repair touches
@@ -63,67 +94,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Compare the two trees' mean insertion on the extracted clock. The clock
-# tree stage matches them with placement parasitics, and extraction took
-# CLK_CORE 27 ps further down than CLK_FAB's chain of root stages at R02.
-proc mean_arrival {clock} {
-    lassign [::clock_arrival::measure $clock] name pins means
-    return [expr {[dict get $means slow] * 1e12}]
-}
-set match_gap 0.0
-if {$mode eq "func"} {
-    set match_gap [expr {[mean_arrival CLK_FAB] - [mean_arrival CLK_CORE]}]
-    puts [format "eco func: CLK_FAB mean insertion %.1f ps after CLK_CORE" $match_gap]
-}
-set match_miss [expr {$match_gap > 20.0}]
-
-if {$setup_miss || $hold_miss || $electrical_miss || $match_miss} {
+if {$setup_miss || $hold_miss || $electrical_miss} {
     remove_fillers
     set_routing_layers -signal M2-M7 -clock M4-M7
     global_route -start_incremental
-    set rerouted {}
-
-    # Take the last match stage off the CLK_FAB root chain, and repair hold
-    # after it, since every CLK_FAB register then clocks earlier
-    if {$match_miss} {
-        set last ""
-        foreach inst [$block getInsts] {
-            if {![string match clock_match_clk_fab_* [$inst getName]]} {
-                continue
-            }
-            set next_is_match 0
-            foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
-                if {[$iterm isInputSignal] && [string match clock_match_* [[$iterm getInst] getName]]} {
-                    set next_is_match 1
-                }
-            }
-            if {!$next_is_match} {
-                set last $inst
-            }
-        }
-        if {$last eq ""} {
-            error "no match stage on the CLK_FAB root chain"
-        }
-        set input_net [[$last findITerm A] getNet]
-        set output_net [[$last findITerm Y] getNet]
-        set loads {}
-        foreach iterm [$output_net getITerms] {
-            if {[$iterm getInst] ne $last} {
-                lappend loads $iterm
-            }
-        }
-        [$last findITerm A] disconnect
-        [$last findITerm Y] disconnect
-        foreach iterm $loads {
-            $iterm disconnect
-            $iterm connect $input_net
-        }
-        puts "eco func: [$last getName] taken off the CLK_FAB root, [llength $loads] loads moved to [$input_net getName]"
-        odb::dbInst_destroy $last
-        odb::dbNet_destroy $output_net
-        lappend rerouted $input_net
-        set hold_miss 1
-    }
 
     # Repair what is missed, hold last and with the delay cells freed
     if {$electrical_miss} {
@@ -174,9 +148,6 @@ if {$setup_miss || $hold_miss || $electrical_miss || $match_miss} {
                 dict set nets [$net getName] $net
             }
         }
-    }
-    foreach net $rerouted {
-        dict set nets [$net getName] $net
     }
     foreach net [dict values $nets] {
         set wire [$net getWire]
