@@ -52,7 +52,7 @@ do-final:
 
 # Timing ECO on the routed block, functional mode first
 eco: final
-	@$(STAGE) 7_eco $(BUILD)/7_eco.odb $(STAMPS)/6_final.sum flow/setup.tcl flow/eco.tcl $(REPORT) \
+	@$(STAGE) 7_eco $(BUILD)/7_eco.odb $(STAMPS)/6_final.sum flow/setup.tcl flow/eco.tcl flow/extract.tcl $(REPORT) \
 		$(FUNC_SDC) $(SHIFT_SDC) -- $(SUBMAKE) do-eco
 
 do-eco:

@@ -24,16 +24,15 @@ sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 
-# Extract with the kit's via resistances and read the result at both corners
-set tech [ord::get_db_tech]
-foreach {layer ohms} {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3} {
-    [$tech findLayer $layer] setResistance $ohms
-}
-define_process_corner -ext_model_index 0 X
+# Extract a copy of the block in a session of its own, and read the result
+# at both corners. Extraction re-encodes the wires of the database it runs
+# in, and a GDS streamed from such a database lost ten M2 shapes at R02.
 proc extract {name} {
-    global platform_dir scratch
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-    write_spef $scratch/$name.spef
+    global flow_dir scratch
+    write_db $scratch/$name.odb
+    exec env EXTRACT_ODB=$scratch/$name.odb EXTRACT_SPEF=$scratch/$name.spef \
+        openroad -no_init -exit -threads 4 $flow_dir/extract.tcl >@ stdout 2>@ stderr
+    file delete $scratch/$name.odb
     foreach corner {slow fast} {
         read_spef -corner $corner $scratch/$name.spef
     }
