@@ -838,6 +838,9 @@ every lane, so those paths will draw hold buffers at FF.
 Measured figures
 ----------------
 
+The layout figures come from run R02 (routed and extracted) and its
+placement P03. The records are in ``runs/``.
+
 .. list-table::
    :header-rows: 1
 
@@ -846,34 +849,35 @@ Measured figures
      - Measured
    * - Cells, area after synthesis
      - about 50,000, about 6,500 µm²
-     - 68,971 cells, 8,645 µm² at four lanes (run P02)
+     - 68,971 cells, 8,645 µm² at four lanes
    * - Core size
      - about 193 x 148 µm
-     - 210.9 x 162.0 µm, 52.7% at the floorplan (run P02)
+     - 210.9 x 162.0 µm, 52.7% at the floorplan (P03)
    * - Lane region density after repair
      - at most 65%
-     - 36.3% (correlation), 57.0% (pilot) after placement (run P02)
+     - 36.3% (correlation), 57.0% (pilot) after placement (P03)
    * - Setup and hold, both modes
      - met at SS with 5% OCV, hold also at TT and FF
-     - after placement with ideal clocks: CLK_CORE +70.5 ps, CLK_FAB +202.0 ps, hold +4.2 ps at FF (run P02); not yet routed or extracted
+     - func setup +69.9 ps at SS, hold +1.2 ps at FF; shift hold -0.7 ps
+       at SS on one scan input (R02, sign-off)
    * - ``CLK_CORE`` insertion, skew
      - at most 350 ps, at most 80 ps
-     - not yet measured on a routed tree
+     - 295.1 ps, 56.3 ps at SS (R02)
    * - ``CLK_FAB`` skew, insertion match
      - at most 80 ps, within 20 ps
-     - not yet measured on a routed tree
+     - 10.4 ps, and 7.7 ps after the ECO (26.6 ps before) at SS (R02)
    * - Scan chain balance
      - within 5%
-     - 32 chains of 296 to 297 flops, 1 lockup latch (run P02)
+     - 32 chains of 296 to 297 flops, 1 lockup latch (P03)
    * - SLVT share
      - at most 28% of cells
-     - 23.5% of cells after placement (run P02)
+     - 22.7% of cells (R02)
    * - Hold buffers
      - under 8% of standard-cell area
-     - 348 after placement, about 0.3% of cell area (run P02); not yet measured after routing
+     - 2,672 buffers, 2.06% of standard-cell area (R02)
    * - Static IR drop
      - at most 3% per rail
-     - not yet run
+     - 2.55% (VDD), 2.71% (VSS) at sign-off (R02)
    * - ``frame_cycles`` x lanes
      - 262,144
      - 65,536 x 4 = 262,144 (bench)

@@ -110,3 +110,23 @@ run that decided something is in this folder.
      - not run
      - 9,472
      - ``P03_C02_G02_second_pass.rst``
+   * - R02
+     - ``1cf98c9``
+     - detailed route, GDS, whole sign-off (FAIL: rtl, structure, slack, record)
+     - +69.9 (sign-off)
+     - 0
+     - +1.2 func, -0.7 shift at SS (sign-off)
+     - 0
+     - 0
+     - 9,472
+     - ``R02_second_route_and_signoff.rst``
+   * - E02
+     - ``8e4d053``
+     - ECO on R02: seven CLK_FAB root stages to SLVT, trees 7.7 ps apart
+     - +90.1
+     - 0
+     - +1.2
+     - 0
+     - 0 (no routing)
+     - 9,472
+     - ``R02_second_route_and_signoff.rst``
