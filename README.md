@@ -87,9 +87,9 @@ and each is seen to fail on a planted bad input:
 
 | Command | What it checks | Result on R02 after the ECO |
 | --- | --- | --- |
-| `make check-targets` | CLK_CORE insertion and skew, CLK_FAB skew, the match of the trees, hold-buffer and SLVT shares, scan balance, utilization and region density | all 11 items pass at SS |
-| `make check-scan-shift` | a random pattern through every chain of the final netlist in Icarus, with the `scan_en` assertion behind the shift false path | SCAN_RESULT |
-| `make check-four-state` | no control output unknown after reset, on the synthesized and the final netlist | FOUR_RESULT |
+| `make check-targets` | CLK_CORE insertion and skew, CLK_FAB skew, the match of the trees, hold-buffer and SLVT shares, scan balance, utilization and region density | all 11 items pass at SS, and the planted 35% SLVT fails |
+| `make check-scan-shift` | a random pattern through every chain of the final netlist in Icarus, with the `scan_en` assertion behind the shift false path | all 32 chains shift, and the cut chain and the `scan_en` glitch both fail as they should |
+| `make check-four-state` | no control output unknown after reset, on the synthesized and the final netlist | no control output unknown in 600 cycles on either netlist, and the netlist with `rst_fab_n` cut fails |
 | `make check-floorplan` | aspect, utilization, keep-outs, macro pin clearance, halo, pins, layers, scan and density on the placement (runs in CI) | all 13 items pass (P03) |
 
 ## Tools
