@@ -168,5 +168,13 @@ session that wrote its database, and extraction re-encodes the wires it
 reads. The GDS streamed from that DEF lost ten M2 shapes. The ECO now
 extracts a scratch copy in a session of its own (``flow/extract.tcl``), so
 the saved database keeps the router's wires, and the stage was run again.
-The whole run on its block is the next step, and the own checks on the
-first ECO block (same cells and wires) are in ``R02/own_checks_eco.txt``.
+Its DEF now differs from the final stage's only in the seven swapped
+masters. The own checks on the ECO block are in ``R02/own_checks_eco.txt``.
+
+The whole run on the rebuilt ECO block (E02, commit ``9609e94``, with
+``--record``) had passed 20 checks when this record was written
+(``R02/signoff_eco_partial.txt``): lvs now passes, structure passes with the
+``[[allow]]`` entries, and the shift hold endpoint is met, so its pending row
+was removed (sign-off asked for that). The slack check failed only on that
+stale row. rtl, routing, macros, ir, drc, gatesim, mutants, goals and record
+had not finished, and their results on this block are not known.

@@ -33,7 +33,8 @@ streamed layout twice, and the whole sign-off has run on both:
   (`runs/R02_second_route_and_signoff.rst`). The first sign-off run on the
   ECO's block found lvs failing, because the ECO had saved wires that its
   own extraction re-encoded. The ECO now extracts in a separate session,
-  and a whole run on its new block has not finished yet.
+  and on its rebuilt block lvs, structure and the shift hold pass. That
+  run had not ended when this was written.
 
 Every miss stands in `signoff/pending` with its figure.
 
