@@ -23,7 +23,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 .PHONY: synth floorplan floorplan-init macros pins pdn regions gpl place picture clean do-synth
 
 synth:
-	@$(STAGE) 1_synth $(BUILD)/1_synth.v $(RTL_FILES) flow/config.mk flow/synth_report.tcl \
+	@$(STAGE) 1_synth $(BUILD)/1_synth.v $(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl flow/synth_report.tcl \
 		-- $(MAKE) --no-print-directory do-synth DONT_USE="$(DONT_USE)"
 
 do-synth:
