@@ -6,8 +6,8 @@ DSP. At link start it finds the unknown symbol rate and format of the carrier
 from its spectrum, then confirms the frame offset and the polarization order
 from the pilot, and hands the result to the equalizer so that the equalizer
 can switch to pilot-aided mode. The block is one flat ASAP7 design, top module
-``hoylake_acq``, of about 50,000 standard cells and nine SRAM macros, clocked
-at 1.0 GHz.
+``hoylake_acq``, of about 69,000 standard cells with four correlation lanes
+and nine SRAM macros, clocked at 1.0 GHz.
 
 What you see at the ports and in the registers is specified in Hoylake-ACQ
 interface, and this page does not repeat it. Here you find how the block is
@@ -21,9 +21,11 @@ Operation
 You start an acquisition with a ``START`` write over AHB-Lite. The sequencer
 then runs one spectrum pass for each programmed frame (1 to 64). A pass waits
 for a frame start on the FFT tap, captures the 1,024-bin frame in 256 cycles
-and correlates it for 32,768 cycles while the tap is ignored. With a
-continuous tap a pass repeats every 33,280 cycles (capture, correlation and
-the wait for the next frame start). The squared band sums of
+and correlates it for 65,536 cycles while the tap is ignored, because the
+four correlation lanes take two cycles a beat. With a continuous tap a pass
+repeats every 66,048 cycles (capture, correlation and the wait for the next
+frame start), which is what the testbench measures as the growth of
+``ACQ_CYCLES`` per added frame. The squared band sums of
 all passes add up in 2,048 accumulators.
 
 The peak search then finds the strongest cyclic line inside each profile's
@@ -98,12 +100,19 @@ Units
      - none
      - 100
 
-The estimates add up to about 45,600 cells. Scan lockup latches, the clock
-trees and the repair and hold buffers are expected to bring the block to
-about 50,000 cells and 6,500 µm².
+The estimates add up to about 45,600 cells, and the first plan put the
+block at about 50,000 cells and 6,500 µm² with eight correlation lanes. The
+first synthesis came to 80,050 cells (9,991 µm²) with eight lanes and 70,176
+cells (8,555 µm²) with four, because the pilot lanes (20,600 cells) and the
+accumulator and peak search (11,500) are larger than estimated. The planned
+size is corrected to the four-lane figure of about 70,000 cells and
+8,600 µm² of standard cells, and the floorplan below follows it.
 
-``CORRELATION_LANES`` is 8 as planned. It may be set to 4 only if the first
-synthesis runs large, and a frame then takes twice as long.
+``CORRELATION_LANES`` is 4. Eight lanes, as first planned, correlate a frame
+in 32,768 cycles and repeat a pass every 33,280 cycles. Four lanes keep the
+products of a frame (frame cycles times lanes is 262,144 either way) and land
+nearer the planned size, so only the acquisition time grows, by 32,768 cycles
+a frame.
 
 Memories
 ~~~~~~~~
@@ -315,8 +324,8 @@ two-word window and one new word is read each cycle. Over one lag the window
 needs 257 words, and the last of them is the first again. That word is kept
 in a register when it is first read, which frees the lag's last read slot to
 load the first word of the next lag. Lags follow each other with no idle
-cycle, and 128 lags of 256 beats take exactly 32,768 cycles. With four
-lanes each beat takes two cycles and a frame takes 65,536.
+cycle. The four lanes take two cycles a beat, so 128 lags of 256 beats
+take exactly 65,536 cycles.
 
 The candidate lags are ``LAG_FIRST`` plus k times ``LAG_STEP`` (k = 0 to
 127), modulo 1,024. A lag of 0 gives only the band's power, which is far
@@ -336,7 +345,7 @@ word. Accumulator (k, b) is lane ``b[1:0]`` of the word at address
 2k + ``b[3]`` in accumulator macro ``b[2]``. One address across both macros
 holds eight bands of a lag, and a lag takes two addresses. Because a
 write replaces the whole word, each update is a read-modify-write of the
-word. One band sum arrives every 16 cycles (32 with four lanes), and the
+word. One band sum arrives every 32 cycles, and the
 read-modify-write is under 8 cycles deep, so two updates of one word never
 overlap.
 
@@ -389,11 +398,11 @@ Derived sizes
      - 1,024 bins at 4 bins of each polarization a beat
      - 256 beats
    * - Correlation of one frame
-     - 128 lags x 256 beats, eight products a cycle
-     - 32,768 cycles (65,536 with four lanes)
+     - 128 lags x 256 beats, four products a cycle
+     - 65,536 cycles
    * - Pass with a continuous tap
-     - 256 capture + 32,768 correlation + wait for the next frame start
-     - 33,280 cycles
+     - 256 capture + 65,536 correlation + wait for the next frame start
+     - 66,048 cycles (measured by the testbench)
    * - Product, each part
      - 2 x 128 x 128
      - at most 2^15
@@ -413,7 +422,7 @@ Derived sizes
      - 128 lags x 16 bands, 4 to a word
      - 2,048 in 512 words over two macros
    * - Update spacing
-     - one band sum every 16 cycles, read-modify-write under 8 deep
+     - one band sum every 32 cycles, read-modify-write under 8 deep
      - no overlap on a word
    * - Peak search
      - 512 words, one from each macro a cycle
@@ -627,20 +636,29 @@ frozen with the RTL.
      - Derivation
      - Value
    * - Standard cells
-     - about 50,000 cells (estimate)
-     - about 6,500 µm²
+     - 68,971 cells of the synthesis at RTL freeze, with scan flops
+     - 9,335 µm²
    * - Macros
      - 4 x 702.24 + 4 x 1,404.48 + 234.08
      - 8,661 µm²
    * - Core area
-     - 15,161 µm² / 0.53
-     - about 28,600 µm²
+     - 17,996 µm² / 0.53
+     - about 33,955 µm²
    * - Core
-     - width = 1.3 x height
-     - about 193 x 148 µm
+     - width = 1.3 x height, height on the 2.16 µm grid, width in whole
+       sites
+     - 210.924 x 162.000 µm
+   * - Die
+     - core and a 2.16 µm margin on each side
+     - 215.244 x 166.320 µm (35,799 µm²)
    * - Standard-cell density
-     - 6,500 / (28,600 - 8,661)
-     - about 33%
+     - 9,335 / (34,170 - 8,661)
+     - 36.6%
+
+The die is frozen with the RTL and held by a goal on the die area of 35,795
+to 35,805 µm². The rebuilt netlist, whose registers keep the RTL's names
+and encodings, has 68,789 cells and 9,310.5 µm² with scan flops, and the
+same rule gives it the same outline.
 
 Macro band
 ~~~~~~~~~~

@@ -130,3 +130,13 @@ run that decided something is in this folder.
      - 0 (no routing)
      - 9,472
      - ``R02_second_route_and_signoff.rst``
+   * - L01
+     - ``6da8742``
+     - synthesis with RTL register names, floorplan, ``rtl`` check alone
+     - not timed
+     -
+     -
+     -
+     -
+     - 9,310 (with scan flops)
+     - ``L01_register_names.rst``
