@@ -92,10 +92,14 @@ ci: model-test
 	$(SIGNOFF) --early $(BUILD)/3_gpl.odb --out build/signoff/early
 	$(MAKE) check-floorplan
 
-# Every level from a clean checkout to GDS, then sign-off and the own checks
+# Every level from a clean checkout to GDS, then sign-off and the own checks,
+# which run even when sign-off fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+SIGNOFF_FLAGS ?=
 signoff: views
-	$(SIGNOFF)
-	$(MAKE) check-targets check-scan-shift check-four-state
+	@status=0; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) -k check-floorplan check-targets check-scan-shift check-four-state || status=1; \
+	exit $$status
 
 # Picture of the routed wiring on M4 to M7, for the run records
 routed-picture:

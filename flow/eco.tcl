@@ -8,6 +8,32 @@ set target_stage [dict get {func 7_eco_func shift 7_eco} $mode]
 set scratch $project_root/build/backend
 file mkdir $scratch
 
+# Write the ECO's DEF, netlist and GDS from its saved database, in a session
+# of its own (run from the shift pass below)
+if {[info exists ::env(ECO_WRITE)]} {
+    read_db $build_dir/7_eco.odb
+    write_def $build_dir/7_eco.def
+    set physical_only {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
+                lappend physical_only [$master getName]
+            }
+        }
+    }
+    write_verilog -remove_cells $physical_only $build_dir/7_eco.v
+    set cell_gds {}
+    foreach vt {L R SL} {
+        lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
+    }
+    set ::env(GDS_ALLOW_EMPTY) {fake.*}
+    exec klayout -zz -rd design_name=hoylake_acq -rd in_def=$build_dir/7_eco.def -rd in_files=[join $cell_gds] \
+        -rd seal_file= -rd out_file=$build_dir/7_eco.gds -rd tech_file=$build_dir/klayout.lyt -rd layer_map= \
+        -r $platform_dir/../../util/def2stream.py >@ stdout 2>@ stderr
+    puts "wrote $build_dir/7_eco.def, 7_eco.v and 7_eco.gds"
+    exit
+}
+
 # Read the routed block and the mode's constraints on the built tree
 set ::clock_tree_built 1
 read_db $build_dir/$source_stage.odb
@@ -46,8 +72,9 @@ proc misses {} {
         [sta::format_time $setup 1] [sta::format_time $hold 1] $slews $caps]
     return [list [expr {$setup < 0}] [expr {$hold < $::hold_floor}] [expr {$slews + $caps > 0}]]
 }
-# Repair hold below 0 ps
-set hold_floor 0.0
+# Repair hold below 5 ps at either extracted corner. The SRAM paths rest on
+# typical-only views, so the block keeps 5 ps of hold at every corner.
+set hold_floor 5e-12
 extract ${target_stage}_before
 puts -nonewline "eco $mode before: "
 lassign [misses] setup_miss hold_miss electrical_miss
@@ -93,7 +120,10 @@ foreach inst [$block getInsts] {
     dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
+set kept_unrouted 0
 if {$setup_miss || $hold_miss || $electrical_miss} {
+    # Keep the block as it stands, in case the router can't finish the repair
+    write_db $scratch/${target_stage}_unrepaired.odb
     remove_fillers
     set_routing_layers -signal M2-M7 -clock M4-M7
     global_route -start_incremental
@@ -156,8 +186,21 @@ if {$setup_miss || $hold_miss || $electrical_miss} {
     }
     puts "eco $mode: [dict size $nets] nets to route again"
     global_route -end_incremental
-    detailed_route -output_drc $build_dir/reports/${target_stage}_drc.rpt -verbose 1
-    puts "eco $mode: [drt::detailed_route_num_drvs] router violations"
+
+    # Route at 8 threads; the whole die is walked in every iteration
+    set_thread_count 8
+    if {[catch {detailed_route -output_drc $build_dir/reports/${target_stage}_drc.rpt -verbose 1} message]} {
+        puts "eco $mode: the router stopped: $message"
+        write_db $scratch/${target_stage}_routed.odb
+        file copy -force $scratch/${target_stage}_unrepaired.odb $build_dir/$target_stage.odb
+        puts "eco $mode: KEPT THE UNREPAIRED BLOCK, the router stopped"
+        set kept_unrouted 1
+    }
+    set_thread_count 4
+}
+if {!$kept_unrouted && ($setup_miss || $hold_miss || $electrical_miss)} {
+    set violations [drt::detailed_route_num_drvs]
+    puts "eco $mode: $violations router violations"
     filler_placement {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
         FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     global_connect
@@ -166,30 +209,23 @@ if {$setup_miss || $hold_miss || $electrical_miss} {
     extract ${target_stage}_after
     puts -nonewline "eco $mode after: "
     misses
-} else {
+
+    # Keep the unrepaired block if the router left violations
+    if {$violations > 0} {
+        set kept_unrouted 1
+        write_db $scratch/${target_stage}_routed.odb
+        file copy -force $scratch/${target_stage}_unrepaired.odb $build_dir/$target_stage.odb
+        puts "eco $mode: KEPT THE UNREPAIRED BLOCK, the router left $violations violations\
+            ($build_dir/reports/${target_stage}_drc.rpt, repaired block in $scratch/${target_stage}_routed.odb)"
+    }
+} elseif {!($setup_miss || $hold_miss || $electrical_miss)} {
     puts "eco $mode: nothing to repair"
 }
-write_stage $target_stage
+if {!$kept_unrouted} {
+    write_stage $target_stage
+}
 
-# Write the ECO's own DEF, netlist and GDS once both modes are done
+# Write the ECO's DEF, netlist and GDS once both modes are done
 if {$mode eq "shift"} {
-    write_def $build_dir/7_eco.def
-    set physical_only {}
-    foreach lib [[ord::get_db] getLibs] {
-        foreach master [$lib getMasters] {
-            if {[$master getType] in {CORE_WELLTAP ENDCAP CORE_SPACER}} {
-                lappend physical_only [$master getName]
-            }
-        }
-    }
-    write_verilog -remove_cells $physical_only $build_dir/7_eco.v
-    set cell_gds {}
-    foreach vt {L R SL} {
-        lappend cell_gds $platform_dir/gds/asap7sc7p5t_28_${vt}_220121a.gds
-    }
-    set ::env(GDS_ALLOW_EMPTY) {fake.*}
-    exec klayout -zz -rd design_name=hoylake_acq -rd in_def=$build_dir/7_eco.def -rd in_files=[join $cell_gds] \
-        -rd seal_file= -rd out_file=$build_dir/7_eco.gds -rd tech_file=$build_dir/klayout.lyt -rd layer_map= \
-        -r $platform_dir/../../util/def2stream.py >@ stdout 2>@ stderr
-    puts "wrote $build_dir/7_eco.gds"
+    exec env ECO_WRITE=1 openroad -no_init -exit -threads 4 [info script] >@ stdout 2>@ stderr
 }
