@@ -85,20 +85,30 @@ model-test:
 	python3 model/test_model.py
 
 # Continuous integration: function checks, the flow through global placement,
-# the early sign-off of its constraints and taps, and the floorplan targets
+# the early sign-off of its constraints and taps, and the floorplan targets on
+# the placement. The function checks run beside the flow, to keep CI near 20 minutes.
 ci: model-test
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci
-	$(MAKE) gpl
+	@mkdir -p build/signoff; status=0; \
+	echo "== function checks beside the flow, log in build/signoff/ci.log"; \
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci > build/signoff/ci.log 2>&1 & checks=$$!; \
+	$(MAKE) gpl || status=1; \
+	wait $$checks || status=1; \
+	cat build/signoff/ci.log; \
+	exit $$status
 	$(SIGNOFF) --early $(BUILD)/3_gpl.odb --out build/signoff/early
 	$(MAKE) check-floorplan
 
-# Every level from a clean checkout to GDS, then sign-off and the own checks,
-# which run even when sign-off fails (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
+# Every level from a clean checkout to GDS, then sign-off with the own checks
+# beside it; both run to the end (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
+OWN_CHECKS := check-floorplan check-targets check-scan-shift check-four-state
 signoff: views
-	@status=0; \
+	@mkdir -p build/checks; status=0; \
+	echo "== own checks: $(OWN_CHECKS), log in build/checks/own_checks.log"; \
+	$(MAKE) -k $(OWN_CHECKS) > build/checks/own_checks.log 2>&1 & checks=$$!; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) -k check-floorplan check-targets check-scan-shift check-four-state || status=1; \
+	wait $$checks || { status=1; echo "== own checks: FAIL"; }; \
+	grep -E 'PASS|FAIL' build/checks/own_checks.log; \
 	exit $$status
 
 # Picture of the routed wiring on M4 to M7, for the run records
