@@ -61,13 +61,18 @@ do-eco:
 	STAGE=7_eco MODE=func $(OPENROAD) $(REPORT)
 	STAGE=7_eco MODE=shift $(OPENROAD) $(REPORT)
 
-# Hand-off views, one session a corner
+# Hand-off views: layout views and the pin report, then one session a corner and mode
 views: eco
-	@$(STAGE) views $(BUILD)/views/hoylake_acq_FF.lib $(STAMPS)/7_eco.sum flow/views.tcl $(FUNC_SDC) \
-		$(SHIFT_SDC) -- $(SUBMAKE) do-views
+	@$(STAGE) views $(BUILD)/views/hoylake_acq_shift_FF.lib $(STAMPS)/7_eco.sum flow/views.tcl flow/views_layout.tcl \
+		flow/pin_report.tcl flow/pin_order.txt $(FUNC_SDC) $(SHIFT_SDC) -- $(SUBMAKE) do-views
 
 do-views:
 	rm -rf $(BUILD)/views
-	CORNER=SS $(OPENROAD) flow/views.tcl
-	CORNER=TT $(OPENROAD) flow/views.tcl
-	CORNER=FF $(OPENROAD) flow/views.tcl
+	$(OPENROAD) flow/views_layout.tcl
+	$(OPENROAD) flow/pin_report.tcl
+	CORNER=SS MODE=func $(OPENROAD) flow/views.tcl
+	CORNER=SS MODE=shift $(OPENROAD) flow/views.tcl
+	CORNER=TT MODE=func $(OPENROAD) flow/views.tcl
+	CORNER=TT MODE=shift $(OPENROAD) flow/views.tcl
+	CORNER=FF MODE=func $(OPENROAD) flow/views.tcl
+	CORNER=FF MODE=shift $(OPENROAD) flow/views.tcl

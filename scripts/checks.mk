@@ -14,7 +14,7 @@ CHECK_FINAL_ODB ?= $(if $(CHECK_FINAL_STAGE),$(CHECK_FLOW)/$(CHECK_FINAL_STAGE).
 CHECK_FINAL_NETLIST ?= $(if $(CHECK_FINAL_STAGE),$(CHECK_FLOW)/$(CHECK_FINAL_STAGE).v)
 CHECK_SHIFT_NETLIST := $(or $(CHECK_FINAL_NETLIST),$(CHECK_BUILD)/scan_shift/real/netlist.v)
 
-.PHONY: check-floorplan check-targets check-scan-shift check-four-state
+.PHONY: check-floorplan check-targets check-scan-shift check-four-state check-pin-order check-handoff-sdc
 
 check-floorplan:
 	PLACED_ODB=$(CHECK_PLACED_ODB) FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) CHECKS_DIR=$(CHECK_BUILD)/floorplan \
@@ -55,3 +55,11 @@ check-four-state:
 	|| status=1; \
 	rm -f $(CHECK_BUILD)/four_state/reset_cut.v; \
 	exit $$status
+
+# Pins of the routed block against the pin order, then a copy with two pins swapped
+check-pin-order:
+	PINS_ODB=$(CHECK_FINAL_ODB) CHECKS_DIR=$(CHECK_BUILD)/pin_order scripts/check_pin_order.sh
+
+# Each hand-off SDC read alone with its Liberty model, then the block's own SDC, which must fail
+check-handoff-sdc:
+	VIEWS_DIR=$(CHECK_FLOW)/views CHECKS_DIR=$(CHECK_BUILD)/handoff_sdc scripts/check_handoff_sdc.sh
