@@ -14,7 +14,8 @@ CHECK_FINAL_ODB ?= $(if $(CHECK_FINAL_STAGE),$(CHECK_FLOW)/$(CHECK_FINAL_STAGE).
 CHECK_FINAL_NETLIST ?= $(if $(CHECK_FINAL_STAGE),$(CHECK_FLOW)/$(CHECK_FINAL_STAGE).v)
 CHECK_SHIFT_NETLIST := $(or $(CHECK_FINAL_NETLIST),$(CHECK_BUILD)/scan_shift/real/netlist.v)
 
-.PHONY: check-floorplan check-targets check-scan-shift check-four-state check-pin-order check-handoff-sdc
+.PHONY: check-floorplan check-targets check-scan-shift check-four-state check-pin-order check-handoff-sdc \
+	check-views check-abstract hold-report check-handoff
 
 check-floorplan:
 	PLACED_ODB=$(CHECK_PLACED_ODB) FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) CHECKS_DIR=$(CHECK_BUILD)/floorplan \
@@ -63,3 +64,34 @@ check-pin-order:
 # Each hand-off SDC read alone with its Liberty model, then the block's own SDC, which must fail
 check-handoff-sdc:
 	VIEWS_DIR=$(CHECK_FLOW)/views CHECKS_DIR=$(CHECK_BUILD)/handoff_sdc scripts/check_handoff_sdc.sh
+
+PYTHON_EXE ?= /opt/eda/bin/python3
+CHECK_VIEWS ?= $(CHECK_FLOW)/views
+CHECK_GDS ?= $(CHECK_FLOW)/$(CHECK_FINAL_STAGE).gds
+
+# Time each corner's model against the routed block with its SPEF, then a
+# model written with set_driving_cell kept, which must fail
+check-views:
+	VIEWS_DIR=$(CHECK_VIEWS) VIEWS_ODB=$(CHECK_FINAL_ODB) CHECKS_DIR=$(CHECK_BUILD)/views VIEW_MODES="func shift" \
+		scripts/check_views.sh
+
+# Compare the abstract with the GDS, then an abstract with a pin moved and
+# one with the M4 obstruction cut, which must both fail
+check-abstract:
+	@mkdir -p $(CHECK_BUILD)/abstract; status=0; \
+	$(PYTHON_EXE) scripts/check_abstract.py $(CHECK_VIEWS)/hoylake_acq.lef $(CHECK_GDS) $(CHECK_FLOW)/klayout.lyt || status=1; \
+	scripts/expect_failure.sh abstract-pin-moved '^FAIL pin +ahb_haddr\[0\] M5' $(CHECK_BUILD)/abstract/pin_moved.log \
+		$(PYTHON_EXE) scripts/check_abstract.py tests/cases/abstract_pin_moved.lef $(CHECK_GDS) $(CHECK_FLOW)/klayout.lyt \
+	|| status=1; \
+	scripts/expect_failure.sh abstract-obs-cut '^FAIL obstruction +M4 ' $(CHECK_BUILD)/abstract/obs_cut.log \
+		$(PYTHON_EXE) scripts/check_abstract.py tests/cases/abstract_obs_cut.lef $(CHECK_GDS) $(CHECK_FLOW)/klayout.lyt \
+	|| status=1; \
+	exit $$status
+
+# Hold by corner and mode on the routed block, with the hand-off SPEF
+hold-report:
+	VIEWS_DIR=$(CHECK_VIEWS) HOLD_ODB=$(CHECK_FINAL_ODB) CHECKS_DIR=$(CHECK_BUILD)/hold scripts/hold_report.sh
+
+# Every check of the hand-off views
+check-handoff:
+	$(MAKE) -k check-pin-order check-handoff-sdc check-abstract check-views hold-report
