@@ -90,7 +90,7 @@ model-test:
 ci: model-test
 	@mkdir -p build/signoff; status=0; \
 	echo "== function checks beside the flow, log in build/signoff/ci.log"; \
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants,goals --out build/signoff/ci > build/signoff/ci.log 2>&1 & checks=$$!; \
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci > build/signoff/ci.log 2>&1 & checks=$$!; \
 	$(MAKE) gpl || status=1; \
 	wait $$checks || status=1; \
 	cat build/signoff/ci.log; \

@@ -92,9 +92,10 @@ Known weaknesses
 
 These are not covered, or are covered only in part:
 
-* Four mutants of the mutants check survive. Each is judged equivalent by
-  reading the RTL, which is argument and not proof. The table below gives
-  the reason that no port can see each one.
+* Four mutants of the mutants check survive the testbench. Three are
+  proved equivalent at their unit's ports, under assumptions that are
+  proved at the enclosing engine. The fourth is argued by reading only.
+  The table below gives each.
 * The FRAMES clamp at exactly 64 is not run (it takes 4.2 million cycles).
   Only a value of 127 is shown to behave as more than one frame.
 * Accumulator saturation is unreachable with legal inputs and is excluded
@@ -109,42 +110,59 @@ These are not covered, or are covered only in part:
 * The abort-against-strobe sweep narrows the meeting point to within two
   cycles, not to the exact cycle.
 
-.. list-table:: Surviving mutants
+.. list-table:: Mutants the testbench does not kill
    :header-rows: 1
 
    * - Mutant
-     - Why no port sees it
+     - Result
+     - Proof
    * - ``pilot.peak.held_valid`` set instead of cleared by a core reset or
        a cancel
-     - ``held_last`` is still cleared, so no search finishes early. The
-       flag only sets ``best_valid`` and loads the best-so-far registers
-       with stale values. Every search begins with a search command that
-       clears ``best_valid``, so its first candidate overwrites them before
-       a result is posted. A cancel also flushes the metric pipeline, so no
-       candidate of the cancelled search follows it.
+     - Equivalent at the ports of ``pilot_peak``
+     - Both copies start in one arbitrary state and every output is
+       compared (sby, abc pdr, 3 s). The proof assumes two rules from the
+       second cycle on. No candidate comes between a core reset or cancel
+       and the next search command outside the reset, and the lane clock
+       runs in the cycle after a candidate. A second proof shows that
+       ``pilot_engine`` keeps both rules once ``core_reset`` is high in its
+       first cycle (abc pdr, 6 s). Without either rule the proof fails.
    * - the enable of ``pilot.peak.held_quadrant_y`` stuck at 1
-     - The register then loads in every lane clock cycle, not only with a
-       candidate. It is read only in the cycle after a candidate, when
-       ``held_valid`` is set, and the lane clock runs in the candidate's
-       cycle because candidates come only while a search is active. The
-       value read is the candidate's in both cases.
+     - Equivalent at the ports of ``pilot_peak``
+     - The proof assumes that the lane clock runs in the cycle of every
+       candidate from the second cycle on (sby, abc pdr, 1 s). The same
+       ``pilot_engine`` proof shows that it does.
    * - the ``counting`` term of ``spectrum.correlation.frame_cycles`` stuck
        at 1
-     - The frame-last token of the replay ends a run that began at beat 0 of
-       lag 0, whose frame-first token sets ``counting``. An abort (every
-       core reset and cancel) clears ``counting``, the run and the token
-       pipeline together. ``counting`` is therefore always 1 when the
-       frame-last token arrives.
+     - Equivalent at the ports of ``correlation_array`` with four lanes
+     - All eight outputs are compared from the third cycle. The proof
+       assumes that ``reset`` and ``abort`` are both high in the second
+       cycle, which ``spectrum_engine`` gives after ``core_reset`` in its
+       first cycle (sby, k-induction, under 1 s). One task shows by
+       k-induction that the replay never ends a frame while ``counting`` is
+       clear (52 s). A second task assumes this and shows every output and
+       every other register equal (54 s). The correlation clock is a gated
+       copy of the core clock with any enable.
    * - the toggle compare of ``command_crossing.template_read_enable``
        stuck at 1
-     - The host side then reads the template macro in every cycle outside
-       the resets, and only while the search does not own the port. The
-       slave takes the captured word four core cycles after its toggle. In
-       that time the select cannot change, because the bus waits on
-       ``ahb_hreadyout``, and no template write can happen, because writes
-       use the same bus. The original drops a toggle only while the core or
-       the fabric is in reset. Such a read is then lost (fabric reset), or
-       the word is cleared in both (core reset, which outlasts the read).
+     - Not settled
+     - The mutant raises ``template_read_enable`` in every cycle outside
+       the resets, so the ports of ``command_crossing`` see it. The extra
+       reads reach the word that the slave samples in its second template
+       phase, and the macro's read register, which the first template load
+       of a search takes in a priming step before the search's own first
+       read. By reading the RTL, the slave samples only a word read after
+       its toggle, and the lanes restart and reload the first negations in
+       group 0, so neither reaches a result. The only module that encloses
+       both paths is ``hoylake_acq``, and it has not been proved. No bench
+       case kills it, because template access is refused while busy and a
+       core reset short enough to cut a read is not allowed.
+
+Every proof starts from the core reset that a power-up reset on
+``rst_core_n`` applies. You can rerun all proofs with
+``scripts/prove_mutants.sh`` (about 90 s), which reports PASS or FAIL for
+each and fails when any proof fails or is undecided. A mutation that is not
+equivalent (``tests/cases/formal_finish_on_cancel.json``) must fail it, and
+does.
 
 Two more mutants of the draw are killed only by ``reset_fab``:
 

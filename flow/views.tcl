@@ -20,13 +20,47 @@ source $platform_dir/liberty_suppressions.tcl
 
 # Read this corner's libraries alone. With several corners loaded, the fast
 # model takes the slow corner's clock-to-output and hides hold at the top.
+# The libraries are read as run-time copies that carry the constraints'
+# derates as process k-factors, because write_timing_model leaves every
+# set_timing_derate out. The copies time as the originals until the model's
+# operating conditions are set at the end.
+set ocv_dir $views_dir/ocv_$name
+file delete -force $ocv_dir
+file mkdir $ocv_dir
+proc read_derated_liberty {path derate} {
+    set file [open $path rb]
+    set data [read $file]
+    close $file
+    if {[string match *.gz $path]} {
+        set data [zlib gunzip $data]
+    }
+    if {[regexp {\mk_(process|temp|volt)_} $data]} {
+        error "views: $path already has k-factors"
+    }
+    if {![regexp -indices {\n\s*nom_voltage\s*:[^\n]*\n} $data where]} {
+        error "views: no nom_voltage in $path"
+    }
+    regexp {nom_temperature\s*:\s*([-0-9.]+)} $data -> temperature
+    regexp {nom_voltage\s*:\s*([-0-9.]+)} $data -> voltage
+    set header "  k_process_cell_rise : $derate;\n  k_process_cell_fall : $derate;\n"
+    foreach {condition process} {ocv_early 0 ocv_late 2} {
+        append header "  operating_conditions ($condition) {\n    process : $process;\n"
+        append header "    temperature : $temperature;\n    voltage : $voltage;\n  }\n"
+    }
+    set end [lindex $where 1]
+    set copy $::ocv_dir/[regsub {\.gz$} [file tail $path] ""]
+    set file [open $copy wb]
+    puts -nonewline $file "[string range $data 0 $end]$header[string range $data [expr {$end + 1}] end]"
+    close $file
+    read_liberty $copy
+}
 foreach vt {LVT RVT SLVT} {
     foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
-        read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release
+        read_derated_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release 0.05
     }
 }
 foreach macro {fakeram_256x64 fakeram_256x128 fakeregfile_64x64} {
-    read_liberty $platform_dir/lib/NLDM/$macro.lib
+    read_derated_liberty $platform_dir/lib/NLDM/$macro.lib 0.10
 }
 read_db $build_dir/$source_stage.odb
 
@@ -49,6 +83,13 @@ if {$mode eq "func"} {
 set file [open [expr {$mode eq "func" ? $func_sdc : $shift_sdc}]]
 set text [read $file]
 close $file
+# Check the derates against the k-factors of the library copies
+set derates [lsearch -all -inline -regexp [split $text "\n"] {^\s*set_timing_derate\s}]
+set expected [list {set_timing_derate -early 0.95} {set_timing_derate -late 1.05} \
+    {set_timing_derate -cell_delay -early 0.90 $memories} {set_timing_derate -cell_delay -late 1.10 $memories}]
+if {$derates ne $expected} {
+    error "views: the constraints' derates differ from the library copies' k-factors: $derates"
+}
 set model_sdc [file tempfile model_sdc_path .sdc]
 foreach line [split $text "\n"] {
     if {![regexp {^\s*set_driving_cell\s} $line]} {
@@ -63,10 +104,8 @@ set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 read_spef $spef
 
-# Write the timing model, with no source latency
+# Time from the clock edge at the block's pins, with no source latency
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name $name -cell_name hoylake_acq $views_dir/$name.lib
-puts "views: wrote $views_dir/$name.lib"
 
 # Clock arrival at a register pin in this session, from the clock's rising
 # edge, late for max and early for min. OpenSTA takes the same arrival for
@@ -107,9 +146,12 @@ set text [read $file]
 close $file
 file delete $written_path
 set port_delays {}
+set port_loads [dict create]
 set lines [list "# Hoylake-ACQ $mode constraints at $corner, written by flow/views.tcl" \
     "# Port delays count from the clock's edge at the block's pins and include the" \
-    "# block's clock insertion at $corner to the register at the mean arrival."]
+    "# block's clock insertion at $corner to the register at the mean arrival." \
+    "# The Liberty model of the same corner carries the derates below on its own" \
+    "# arcs, so its instance takes cell delay derates of 1.0 at the top."]
 foreach line [split $text "\n"] {
     if {[regexp {^current_design } $line]} {
         continue
@@ -132,6 +174,12 @@ foreach line [split $text "\n"] {
         }
         continue
     }
+    regexp {^set_load -pin_load (\S+) \[get_ports \{([^\}]+)\}\]$} $line -> load port
+    if {[info exists load]} {
+        dict set port_loads $port $load
+        unset load
+    }
+
     # Ask for the memories quietly, because the block's model contains none
     set line [string map {{[get_lib_cells } {[get_lib_cells -quiet }} $line]
     lappend lines $line
@@ -196,3 +244,252 @@ foreach port [concat [all_inputs] [all_outputs]] {
             [get_property $port slack_max] [get_property $port slack_min]]
     }
 }
+
+# Clock-to-output arrivals, {port clock edge transition} to {late early}.
+# A path counts when it starts at a clock pin and passes no other input, so
+# the paths from inputs, with a reference pin or not, are left out.
+proc output_arrivals {} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set clock_pins {}
+    foreach clock [all_clocks] {
+        foreach source [get_property $clock sources] {
+            lappend clock_pins [get_full_name $source]
+        }
+    }
+    set inputs [dict create]
+    foreach port [all_inputs] {
+        if {[get_full_name $port] ni $clock_pins} {
+            dict set inputs [get_full_name $port] 1
+        }
+    }
+    set arrivals [dict create]
+    foreach port [all_outputs] {
+        set port [get_full_name $port]
+        foreach side {max min} {
+            foreach transition {rise fall} {
+                set paths [[lindex [[sta::find_pin $port] vertices] 0] path_iterator $transition $side]
+                while {[$paths has_next]} {
+                    set path [$paths next]
+                    if {![regexp {^\S+ \S+ \S+ (\S+) ([\^v]) } [$path tag] -> clock edge]} {
+                        continue
+                    }
+                    set pins {}
+                    foreach pin [$path pins] {
+                        lappend pins [get_full_name $pin]
+                    }
+                    if {[lindex $pins end] ni $clock_pins || [llength [lmap pin $pins {expr {[dict exists $inputs $pin] ? $pin : [continue]}}]]} {
+                        continue
+                    }
+                    set key [list $port $clock $edge $transition]
+                    set time [sta::time_sta_ui [$path arrival]]
+                    set figures [expr {[dict exists $arrivals $key] ? [dict get $arrivals $key] : {{} {}}}]
+                    set index [expr {$side eq "max" ? 0 : 1}]
+                    set old [lindex $figures $index]
+                    if {$old eq "" || ($side eq "max" ? $time > $old : $time < $old)} {
+                        dict set arrivals $key [lreplace $figures $index $index $time]
+                    }
+                }
+                $paths finish
+            }
+        }
+    }
+    return $arrivals
+}
+
+# Input required times, port to {setup hold}, with "" where none is timed.
+# They come from the slack and the arrival, since a port delay that counts
+# from a reference register moves with that register's clock.
+proc input_requireds {} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set requireds [dict create]
+    foreach port [all_inputs] {
+        set figures {}
+        foreach side {max min} sign {1 -1} {
+            set slack [get_property $port slack_$side]
+            set path [sta::vertex_worst_arrival_path_rf [lindex [[sta::find_pin [get_full_name $port]] vertices] 0] rise $side]
+            if {$path eq "NULL" || ![string is double -strict $slack] || abs($slack) > 1e6} {
+                lappend figures ""
+            } else {
+                lappend figures [expr {[sta::time_sta_ui [$path arrival]] + $sign * $slack}]
+            }
+        }
+        dict set requireds [get_full_name $port] $figures
+    }
+    return $requireds
+}
+
+# Record the derated timing at the ports
+set derated_arrivals [output_arrivals]
+set derated_requireds [input_requireds]
+
+# Write the timing model at the library copies' late and early conditions,
+# which stand in for the derates. The constraints' own derates go first,
+# so nothing below counts them twice.
+unset_timing_derate
+set_operating_conditions -analysis_type on_chip_variation -min ocv_early -max ocv_late
+set arrivals [output_arrivals]
+set requireds [input_requireds]
+set raw_model $ocv_dir/$name.lib
+write_timing_model -library_name $name -cell_name hoylake_acq $raw_model
+
+# Report how far the conditions fall from the derates
+set largest 0.0
+dict for {key figures} $arrivals {
+    if {![dict exists $derated_arrivals $key]} {
+        error "views: [join $key] has no derated arrival"
+    }
+    foreach figure $figures other [dict get $derated_arrivals $key] {
+        if {$figure eq "" || $other eq ""} {
+            error "views: [join $key] lacks a late or an early arrival"
+        }
+        set largest [expr {max($largest, abs($figure - $other))}]
+    }
+}
+puts [format "views: output arrivals at the conditions lie within %.2f ps of the derated ones" $largest]
+set largest 0.0
+dict for {port figures} $requireds {
+    foreach figure $figures other [dict get $derated_requireds $port] {
+        if {$figure ne "" && $other ne ""} {
+            set largest [expr {max($largest, abs($figure - $other))}]
+        }
+    }
+}
+puts [format "views: input required times at the conditions lie within %.2f ps of the derated ones" $largest]
+
+# Value of a one-index table at a load, extended linearly past its ends
+proc table_value {indices values load} {
+    set last [expr {[llength $indices] - 2}]
+    for {set i 0} {$i < $last && $load > [lindex $indices [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $indices $i [expr {$i + 1}]] low high
+    lassign [lrange $values $i [expr {$i + 1}]] low_value high_value
+    expr {$low_value + ($high_value - $low_value) * ($load - $low) / ($high - $low)}
+}
+
+# Move the model onto the derated timing, which also derates the wires.
+# Every clock-to-output arc is shifted to meet the derated late arrival at
+# the session's load. It also gets an early copy that meets the derated
+# early arrival, with its slope scaled to the early derate, because
+# write_timing_model gives the late path alone. OpenSTA merges timing groups
+# with the same pins, type and conditions and keeps the first, so the copy
+# carries an sdf_cond of its own. The setup and hold constraints of every
+# input take the change of its required time from the conditions to the
+# derates.
+set slope [expr {0.95 / 1.05}]
+set clock_of [dict create]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set clock_of [get_full_name $source] [get_name $clock]
+    }
+}
+set file [open $raw_model]
+set lines [split [read $file] "\n"]
+close $file
+set output {}
+set group {}
+set depth 0
+set copies 0
+set checks 0
+set largest_move 0.0
+foreach line $lines {
+    if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set current_pin $pin
+    }
+    regexp {^\s*capacitance : ([-0-9.]+);} $line -> pin_capacitance
+    if {!$depth && ![regexp {^\s*timing\(\) \{} $line]} {
+        lappend output $line
+        continue
+    }
+    lappend group $line
+    incr depth [expr {[regexp -all "\\{" $line] - [regexp -all "\\}" $line]}]
+    if {$depth} {
+        continue
+    }
+    set text [join $group "\n"]
+    set group {}
+    regexp {timing_type : (\w+);} $text -> timing_type
+
+    # Constraints of an input
+    if {[regexp {^(setup|recovery|hold|removal)_} $timing_type -> check]} {
+        if {![dict exists $requireds $current_pin]} {
+            error "views: no required time for the input $current_pin"
+        }
+        set index [expr {$check in {setup recovery} ? 0 : 1}]
+        set required [lindex [dict get $requireds $current_pin] $index]
+        set derated_required [lindex [dict get $derated_requireds $current_pin] $index]
+        if {$required eq "" || $derated_required eq ""} {
+            error "views: the input $current_pin has a $check arc but no timed path"
+        }
+        set change [expr {$index ? $derated_required - $required : $required - $derated_required}]
+        set table ""
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*(\w+)\(.*\{$} $line -> word]} {
+                set table $word
+            }
+            if {$table in {rise_constraint fall_constraint} && [regexp {^(\s*)values\("([^",]*)"\);?$} $line -> indent value]} {
+                set line [format "%svalues(\"%.5f\");" $indent [expr {$value + $change}]]
+            } elseif {[regexp {^\s*values\(} $line]} {
+                error "views: cannot read the table line '$line' of $current_pin in $raw_model"
+            }
+            lappend output $line
+        }
+        incr checks
+        continue
+    }
+    if {$timing_type ni {rising_edge falling_edge}} {
+        lappend output {*}[split $text "\n"]
+        continue
+    }
+
+    # Clock-to-output arcs, late and early
+    if {![dict exists $port_loads $current_pin]} {
+        error "views: no load on the output $current_pin"
+    }
+    set load [expr {[dict get $port_loads $current_pin] + $pin_capacitance}]
+    regexp {related_pin : "([^"]+)"} $text -> related
+    set clock [dict get $clock_of $related]
+    set edge [expr {$timing_type eq "rising_edge" ? "^" : "v"}]
+    foreach copy {late early} {
+        set table ""
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*(\w+)\(.*\{$} $line -> word]} {
+                set table $word
+            }
+            regexp {^\s*index_1\("([^"]*)"\)} $line -> indices
+            if {$copy eq "early" && [regexp {^(\s*)timing_type : } $line -> indent]} {
+                lappend output $line "${indent}sdf_cond : \"early\";"
+                continue
+            }
+            if {$table in {cell_rise cell_fall} && [regexp {^(\s*)values\("([^"]*)"\);?$} $line -> indent values]} {
+                set key [list $current_pin $clock $edge [expr {$table eq "cell_rise" ? "rise" : "fall"}]]
+                if {![dict exists $derated_arrivals $key]} {
+                    error "views: no arrival for the arc [join $key]"
+                }
+                lassign [dict get $derated_arrivals $key] late early
+                set indices [split [string map {" " ""} $indices] ,]
+                set values [split $values ,]
+                set anchor [table_value $indices $values $load]
+                if {$copy eq "late" && abs($late - $anchor) > abs($largest_move)} {
+                    set largest_move [expr {$late - $anchor}]
+                }
+                set moved {}
+                foreach value $values {
+                    lappend moved [format %.5f [expr {$copy eq "late" ? $late + $value - $anchor : $early + $slope * ($value - $anchor)}]]
+                }
+                lappend output "${indent}values(\"[join $moved ,]\");"
+                continue
+            } elseif {[regexp {^\s*values\(} $line] && $table in {cell_rise cell_fall}} {
+                error "views: cannot read the table line '$line' of $current_pin in $raw_model"
+            }
+            lappend output $line
+        }
+    }
+    incr copies
+}
+set file [open $views_dir/$name.lib w]
+puts -nonewline $file [join $output "\n"]
+close $file
+file delete -force $ocv_dir
+puts "views: wrote $views_dir/$name.lib, $checks input constraints moved and $copies clock-to-output arcs given an early copy"
+puts [format "views: the late clock-to-output arcs moved by up to %+.2f ps" $largest_move]

@@ -15,7 +15,7 @@ CHECK_FINAL_NETLIST ?= $(if $(CHECK_FINAL_STAGE),$(CHECK_FLOW)/$(CHECK_FINAL_STA
 CHECK_SHIFT_NETLIST := $(or $(CHECK_FINAL_NETLIST),$(CHECK_BUILD)/scan_shift/real/netlist.v)
 
 .PHONY: check-floorplan check-targets check-scan-shift check-four-state check-pin-order check-handoff-sdc \
-	check-views check-abstract hold-report check-handoff
+	check-views check-abstract hold-report check-handoff formal-mutants
 
 check-floorplan:
 	PLACED_ODB=$(CHECK_PLACED_ODB) FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) CHECKS_DIR=$(CHECK_BUILD)/floorplan \
@@ -95,3 +95,13 @@ hold-report:
 # Every check of the hand-off views
 check-handoff:
 	$(MAKE) -k check-pin-order check-handoff-sdc check-abstract check-views hold-report
+
+# Prove the surviving mutants equivalent, then a mutation that is not, which must fail
+formal-mutants:
+	@status=0; \
+	scripts/prove_mutants.sh --work $(CHECK_BUILD)/formal || status=1; \
+	scripts/expect_failure.sh formal-mutants 'failed assertion' $(CHECK_BUILD)/formal_negative/driver.log \
+		scripts/prove_mutants.sh --only mutant_held_valid --mutant tests/cases/formal_finish_on_cancel.json \
+		--work $(CHECK_BUILD)/formal_negative \
+	|| status=1; \
+	exit $$status

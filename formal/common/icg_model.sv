@@ -1,0 +1,22 @@
+// Clock gate model for proofs
+
+// Stands in for the ASAP7 ICG cell, so that formalff -declockgate can turn
+// every gated flop into a flop with an enable on the ungated clock.
+module ICGx1_ASAP7_75t_R (
+    input  logic CLK,
+    input  logic ENA,
+    input  logic SE,
+    output logic GCLK
+);
+
+    logic enable_latched;
+
+    always_latch begin
+        if (!CLK) begin
+            enable_latched = ENA | SE;
+        end
+    end
+
+    assign GCLK = CLK & enable_latched;
+
+endmodule
