@@ -10,47 +10,62 @@ in Hoylake-ACQ interface, and its plan in Hoylake-ACQ specification.
 Hand-off views
 --------------
 
-The Makefile builds every view from the routed database.
+``make views`` writes every view from the routed database into
+``build/flow/views/``, and ``make check-handoff`` checks them against the
+block. The figures on this page come from the clean rebuild of run R03.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 52 30
+   :widths: 30 45 25
 
-   * - View
+   * - File
      - Content
      - Corners and modes
-   * - GDS
-     - routed block with the macros' layouts merged
+   * - ``hoylake_acq.gds``, ``hoylake_acq.def``
+     - routed block, the GDS with the macros' layouts merged
      - one
-   * - LEF abstract
-     - outline, signal pins, ``VDD`` and ``VSS`` pins on the M9 straps,
-       obstructions
+   * - ``hoylake_acq.lef``
+     - abstract with the outline, signal pins, ``VDD`` and ``VSS`` on the
+       M9 straps, and obstructions on M1 to M9
      - one
-   * - Liberty
-     - timing model of the block's ports
-     - ``func`` at SS, TT and FF, one file per corner
-   * - Netlist
-     - final Verilog netlist with scan stitched
+   * - ``hoylake_acq.v``, ``hoylake_acq_physical.v``
+     - netlist without and with taps and fillers
      - one
-   * - SPEF
+   * - ``hoylake_acq_<corner>.spef``
      - extracted parasitics
-     - SS with maximum RC, FF with minimum RC, TT
-   * - SDC
-     - ``constraints/hoylake_acq_func.sdc`` and
-       ``constraints/hoylake_acq_shift.sdc``
-     - ``func`` and ``shift``
+     - SS, TT, FF
+   * - ``hoylake_acq_<mode>_<corner>.lib``
+     - timing model of the ports
+     - ``func`` and ``shift`` at SS, TT and FF
+   * - ``hoylake_acq_<mode>_<corner>.sdc``
+     - plain SDC that a top reads alone
+     - ``func`` and ``shift`` at SS, TT and FF
+   * - ``hoylake_acq_pins.txt``
+     - every pin with its edge, order, position and layer
+     - one
 
-Each Liberty view is written in a session with one corner loaded, because
-with several corners loaded the fast view takes the slow clock-to-output and
-hides hold misses at the top. The views are written from an SDC without a
-driving cell on the clock ports, because the timing model would otherwise
-count that cell into every arc (about 25 ps in ASAP7) and the top would read
-hold better than it is. Every arc that passes through a macro rests on the
-macros' typical-only model and is an estimate.
+Each model is written in a session with only its corner loaded, from an SDC
+without ``set_driving_cell`` and with the clock insertion in its arcs. The
+models carry the block's on-chip variation: the late clock-to-output arcs
+and the setup checks hold the 5% late derate, an early copy of each
+clock-to-output arc and the hold checks hold the early one, and the SRAM
+arcs hold 10%. So give the model instance no cell derate of its own at the
+top. ``check-views`` times every port group with the model and with the
+netlist and SPEF at each corner and mode, and requires agreement within
+3 ps. At R03 every group agreed within 0.1 ps, which holds by
+construction at the hand-off load of 10 fF and the SDC's input slews. At
+other loads the slopes are the model's own and are not checked.
 
-A top that is timed with the Liberty view leaves out the paths inside the
-block, and its skew figures count only its own registers. Time the chip flat
-at least once, with the block's netlist and SPEF. Hold inside the block can
+The hand-off SDC is written by ``write_sdc`` in the timed session. Each port
+delay is a plain number that includes the block's clock insertion at that
+corner, because the block's own constraints count port budgets from the mean
+register arrival, which only the full netlist has. That is why there is one
+SDC a corner. The SPEF files of the three corners are equal, because the
+kit has one set of extraction rules.
+
+A top that is timed with the models leaves out the paths inside the block,
+and its skew figures count only its own registers. Time the chip flat at
+least once, with the block's netlist and SPEF. Hold inside the block can
 read a few picoseconds worse there than in the block's own run.
 
 Clocks
@@ -82,10 +97,52 @@ offset between the two clocks at the pins adds straight to the skew of every
 crossing. You must drive ``clk_fab`` from the chip clock controller with its
 edges aligned to ``clk_core`` at the block's pins.
 
-The block's insertion delay is expected to be about 300 ps (at most 350 ps).
-Port budgets count from the mean clock arrival at the block's registers, so
-the top must balance the insertion of the neighbours' flops (the equalizer,
-the FFT and the AHB fabric) with that of the block.
+The trees were measured on the extracted block of run R03 (flow stage
+report, 7_eco). The top must balance the insertion of the neighbours' flops
+(the equalizer, the FFT and the AHB fabric) against the mean arrival,
+because the port budgets count from it.
+
+.. list-table:: Clock insertion at the registers (ps)
+   :header-rows: 1
+
+   * - Clock
+     - Corner
+     - Mean
+     - Earliest
+     - Latest
+     - Port registers from the mean
+   * - ``CLK_CORE``
+     - SS
+     - 271.5
+     - 241.4
+     - 301.5
+     - at most 24.8
+   * - ``CLK_CORE``
+     - FF
+     - 172.6
+     - 156.6
+     - 198.3
+     - at most 10.6
+   * - ``CLK_FAB``
+     - SS
+     - 281.2
+     - 275.8
+     - 285.8
+     - at most 5.4
+   * - ``CLK_FAB``
+     - FF
+     - 176.5
+     - 171.8
+     - 180.7
+     - at most 4.7
+
+At TT the mean arrivals are 207.5 ps (``CLK_CORE``) and 213.3 ps
+(``CLK_FAB``), from the sign-off run. The two trees' means stand 9.7 ps
+apart at SS, ``CLK_FAB`` the later. An offset between ``clk_core`` and
+``clk_fab`` at the pins adds to that. Every path of the block, crossings
+included, keeps at least 63.1 ps of setup and 9.6 ps of hold in the flow's
+timing of R03, so an offset at the pins must stay well under the hold
+figure.
 
 Port budgets
 ------------
@@ -159,8 +216,8 @@ template again.
 Scan
 ----
 
-The block has full scan in 32 chains, from ``scan_in[i]`` to ``scan_out[i]``,
-balanced within 5% of each other. For shift, the tester drives ``SCAN_CLK``
+The block has full scan in 32 chains of 295 to 296 flops, from
+``scan_in[i]`` to ``scan_out[i]``, with one lockup latch (R03). For shift, the tester drives ``SCAN_CLK``
 at 100 MHz onto ``clk_core`` and ``clk_fab`` from one source and holds
 ``scan_en`` at 1. Capture runs at the same clock with ``scan_en`` at 0, and
 the ``shift`` constraints time it. ``scan_en`` must be at 1 for a full
@@ -178,6 +235,46 @@ The scan stitch step writes a chain report, a plain text file with one line
 per chain element in shift order. Your pattern tools must follow it, because
 ASAP7's scan flop has only an inverted output.
 
+Hold
+----
+
+Hold was timed on the routed block of R03 with its extracted SPEF, one
+session a corner and mode (``make hold-report``). The ECO repairs hold to
+at least 5 ps at every corner, because the SRAM paths rest on typical-only
+views.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mode
+     - Worst hold (ps)
+     - TNS (ps)
+     - Endpoints under 5 ps
+   * - SS
+     - ``func`` / ``shift``
+     - 9.6 / 12.9
+     - 0 / 0
+     - 0 / 0
+   * - TT
+     - ``func`` / ``shift``
+     - 13.2 / 15.9
+     - 0 / 0
+     - 0 / 0
+   * - FF
+     - ``func`` / ``shift``
+     - 9.8 / 9.8
+     - 0 / 0
+     - 0 / 0
+
+Sign-off, which extracts afresh, reads hold of +14.3, +15.9 and +9.8 ps
+in ``func`` at SS, TT and FF (run R03 record). The hold buffers are 2,882 ``BUFx2_ASAP7_75t_R`` cells named ``hold<N>``,
+210.1 µm² or 2.22% of the standard-cell area (limit 8%). The worst paths
+are the spectrum tap's inputs into ``spectrum/capture/tap_data`` at SS and
+scan inputs (``SI``) in the pilot capture and the correlation lanes at FF.
+The report with the three worst paths of each corner and mode is in
+``runs/R03/hold_report.txt``.
+
 Power
 -----
 
@@ -192,7 +289,8 @@ script writes these points to a file, which the block's IR check uses as its
 sources.
 
 The block's static drop is held to 3% of the supply per rail, counted from
-those feed points. The drops of the levels add, so the chip's own drop from
+those feed points. At R03 it was 2.55% of the supply on ``VDD`` and 2.71%
+on ``VSS``. The drops of the levels add, so the chip's own drop from
 the package through the bumps must be budgeted from the chip's limit on top
 of the block's figure.
 
@@ -202,10 +300,12 @@ Pin order
 The committed pin order is ``flow/pin_order.txt``, one port per line by
 edge, west to east. The north edge carries 359 pins, with the spectrum tap
 in the west part, ``clk_core`` and ``rst_core_n`` in the middle and the
-equalizer interface in the east part. The south edge carries 153 pins, with
+equalizer interface in the east part. The south edge carries 154 pins, with
 AHB-Lite, ``irq``, ``clk_fab`` and ``rst_fab_n`` in the middle and the scan
-ports spread along the whole edge. The LEF abstract gives the exact
-positions. Place the neighbours to match.
+ports spread along the whole edge. ``hoylake_acq_pins.txt`` and the LEF
+abstract give the exact positions, and ``make check-pin-order`` fails if
+the flow moved a pin off its edge or out of its order. Place the neighbours
+to match.
 
 Open items
 ----------
@@ -214,27 +314,11 @@ Open items
    :header-rows: 1
 
    * - Item
-     - Value
-   * - Die and core size, pin positions
-     - die 215.244 x 166.320 µm, core 210.924 x 162.000 µm, pins from
-       ``flow/pin_order.txt`` (run P02); frozen at RTL freeze
-   * - ``CLK_CORE`` and ``CLK_FAB`` insertion at each corner
-     - to be measured
-   * - Mean clock arrival at the port registers at each corner
-     - to be measured
-   * - Crossing margin left for an offset between ``clk_core`` and
-       ``clk_fab`` at the pins
-     - to be measured
-   * - Static IR drop per rail at the feed points
-     - to be measured
-   * - Power at the workload
-     - to be measured
-   * - Chain lengths and lockup latch count
-     - 32 chains of 296 to 297 flops, 1 lockup latch (run P02); the chain
-       list is ``build/flow/reports/scan_chains.txt``
-   * - File names of the hand-off views and the Makefile target that
-       builds them
-     - ``make views`` writes them under ``build/flow/views/``; the feed
-       points are ``signoff/hoylake_acq.power.toml``
-   * - Liberty view for ``shift``
-     - to be decided
+     - State
+   * - Model slopes at loads other than 10 fF
+     - not checked; the models agree with the block at the hand-off load
+   * - Flat timing of a top with the block's netlist and SPEF
+     - not run here
+   * - Paths through the SRAMs
+     - estimates at every corner, because the macros have a typical view
+       only (derated by 10%)

@@ -856,8 +856,9 @@ every lane, so those paths will draw hold buffers at FF.
 Measured figures
 ----------------
 
-The layout figures come from run R02 (routed and extracted) and its
-placement P03. The records are in ``runs/``.
+The layout figures come from run R03, the clean rebuild that ``make
+signoff`` made and signed off at commit ``996d862``. The records are in
+``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -866,36 +867,36 @@ placement P03. The records are in ``runs/``.
      - Target
      - Measured
    * - Cells, area after synthesis
-     - about 50,000, about 6,500 µm²
-     - 68,971 cells, 8,645 µm² at four lanes
+     - about 70,000 cells, about 8,600 µm² (corrected plan)
+     - 68,789 cells, 8,620 µm² at four lanes
    * - Core size
-     - about 193 x 148 µm
-     - 210.9 x 162.0 µm, 52.7% at the floorplan (P03)
+     - 210.924 x 162.000 µm, frozen
+     - 210.924 x 162.000 µm, 52.6% at the floorplan
    * - Lane region density after repair
      - at most 65%
-     - 36.3% (correlation), 57.0% (pilot) after placement (P03)
+     - 38.2% (correlation), 59.6% (pilot)
    * - Setup and hold, both modes
      - met at SS with 5% OCV, hold also at TT and FF
-     - func setup +69.9 ps at SS, hold +1.2 ps at FF; shift hold -0.7 ps
-       at SS on one scan input (R02, sign-off)
+     - ``func`` setup +63.1 ps at SS, hold +9.8 ps at FF, at least
+       +14.3 ps at SS and TT; ``shift`` hold +9.8 ps at FF (sign-off)
    * - ``CLK_CORE`` insertion, skew
      - at most 350 ps, at most 80 ps
-     - 295.1 ps, 56.3 ps at SS (R02)
+     - 301.5 ps, 60.1 ps at SS
    * - ``CLK_FAB`` skew, insertion match
      - at most 80 ps, within 20 ps
-     - 10.4 ps, and 7.7 ps after the ECO (26.6 ps before) at SS (R02)
+     - 9.9 ps, 9.7 ps at SS
    * - Scan chain balance
      - within 5%
-     - 32 chains of 296 to 297 flops, 1 lockup latch (P03)
+     - 32 chains of 295 to 296 flops, 1 lockup latch
    * - SLVT share
      - at most 28% of cells
-     - 22.7% of cells (R02)
+     - 22.8% of cells
    * - Hold buffers
      - under 8% of standard-cell area
-     - 2,672 buffers, 2.06% of standard-cell area (R02)
+     - 2,882 buffers, 2.22% of standard-cell area
    * - Static IR drop
      - at most 3% per rail
-     - 2.55% (VDD), 2.71% (VSS) at sign-off (R02)
+     - 2.55% (VDD), 2.71% (VSS) at sign-off
    * - ``frame_cycles`` x lanes
      - 262,144
      - 65,536 x 4 = 262,144 (bench)

@@ -140,3 +140,14 @@ run that decided something is in this folder.
      -
      - 9,310 (with scan flops)
      - ``L01_register_names.rst``
+   * - R03
+     - ``996d862``
+     - clean rebuild by ``make signoff``: synthesis to ECO with routed hold
+       repair, views, whole sign-off (PASS)
+     - +63.1 (sign-off)
+     - 0
+     - +9.8 (sign-off, FF)
+     - 0
+     - 0
+     - 9,471
+     - ``R03_clean_rebuild.rst``
