@@ -211,8 +211,11 @@ Not checked
 -----------
 
 The models agree with the block at the hand-off load only, and no top was
-timed flat with the block. The SRAM paths rest on typical-only views. The
-release bars (``signoff run --release``) were not run.
+timed flat with the block. The SRAM paths rest on typical-only views.
+
+``signoff run --release`` on the same built block, in the clone at
+``cf0897e``, ended ``SIGNOFF PASS hoylake_acq: 28 passed`` with the same
+figures (``R03/release.txt``).
 
 Files
 -----

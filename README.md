@@ -42,8 +42,16 @@ Open:
 - The Liberty models agree with the block at the hand-off load only; no
   top has been timed flat with the block.
 - Paths through the SRAMs rest on their typical-only views.
-- The release bars (`signoff run --release`) have not been run, so no
-  release is declared.
+
+## Release 1.0
+
+Release 1.0 is commit `996d862`. `make signoff` on a clean clone of it
+ended SIGNOFF PASS with 28 checks passed (run R03). `signoff run --release`
+on the same built block, in the clone at `cf0897e` (records and documents
+only since), also ended SIGNOFF PASS with 28 checks passed
+(`runs/R03/release.txt`). The hand-off views are those of `make views` at
+that commit, read as `doc/integration.rst` describes. The open items above
+stand with the release.
 
 ## RTL freeze
 
