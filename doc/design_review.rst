@@ -199,6 +199,19 @@ Hoylake-ACQ interface, and the testbench checks each one directly.
      - medium
      - Template reads get ERROR while ``BUSY`` is 1.
      - ``+test=review``
+   * - 6
+     - ``rst_fab_n`` ends while ``rst_core_n`` is still asserted, and a
+       ``START`` is taken in the first fabric cycle after the fabric reset.
+       The fabric reset had cleared the fabric's copy of the core's reset,
+       so the ``START`` got OKAY while the core logic was in reset. The core
+       acted on it once its own reset ended, the fabric then cleared
+       ``BUSY``, and the pilot search ran while template reads and
+       configuration writes were accepted. Found after Release 1.0 by a
+       formal check of the rule that a search runs only while ``BUSY`` is 1.
+     - high
+     - The fabric's copy of the core's reset has no reset and follows the
+       core in every fabric cycle, so such a ``START`` gets ERROR.
+     - ``+test=reset_fab`` (release gaps of the two resets)
 
 Two smaller corrections were made at the same time. The insertion target is
 now two trees matched within 20 ps (about 300 ps expected, 350 ps at most)

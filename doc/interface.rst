@@ -85,6 +85,11 @@ What a reset of one domain does
   whose ``ahb_hready`` follows it starts no transfer then. A transfer whose
   address phase is sampled in the first cycle after the reset ends is
   performed normally.
+* ``STATUS.CORE_RESET`` is not reset by ``rst_fab_n``. It follows the
+  core's reset level through the fabric reset, so from the first cycle after
+  the fabric reset it shows a core that is still in reset. A ``START``
+  write, a core-side register access or a template read in that cycle then
+  gets ERROR, as at any other time while ``STATUS.CORE_RESET`` is 1.
 * A transfer taken at the last ``clk_fab`` edge of the fabric reset (only
   possible when ``ahb_hready`` comes from another slave) is held with
   ``ahb_hreadyout`` low and performed once the logic is out of reset.

@@ -55,7 +55,12 @@ bench``. Each run is one ``+test=NAME`` entry of ``design.json``.
        after it ends, a fabric reset of 32 cycles while busy (``ACQ_CYCLES``
        must stop within 24 cycles of the edge that takes the reset), and
        transfers taken at the last and at earlier edges of a fabric reset
-       with the bus ready from another slave
+       with the bus ready from another slave. It also takes a ``START``, a
+       ``RESULT`` read and a template read at the first fabric edge after
+       both resets, with the core reset released 0 to 4 fabric cycles after
+       the fabric reset. Each must get ERROR while the fabric still sees the
+       core in reset. With no gap the transfer is performed normally, and no
+       acquisition, interrupt or strobe is left behind.
    * - ``reset_minimum`` (two seeds)
      - both resets at their minimum lengths, alone and together, from a
        random point of an acquisition and at each phase of a transfer

@@ -93,12 +93,11 @@ module fabric_registers #(
     end
 
     // sample the core's distributed reset
+    // This copy has no reset, so it shows the core's reset level from the
+    // first cycle after a fabric reset. A START or a core-side access in that
+    // cycle then gets ERROR while the core logic is still in reset.
     always_ff @(posedge clk_fab) begin
-        if (unit_reset) begin
-            core_in_reset <= 1'b0;
-        end else begin
-            core_in_reset <= core_unit_reset;
-        end
+        core_in_reset <= core_unit_reset;
     end
 
     // decode control writes

@@ -1566,6 +1566,126 @@
         bus_go();
     endtask
 
+    // ------------------------------------------------------------------
+    // first transfer after both resets, core released later
+
+    // Both resets start together. The fabric reset ends after its minimum length and the core
+    // reset `gap` fabric cycles later, each released just before the fabric edge that samples
+    // it. One transfer is taken at the first fabric edge after the fabric logic leaves reset,
+    // with the bus ready from another slave. For a gap of 1 or more the fabric still sees the
+    // core in reset there, so START, a core-side read and a template read must get ERROR. With
+    // no gap the core logic has just left reset and the transfer is performed.
+    task automatic first_transfer_after_both_resets(input int variant, input int gap);
+        localparam logic [11:0] TEMPLATE_ADDRESS = REG_TEMPLATE + 12'h30;
+        localparam logic [31:0] TEMPLATE_WORD = 32'h5A3C_96E1;
+        logic [11:0] address;
+        bit write;
+        logic [31:0] data;
+        bit refused;
+        int strobes_at_start;
+        bit error;
+        logic [31:0] rdata;
+        int waits;
+        string fault;
+        string what;
+        logic [31:0] status;
+        int abort_cycles;
+
+        // pick the transfer
+        address = REG_CONTROL;
+        write = 1;
+        data = CONTROL_START;
+        what = "START";
+        if (variant == 1) begin
+            address = REG_RESULT;
+            write = 0;
+            what = "RESULT read";
+        end else if (variant == 2) begin
+            address = TEMPLATE_ADDRESS;
+            write = 0;
+            what = "template read";
+        end
+        refused = gap > 0;
+        phase = $sformatf("%s after both resets, core released %0d fabric cycle(s) later", what, gap);
+        note(phase);
+
+        // give the template word a known value
+        if (variant == 2)
+            write_register(TEMPLATE_ADDRESS, TEMPLATE_WORD);
+        clear_interrupts();
+        strobes_at_start = handover.strobes;
+
+        // apply both resets with the transfer on its way
+        fab_tick();
+        rst_fab_n = 0;
+        rst_core_n = 0;
+        fork
+            begin
+                fab_ticks(FAB_RESET_MINIMUM);
+                core_ticks(1);
+                rst_fab_n = 1;
+                if (gap > 0) begin
+                    fab_ticks(gap);
+                    core_ticks(1);
+                end
+                rst_core_n = 1;
+            end
+            begin
+                fab_ticks(FAB_RESET_MINIMUM + 2);
+                master.other_slave_transfer(address, write, data, 3'd2, error, rdata, waits, fault);
+            end
+        join
+        model_fab_reset();
+
+        // check the answer
+        checks++;
+        if (fault != "")
+            fail($sformatf("%s: protocol fault, %s", what, fault));
+        check(error == refused, $sformatf("%s: %s response, expected %s", what, response_name(int'(error)),
+                                          response_name(int'(refused))));
+        if (variant == 0)
+            check(waits <= int'(refused), $sformatf("%s: %0d wait states", what, waits));
+        else if (variant == 1)
+            check(waits == 0, $sformatf("%s: %0d wait states", what, waits));
+        else
+            check(waits >= int'(!refused) && waits <= 4, $sformatf("%s: %0d wait states", what, waits));
+        if (variant == 1 && !error)
+            check_value($sformatf("%s: read data", what), rdata, 32'h0);
+        if (variant == 2 && !error)
+            check_value($sformatf("%s: read data", what), rdata, TEMPLATE_WORD);
+        if (variant == 0 && !error)
+            start_commands++;
+
+        // stop an accepted START
+        fab_ticks(gap + 4);
+        read_register(REG_STATUS, status);
+        check_value($sformatf("%s: STATUS once the core is out of reset", what), status, 32'(variant == 0 && !refused));
+        if (status[0]) begin
+            model_busy = 1;
+            abort_and_measure(abort_cycles);
+            void'(bus_read_expect(REG_RESULT, OUTCOME_ABORTED, 32'h3));
+            void'(bus_read_expect(REG_IRQ_STATUS, IRQ_ABORTED, 32'hFFFF_FFFF));
+            bus_go();
+            clear_interrupts();
+        end
+
+        // look for an acquisition that started without BUSY
+        void'(bus_read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF));
+        bus_go();
+        probe_setup();
+        core_ticks(PROBE_WAIT + 200);
+        if (status[0])
+            void'(bus_read_expect(REG_RESULT, OUTCOME_ABORTED, 32'h3));
+        else
+            void'(bus_read_expect(REG_RESULT, 32'h0, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_IRQ_STATUS, 32'h0, 32'hFFFF_FFFF));
+        bus_go();
+        check(irq === 1'b0, $sformatf("%s: irq raised after both resets", what));
+        check(handover.strobes == strobes_at_start, $sformatf("%s: handover strobe after both resets", what));
+        probe(phase);
+    endtask
+
     // A fabric reset well past its minimum length. The acquisition ends as soon as the core sees
     // the reset level, so ACQ_CYCLES stops within the abort bound of the edge that takes the reset.
     task automatic fab_reset_long_while_busy();
@@ -1964,6 +2084,11 @@
             fab_reset_other_slave(variant);
         probe_setup();
         probe("the transfers at the end of a fabric reset");
+
+        note("a transfer at the first fabric edge after both resets, with the core released 0 to 4 fabric cycles later");
+        for (int variant = 0; variant < 3; variant++)
+            for (int gap = 0; gap <= 4; gap++)
+                first_transfer_after_both_resets(variant, gap);
 
         reset_sweep(1, -10, 2, 2);
     endtask
