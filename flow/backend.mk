@@ -4,7 +4,7 @@ export SHIFT_SDC ?= $(CURDIR)/constraints/hoylake_acq_shift.sdc
 SUBMAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 REPORT := flow/stage_report.tcl
 
-.PHONY: cts grt route final eco views do-cts do-grt do-route do-final do-eco do-views
+.PHONY: cts grt route final eco views handoff checksums do-cts do-grt do-route do-final do-eco do-views
 
 # Clock tree and post-tree repair in both modes
 cts: place
@@ -76,3 +76,20 @@ do-views:
 	CORNER=TT MODE=shift $(OPENROAD) flow/views.tcl
 	CORNER=FF MODE=func $(OPENROAD) flow/views.tcl
 	CORNER=FF MODE=shift $(OPENROAD) flow/views.tcl
+
+# Copy the views that the top reads into handoff/, to be committed. Sign-off
+# compares them with the ones that each whole run builds.
+HANDOFF_VIEWS := hoylake_acq.lef hoylake_acq_pins.txt \
+	$(foreach mode,func shift,$(foreach corner,SS TT FF,hoylake_acq_$(mode)_$(corner).lib hoylake_acq_$(mode)_$(corner).sdc))
+
+handoff: views
+	cp $(addprefix $(BUILD)/views/,$(HANDOFF_VIEWS)) handoff/
+	@echo "handoff: copied $(words $(HANDOFF_VIEWS)) views from $(BUILD)/views"
+
+# Checksums of the build products that stay out of the repository. The GDS
+# header carries the time of writing, so the GDS is summed without its dates.
+checksums: views
+	cd $(BUILD)/views && sha256sum hoylake_acq.def hoylake_acq.v hoylake_acq_physical.v hoylake_acq.lef \
+		hoylake_acq_SS.spef hoylake_acq_TT.spef hoylake_acq_FF.spef > checksums.txt
+	python3 scripts/gds_digest.py $(BUILD)/views/hoylake_acq.gds | sed 's|  .*/|  |' >> $(BUILD)/views/checksums.txt
+	cat $(BUILD)/views/checksums.txt

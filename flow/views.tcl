@@ -320,9 +320,49 @@ proc input_requireds {} {
     return $requireds
 }
 
+# Clock of each clock port
+set clock_of [dict create]
+foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+        dict set clock_of [get_full_name $source] [get_name $clock]
+    }
+}
+
 # Record the derated timing at the ports
 set derated_arrivals [output_arrivals]
 set derated_requireds [input_requireds]
+
+# Sweep the input transitions with the derates set, first at the clock ports
+# and then at the data inputs. write_timing_model gives scalar constraints and
+# clock-to-output arcs at a zero input transition only, so the model below
+# takes these sweeps as table axes. A data transition moves only the input
+# cones, and a clock transition only the trees' first stages, so each table
+# entry adds the two changes.
+set transitions {5 10 20 40 80 160 320}
+set clock_ports {}
+set data_ports {}
+foreach port [all_inputs] {
+    if {[dict exists $clock_of [get_full_name $port]]} {
+        lappend clock_ports $port
+    } else {
+        lappend data_ports $port
+    }
+}
+set swept_arrivals {}
+set clock_requireds {}
+foreach transition $transitions {
+    set_input_transition $transition $clock_ports
+    lappend swept_arrivals [output_arrivals]
+    lappend clock_requireds [input_requireds]
+}
+set_input_transition 0 $clock_ports
+set data_requireds {}
+foreach transition $transitions {
+    set_input_transition $transition $data_ports
+    lappend data_requireds [input_requireds]
+}
+set_input_transition 0 $data_ports
+puts "views: swept [llength $transitions] transitions at [llength $clock_ports] clock and [llength $data_ports] data inputs"
 
 # Write the timing model at the library copies' late and early conditions,
 # which stand in for the derates. The constraints' own derates go first,
@@ -375,28 +415,53 @@ proc table_value {indices values load} {
 # with the same pins, type and conditions and keeps the first, so the copy
 # carries an sdf_cond of its own. The setup and hold constraints of every
 # input take the change of its required time from the conditions to the
-# derates.
+# derates. Constraints become tables over the clock and data transitions,
+# and clock-to-output arcs tables over the clock transition and the load.
 set slope [expr {0.95 / 1.05}]
-set clock_of [dict create]
-foreach clock [all_clocks] {
-    foreach source [get_property $clock sources] {
-        dict set clock_of [get_full_name $source] [get_name $clock]
-    }
-}
 set file [open $raw_model]
-set lines [split [read $file] "\n"]
+set raw_text [read $file]
 close $file
+if {![regexp {lu_table_template\(template_1\) \{\s*variable_1 : total_output_net_capacitance;\s*index_1\("([^"]*)"\);} \
+        $raw_text -> load_index]} {
+    error "views: $raw_model has no load template"
+}
+set transition_index [join [lmap transition $transitions {format %.5f $transition}] ", "]
+set templates [list \
+    "  lu_table_template(constraint_transitions) {" \
+    "    variable_1 : related_pin_transition;" \
+    "    variable_2 : constrained_pin_transition;" \
+    "    index_1(\"$transition_index\");" \
+    "    index_2(\"$transition_index\");" \
+    "  }" \
+    "  lu_table_template(clock_to_output) {" \
+    "    variable_1 : input_net_transition;" \
+    "    variable_2 : total_output_net_capacitance;" \
+    "    index_1(\"$transition_index\");" \
+    "    index_2(\"$load_index\");" \
+    "  }"]
+
+# Rows of a two-index table, continued over lines as Liberty allows
+proc table_rows {indent rows} {
+    set quoted [lmap row $rows {format {"%s"} [join $row ,]}]
+    return "${indent}values([join $quoted ", \\\n$indent       "]);"
+}
+
 set output {}
 set group {}
 set depth 0
 set copies 0
 set checks 0
 set largest_move 0.0
-foreach line $lines {
+set templates_written 0
+foreach line [split $raw_text "\n"] {
     if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
         set current_pin $pin
     }
     regexp {^\s*capacitance : ([-0-9.]+);} $line -> pin_capacitance
+    if {!$depth && !$templates_written && [regexp {^\s*lu_table_template\(} $line]} {
+        lappend output {*}$templates
+        set templates_written 1
+    }
     if {!$depth && ![regexp {^\s*timing\(\) \{} $line]} {
         lappend output $line
         continue
@@ -410,25 +475,49 @@ foreach line $lines {
     set group {}
     regexp {timing_type : (\w+);} $text -> timing_type
 
-    # Constraints of an input
+    # Constraints of an input, over the clock and data transitions
     if {[regexp {^(setup|recovery|hold|removal)_} $timing_type -> check]} {
         if {![dict exists $requireds $current_pin]} {
             error "views: no required time for the input $current_pin"
         }
         set index [expr {$check in {setup recovery} ? 0 : 1}]
         set required [lindex [dict get $requireds $current_pin] $index]
-        set derated_required [lindex [dict get $derated_requireds $current_pin] $index]
-        if {$required eq "" || $derated_required eq ""} {
+        set nominal [lindex [dict get $derated_requireds $current_pin] $index]
+        if {$required eq "" || $nominal eq ""} {
             error "views: the input $current_pin has a $check arc but no timed path"
         }
-        set change [expr {$index ? $derated_required - $required : $required - $derated_required}]
+        set changes {}
+        foreach clock_figures $clock_requireds {
+            set row {}
+            set clock_required [lindex [dict get $clock_figures $current_pin] $index]
+            foreach data_figures $data_requireds {
+                set data_required [lindex [dict get $data_figures $current_pin] $index]
+                if {$clock_required eq "" || $data_required eq ""} {
+                    error "views: the input $current_pin loses its $check path in the transition sweep"
+                }
+                set derated_required [expr {$clock_required + $data_required - $nominal}]
+                lappend row [expr {$index ? $derated_required - $required : $required - $derated_required}]
+            }
+            lappend changes $row
+        }
         set table ""
         foreach line [split $text "\n"] {
+            if {[regexp {^(\s*)(rise_constraint|fall_constraint)\((\w+)\) \{$} $line -> indent word template]} {
+                if {$template ne "scalar"} {
+                    error "views: the $word of $current_pin in $raw_model is not scalar"
+                }
+                set table $word
+                lappend output "$indent$word\(constraint_transitions) \{"
+                continue
+            }
             if {[regexp {^\s*(\w+)\(.*\{$} $line -> word]} {
                 set table $word
             }
             if {$table in {rise_constraint fall_constraint} && [regexp {^(\s*)values\("([^",]*)"\);?$} $line -> indent value]} {
-                set line [format "%svalues(\"%.5f\");" $indent [expr {$value + $change}]]
+                set rows [lmap row $changes {lmap change $row {format %.5f [expr {$value + $change}]}}]
+                lappend output "${indent}index_1(\"$transition_index\");" "${indent}index_2(\"$transition_index\");" \
+                    [table_rows $indent $rows]
+                continue
             } elseif {[regexp {^\s*values\(} $line]} {
                 error "views: cannot read the table line '$line' of $current_pin in $raw_model"
             }
@@ -442,7 +531,7 @@ foreach line $lines {
         continue
     }
 
-    # Clock-to-output arcs, late and early
+    # Clock-to-output arcs, late and early, over the clock transition and the load
     if {![dict exists $port_loads $current_pin]} {
         error "views: no load on the output $current_pin"
     }
@@ -453,8 +542,23 @@ foreach line $lines {
     foreach copy {late early} {
         set table ""
         foreach line [split $text "\n"] {
+            if {[regexp {^(\s*)(cell_rise|cell_fall)\((\w+)\) \{$} $line -> indent word template]} {
+                if {$template ne "template_1"} {
+                    error "views: the $word of $current_pin in $raw_model has the template $template"
+                }
+                set table $word
+                lappend output "$indent$word\(clock_to_output) \{"
+                continue
+            }
             if {[regexp {^\s*(\w+)\(.*\{$} $line -> word]} {
                 set table $word
+            }
+            if {[regexp {^(\s*)index_1\("([^"]*)"\)} $line -> indent indices] && $table in {cell_rise cell_fall}} {
+                if {[string map {" " ""} $indices] ne [string map {" " ""} $load_index]} {
+                    error "views: the $table of $current_pin in $raw_model has other loads than its template"
+                }
+                lappend output "${indent}index_1(\"$transition_index\");" "${indent}index_2(\"$load_index\");"
+                continue
             }
             regexp {^\s*index_1\("([^"]*)"\)} $line -> indices
             if {$copy eq "early" && [regexp {^(\s*)timing_type : } $line -> indent]} {
@@ -466,18 +570,26 @@ foreach line $lines {
                 if {![dict exists $derated_arrivals $key]} {
                     error "views: no arrival for the arc [join $key]"
                 }
-                lassign [dict get $derated_arrivals $key] late early
                 set indices [split [string map {" " ""} $indices] ,]
                 set values [split $values ,]
                 set anchor [table_value $indices $values $load]
+                lassign [dict get $derated_arrivals $key] late
                 if {$copy eq "late" && abs($late - $anchor) > abs($largest_move)} {
                     set largest_move [expr {$late - $anchor}]
                 }
-                set moved {}
-                foreach value $values {
-                    lappend moved [format %.5f [expr {$copy eq "late" ? $late + $value - $anchor : $early + $slope * ($value - $anchor)}]]
+                set rows {}
+                foreach arrivals $swept_arrivals {
+                    if {![dict exists $arrivals $key]} {
+                        error "views: the arc [join $key] loses its arrival in the transition sweep"
+                    }
+                    lassign [dict get $arrivals $key] late early
+                    set row {}
+                    foreach value $values {
+                        lappend row [format %.5f [expr {$copy eq "late" ? $late + $value - $anchor : $early + $slope * ($value - $anchor)}]]
+                    }
+                    lappend rows $row
                 }
-                lappend output "${indent}values(\"[join $moved ,]\");"
+                lappend output [table_rows $indent $rows]
                 continue
             } elseif {[regexp {^\s*values\(} $line] && $table in {cell_rise cell_fall}} {
                 error "views: cannot read the table line '$line' of $current_pin in $raw_model"
@@ -487,9 +599,13 @@ foreach line $lines {
     }
     incr copies
 }
+if {!$templates_written} {
+    error "views: $raw_model has no table template to put the transition templates beside"
+}
 set file [open $views_dir/$name.lib w]
 puts -nonewline $file [join $output "\n"]
 close $file
 file delete -force $ocv_dir
 puts "views: wrote $views_dir/$name.lib, $checks input constraints moved and $copies clock-to-output arcs given an early copy"
 puts [format "views: the late clock-to-output arcs moved by up to %+.2f ps" $largest_move]
+puts "views: constraints and clock-to-output arcs take input transitions of [join $transitions {, }] ps as an axis"

@@ -8,15 +8,37 @@ export VIEWS_DIR=${VIEWS_DIR:-$root/build/flow/views}
 work=${CHECKS_DIR:-$root/build/checks/views}
 corners=${VIEW_CORNERS:-SS TT FF}
 modes=${VIEW_MODES:-func}
+
+# Loads in fF and input transitions in ps, in pairs, hand-off point first
+conditions=${VIEW_CONDITIONS:-10 0 1 10 1 90 40 10 40 90}
+export VIEW_CONDITIONS="$conditions"
+read -r -a pairs <<< "$conditions"
+if [ $(( ${#pairs[@]} % 2 )) -ne 0 ] || [ ${#pairs[@]} -eq 0 ]; then
+    echo "check_views: FAIL, VIEW_CONDITIONS must hold pairs of a load and a transition"
+    exit 1
+fi
 mkdir -p "$work"
 status=0
 
-# Time the block, then the model, one session at a time
+# Time the model in a session of its own at one load and transition
+time_model() {
+    local mode=$1 corner=$2 load=$3 transition=$4 directory=$5
+    local log=$directory/${mode}_${corner}_${load}fF_${transition}ps.model.log
+    VIEW_SIDE=model MODE=$mode CORNER=$corner CHECKS_DIR=$directory VIEW_CONDITIONS="$load $transition" \
+        sta -no_init -exit -threads 4 "$root/scripts/check_views.tcl" > "$log" 2>&1
+    local result=$?
+    sed -n '/^check_views: \(model\|FAIL\|PASS\|'"$mode"' at\)/,$p' "$log" | grep -v '^$'
+    if [ $result -ne 0 ] || ! grep -q '^check_views: PASS' "$log"; then
+        return 1
+    fi
+}
+
+# Time the block at every load and transition, then the model at each
 for mode in $modes; do
     for corner in $corners; do
-        echo "check_views: $mode at $corner, block with SPEF"
+        echo "check_views: $mode at $corner, block with SPEF at $(( ${#pairs[@]} / 2 )) loads and transitions"
         start=$SECONDS
-        rm -f "$work/${mode}_${corner}_block.txt" "$work/${mode}_${corner}_ports.sdc"
+        rm -f "$work/${mode}_${corner}"_*_block.txt "$work/${mode}_${corner}"_*_ports.sdc
         if ! VIEW_SIDE=block MODE=$mode CORNER=$corner CHECKS_DIR=$work \
                 openroad -no_init -exit -threads 4 "$root/scripts/check_views.tcl" > "$work/${mode}_$corner.block.log" 2>&1; then
             grep -E '^check_views: FAIL|^Error' "$work/${mode}_$corner.block.log" | head -n 5
@@ -26,40 +48,60 @@ for mode in $modes; do
         fi
         echo "check_views: block timed in $((SECONDS - start)) s"
         start=$SECONDS
-        VIEW_SIDE=model MODE=$mode CORNER=$corner CHECKS_DIR=$work \
-            sta -no_init -exit -threads 4 "$root/scripts/check_views.tcl" > "$work/${mode}_$corner.model.log" 2>&1
-        result=$?
-        sed -n '/^check_views: \(model\|FAIL\|PASS\|'"$mode"' at\)/,$p' "$work/${mode}_$corner.model.log" | grep -v '^$'
-        if [ $result -ne 0 ] || ! grep -q '^check_views: PASS' "$work/${mode}_$corner.model.log"; then
-            status=1
-        fi
+        for ((i = 0; i < ${#pairs[@]}; i += 2)); do
+            time_model "$mode" "$corner" "${pairs[i]}" "${pairs[i + 1]}" "$work" || status=1
+        done
         echo "check_views: model timed in $((SECONDS - start)) s"
     done
 done
 
-# Write a model with set_driving_cell kept, and expect the check to fail on it.
-# The block side is the one timed above, so only the model side runs again.
+# Time a bad model at one load and transition against the block timed above,
+# and expect the check to fail
+expect_bad_model() {
+    local test=$1 pattern=$2 directory=$3 load=$4 transition=$5
+    local condition=${load}fF_${transition}ps
+    cp "$work/${first_mode}_${first_corner}_${condition}_block.txt" "$work/${first_mode}_${first_corner}_${condition}_ports.sdc" \
+        "$work/hoylake_acq_wrapper.v" "$directory/"
+    VIEW_SIDE=model MODE=$first_mode CORNER=$first_corner CHECKS_DIR=$directory MODEL_DIR=$directory \
+        VIEW_CONDITIONS="$load $transition" "$root/scripts/expect_failure.sh" "$test" "$pattern" "$directory/check.log" \
+        sta -no_init -exit -threads 4 "$root/scripts/check_views.tcl"
+}
 first_mode=${modes%% *}
 first_corner=${corners%% *}
+groups='(core reset|spectrum tap|symbol tap|handover|fabric reset|AHB|interrupt)'
+
+# Write a model with set_driving_cell kept, which must fail at the hand-off point
 bad=$work/driving_cell
 mkdir -p "$bad"
 echo "check_views: negative test, $first_mode model at $first_corner written with set_driving_cell"
 if [ "$first_mode" != func ]; then
     echo "negative test driving-cell: FAIL, it needs the func mode in VIEW_MODES"
     status=1
-elif [ ! -f "$work/${first_mode}_${first_corner}_block.txt" ]; then
+elif [ ! -f "$work/${first_mode}_${first_corner}_${pairs[0]}fF_${pairs[1]}ps_block.txt" ]; then
     echo "negative test driving-cell: FAIL, the block was not timed at $first_corner"
     status=1
 elif CORNER=$first_corner BAD_MODEL=$bad/hoylake_acq_func_$first_corner.lib openroad -no_init -exit -threads 4 \
         "$root/tests/cases/views_driving_cell.tcl" > "$bad/write.log" 2>&1 \
         && [ -f "$bad/hoylake_acq_func_$first_corner.lib" ]; then
-    cp "$work/${first_mode}_${first_corner}_block.txt" "$work/${first_mode}_${first_corner}_ports.sdc" \
-        "$work/hoylake_acq_wrapper.v" "$bad/"
-    VIEW_SIDE=model MODE=$first_mode CORNER=$first_corner CHECKS_DIR=$bad MODEL_DIR=$bad \
-        "$root/scripts/expect_failure.sh" driving-cell '^FAIL +(core reset|spectrum tap|symbol tap|fabric reset|AHB) ' \
-        "$bad/check.log" sta -no_init -exit -threads 4 "$root/scripts/check_views.tcl" || status=1
+    expect_bad_model driving-cell "^FAIL +$groups " "$bad" "${pairs[0]}" "${pairs[1]}" || status=1
 else
     echo "negative test driving-cell: FAIL, the model could not be written (log $bad/write.log)"
+    status=1
+fi
+
+# Take the transition axes out of the first model, which must fail at the
+# last load and transition
+flat=$work/flat_transition
+mkdir -p "$flat"
+echo "check_views: negative test, $first_mode model at $first_corner without its transition axes"
+if [ ${#pairs[@]} -lt 4 ] || [ ! -f "$work/${first_mode}_${first_corner}_${pairs[-2]}fF_${pairs[-1]}ps_block.txt" ]; then
+    echo "negative test flat-transition: FAIL, the block was not timed at a second load and transition"
+    status=1
+elif python3 "$root/tests/cases/views_flat_transition.py" "$VIEWS_DIR/hoylake_acq_${first_mode}_$first_corner.lib" \
+        "$flat/hoylake_acq_${first_mode}_$first_corner.lib" > "$flat/write.log" 2>&1; then
+    expect_bad_model flat-transition "^FAIL +$groups " "$flat" "${pairs[-2]}" "${pairs[-1]}" || status=1
+else
+    echo "negative test flat-transition: FAIL, the model could not be written (log $flat/write.log)"
     status=1
 fi
 
