@@ -149,25 +149,29 @@ These are not covered, or are covered only in part:
        copy of the core clock with any enable.
    * - the toggle compare of ``command_crossing.template_read_enable``
        stuck at 1
-     - Not settled
-     - The mutant raises ``template_read_enable`` in every cycle outside
-       the resets, so the ports of ``command_crossing`` see it. The extra
-       reads reach the word that the slave samples in its second template
-       phase, and the macro's read register, which the first template load
-       of a search takes in a priming step before the search's own first
-       read. By reading the RTL, the slave samples only a word read after
-       its toggle, and the lanes restart and reload the first negations in
-       group 0, so neither reaches a result. The only module that encloses
-       both paths is ``hoylake_acq``, and it has not been proved. No bench
-       case kills it, because template access is refused while busy and a
-       core reset short enough to cut a read is not allowed.
+     - Equivalent at the ports of ``hoylake_acq``
+     - A fabric miter of the slave, the registers and the command crossing
+       compares every signal to the core, every register port and the AHB
+       outputs (sby, abc pdr, 11 s). It assumes the interface's reset and
+       AHB rules, and that the pilot search runs only while ``STATUS.BUSY``
+       is 1. A proof of the fabric, the sequencer and the pilot engine shows
+       that rule after the power-up resets (abc pdr, 157 s). Two copies of
+       ``pilot_engine`` give equal outputs once the search has read its own
+       template word (smtbmc with Yices, k-induction of depth 2, 205 s),
+       which rests on a proof that the word read before the search's own
+       first read never reaches the metric (abc pdr, 48 s). The sequencer,
+       the spectrum engine and the handover logic are the same RTL in both
+       tops and their inputs from the crossings are compared, so they are
+       not in a miter. Without the rule the miter fails, and the rule fails
+       on the RTL of Release 1.0 (run F01).
 
 Every proof starts from the core reset that a power-up reset on
 ``rst_core_n`` applies. You can rerun all proofs with
-``scripts/prove_mutants.sh`` (about 90 s), which reports PASS or FAIL for
-each and fails when any proof fails or is undecided. A mutation that is not
-equivalent (``tests/cases/formal_finish_on_cancel.json``) must fail it, and
-does.
+``scripts/prove_mutants.sh`` (about 9 minutes), which reports PASS or FAIL for
+each and fails when any proof fails or is undecided. Two mutations that are
+not equivalent (``tests/cases/formal_finish_on_cancel.json``, and
+``tests/cases/formal_template_read_level.json``, which reads the template on
+the toggle's level instead of its edge) must fail it, and do.
 
 Two more mutants of the draw are killed only by ``reset_fab``:
 

@@ -96,12 +96,16 @@ hold-report:
 check-handoff:
 	$(MAKE) -k check-pin-order check-handoff-sdc check-abstract check-views hold-report
 
-# Prove the surviving mutants equivalent, then a mutation that is not, which must fail
+# Prove the surviving mutants equivalent, then two mutations that are not, which must fail
 formal-mutants:
 	@status=0; \
 	scripts/prove_mutants.sh --work $(CHECK_BUILD)/formal || status=1; \
 	scripts/expect_failure.sh formal-mutants 'failed assertion' $(CHECK_BUILD)/formal_negative/driver.log \
 		scripts/prove_mutants.sh --only mutant_held_valid --mutant tests/cases/formal_finish_on_cancel.json \
 		--work $(CHECK_BUILD)/formal_negative \
+	|| status=1; \
+	scripts/expect_failure.sh formal-template 'failed assertion' $(CHECK_BUILD)/formal_negative_template/driver.log \
+		scripts/prove_mutants.sh --only mutant_template_read_enable --mutant tests/cases/formal_template_read_level.json \
+		--work $(CHECK_BUILD)/formal_negative_template \
 	|| status=1; \
 	exit $$status

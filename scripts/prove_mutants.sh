@@ -5,6 +5,8 @@
 # Runs every proof under formal/ (mutant_* and guarantee_*), prints PASS or
 # FAIL for each and exits non-zero when any proof fails, is undecided or
 # cannot run. --mutant replaces the mutation of the proof chosen by --only.
+# A guarantee with a copies.json compares two copies of one module, which
+# start in one state as the two copies of a mutant proof do.
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
@@ -97,6 +99,15 @@ for name in "${proofs[@]}"; do
     else
         label=$(sed -n '1s#^// ##p' "$source_directory/wrapper.sv")
         echo "prove_mutants: $name: $label"
+
+        # start two unmodified copies in one state
+        if [ -f "$source_directory/copies.json" ] && ! python3 "$root/formal/common/initial_state.py" \
+                "$source_directory/copies.json" "$root" "$directory/generated/initial_state.svh" 2>&1 | sed "s/^/    /"; then
+            echo "prove_mutants: $name: FAIL, no initial state"
+            failures=$((failures + 1))
+            summary+=("FAIL  $name")
+            continue
+        fi
     fi
 
     # run every task of the proof
