@@ -9,9 +9,13 @@ work=${CHECKS_DIR:-$root/build/checks/views}
 corners=${VIEW_CORNERS:-SS TT FF}
 modes=${VIEW_MODES:-func}
 
-# Loads in fF and input transitions in ps, in pairs, hand-off point first
+# Output loads in fF and input transitions in ps, in pairs. The first pair is
+# the hand-off point, the specification's 10 fF with the ideal transition
+# that the views are written at. 1 and 40 fF span one neighbouring input pin
+# to four times the port load, and 10 and 90 ps span the specification's
+# BUFx4 driver at FF into its lightest load to the same driver at SS into
+# 23 fF.
 conditions=${VIEW_CONDITIONS:-10 0 1 10 1 90 40 10 40 90}
-export VIEW_CONDITIONS="$conditions"
 read -r -a pairs <<< "$conditions"
 if [ $(( ${#pairs[@]} % 2 )) -ne 0 ] || [ ${#pairs[@]} -eq 0 ]; then
     echo "check_views: FAIL, VIEW_CONDITIONS must hold pairs of a load and a transition"
@@ -20,38 +24,35 @@ fi
 mkdir -p "$work"
 status=0
 
-# Time the model in a session of its own at one load and transition
-time_model() {
-    local mode=$1 corner=$2 load=$3 transition=$4 directory=$5
-    local log=$directory/${mode}_${corner}_${load}fF_${transition}ps.model.log
-    VIEW_SIDE=model MODE=$mode CORNER=$corner CHECKS_DIR=$directory VIEW_CONDITIONS="$load $transition" \
-        sta -no_init -exit -threads 4 "$root/scripts/check_views.tcl" > "$log" 2>&1
+# Time the block and then the model at one load and transition, each in a
+# session of its own
+time_condition() {
+    local mode=$1 corner=$2 load=$3 transition=$4
+    local name=${mode}_${corner}_${load}fF_${transition}ps
+    local start=$SECONDS
+    rm -f "$work/${name}_block.txt" "$work/${name}_ports.sdc"
+    if ! VIEW_SIDE=block MODE=$mode CORNER=$corner CHECKS_DIR=$work VIEW_CONDITIONS="$load $transition" \
+            openroad -no_init -exit -threads 4 "$root/scripts/check_views.tcl" > "$work/$name.block.log" 2>&1; then
+        grep -E '^check_views: FAIL|^Error' "$work/$name.block.log" | head -n 5
+        echo "FAIL $mode $corner at $load fF and $transition ps: the block could not be timed (log $work/$name.block.log)"
+        return 1
+    fi
+    echo "check_views: $mode at $corner, $load fF and $transition ps, block timed in $((SECONDS - start)) s"
+    VIEW_SIDE=model MODE=$mode CORNER=$corner CHECKS_DIR=$work VIEW_CONDITIONS="$load $transition" \
+        sta -no_init -exit -threads 4 "$root/scripts/check_views.tcl" > "$work/$name.model.log" 2>&1
     local result=$?
-    sed -n '/^check_views: \(model\|FAIL\|PASS\|'"$mode"' at\)/,$p' "$log" | grep -v '^$'
-    if [ $result -ne 0 ] || ! grep -q '^check_views: PASS' "$log"; then
+    sed -n '/^check_views: \(model\|FAIL\|PASS\|'"$mode"' at\)/,$p' "$work/$name.model.log" | grep -v '^$'
+    if [ $result -ne 0 ] || ! grep -q '^check_views: PASS' "$work/$name.model.log"; then
         return 1
     fi
 }
 
-# Time the block at every load and transition, then the model at each
+# Time every mode, corner, load and transition
 for mode in $modes; do
     for corner in $corners; do
-        echo "check_views: $mode at $corner, block with SPEF at $(( ${#pairs[@]} / 2 )) loads and transitions"
-        start=$SECONDS
-        rm -f "$work/${mode}_${corner}"_*_block.txt "$work/${mode}_${corner}"_*_ports.sdc
-        if ! VIEW_SIDE=block MODE=$mode CORNER=$corner CHECKS_DIR=$work \
-                openroad -no_init -exit -threads 4 "$root/scripts/check_views.tcl" > "$work/${mode}_$corner.block.log" 2>&1; then
-            grep -E '^check_views: FAIL|^Error' "$work/${mode}_$corner.block.log" | head -n 5
-            echo "FAIL $mode $corner: the block could not be timed (log $work/${mode}_$corner.block.log)"
-            status=1
-            continue
-        fi
-        echo "check_views: block timed in $((SECONDS - start)) s"
-        start=$SECONDS
         for ((i = 0; i < ${#pairs[@]}; i += 2)); do
-            time_model "$mode" "$corner" "${pairs[i]}" "${pairs[i + 1]}" "$work" || status=1
+            time_condition "$mode" "$corner" "${pairs[i]}" "${pairs[i + 1]}" || status=1
         done
-        echo "check_views: model timed in $((SECONDS - start)) s"
     done
 done
 

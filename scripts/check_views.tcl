@@ -15,19 +15,13 @@ set mode $::env(MODE)
 set name ${mode}_$corner
 file mkdir $work_dir
 
-# Output loads in fF and input transitions in ps at which the model is held
-# to the block. The first pair is the hand-off point, the specification's
-# 10 fF with the ideal transition that the views are written at. 1 and
-# 40 fF span one neighbouring input pin to four times the port load, and
-# 10 and 90 ps span the specification's BUFx4 driver at FF into its
-# lightest load to the same driver at SS into 23 fF.
-set conditions [setting VIEW_CONDITIONS {10 0 1 10 1 90 40 10 40 90}]
-if {[llength $conditions] % 2 || ![llength $conditions]} {
-    fail "VIEW_CONDITIONS must hold pairs of a load and a transition: $conditions"
+# Output load in fF and input transition in ps of this session
+set conditions [setting VIEW_CONDITIONS {10 0}]
+if {[llength $conditions] != 2} {
+    fail "VIEW_CONDITIONS must hold one load and one transition a session, not $conditions"
 }
-proc condition_name {load transition} {
-    return "${load}fF_${transition}ps"
-}
+lassign $conditions load transition
+set condition ${load}fF_${transition}ps
 if {[info commands set_thread_count] ne ""} {
     set_thread_count 4
 }
@@ -108,17 +102,22 @@ if {$side eq "block"} {
     read_db $odb
     set block [ord::get_db_block]
 
-    # Read the mode's constraints without set_driving_cell, as the model was written
+    # Read the mode's constraints without set_driving_cell, as the model was
+    # written, and with this session's load and transition in place of the
+    # constraints' own. The load must be set before the parasitics are read
+    # and first timed: a smaller load set later was not seen.
     set file [open $sdc]
     set text [read $file]
     close $file
-    set block_sdc $work_dir/${name}_block.sdc
+    set block_sdc $work_dir/${name}_${condition}_block.sdc
     set file [open $block_sdc w]
     foreach line [split $text "\n"] {
-        if {![regexp {^\s*set_driving_cell\s} $line]} {
+        if {![regexp {^\s*(set_driving_cell|set_load)\s} $line]} {
             puts $file $line
         }
     }
+    puts $file "set_load -pin_load $load \[all_outputs\]"
+    puts $file "set_input_transition $transition \[all_inputs\]"
     close $file
     set ::clock_tree_built 1
     read_sdc $block_sdc
@@ -183,71 +182,60 @@ if {$side eq "block"} {
         return [sta::time_sta_ui [$path arrival]]
     }
 
-    # Time the ports at every load and transition, clock ports included
-    foreach {load transition} $conditions {
-        set condition [condition_name $load $transition]
-        set_load -pin_load $load [all_outputs]
-        set_input_transition $transition [all_inputs]
-        sta::worst_slack_cmd max
-        set written $work_dir/${name}_${condition}_written.sdc
-        write_sdc -no_timestamp $written
-        set file [open $written]
-        set text [string map [list "\\\n" " "] [read $file]]
-        close $file
-        set resolved $work_dir/${name}_${condition}_ports.sdc
-        set output [open $resolved w]
-        puts $output "# Port constraints of the $mode mode at $corner, $load fF and $transition ps, resolved from $sdc by scripts/check_views.tcl"
-        set counts [dict create resolved 0 kept 0 dropped 0]
-        foreach line [split $text "\n"] {
-            if {[regexp {^\s*(#|$)} $line]} {
-                continue
-            }
-            regexp {^\s*(\S+)} $line -> command
-            if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin (\[get_pins \{[^\}]*\}\]) (.*)$} $line \
-                    -> command value before reference after]} {
-                set pin [subst $reference]
-                set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
-                set sides [expr {[regexp {(^| )-(max|min)( |$)} "$before $after" -> - chosen] ? $chosen : "max min"}]
-                foreach min_max $sides {
-                    set words [string map {" -max" "" " -min" ""} " $before $after"]
-                    set delay [expr {$value + $sign * [reference_latency $pin $min_max]}]
-                    puts $output [format "%s %.4f -$min_max%s" $command $delay $words]
-                }
-                dict incr counts resolved
-            } elseif {[string match "*-reference_pin*" $line]} {
-                fail "cannot resolve '$line' in $written"
-            } elseif {$command in {set_timing_derate set_driving_cell current_design}
-                      || [regexp {get_(pins|cells|nets|lib_cells|lib_pins)} $line]} {
-                # Leave out derates and inner objects. The model was written with the
-                # derates set, and a derate on the model cell would count them twice.
-                puts "check_views: dropped from the port constraints: [string range $line 0 150]"
-                dict incr counts dropped
-            } else {
-                puts $output $line
-                dict incr counts kept
-            }
+    # Time the ports at this load and transition, clock ports included
+    sta::worst_slack_cmd max
+    set written $work_dir/${name}_${condition}_written.sdc
+    write_sdc -no_timestamp $written
+    set file [open $written]
+    set text [string map [list "\\\n" " "] [read $file]]
+    close $file
+    set resolved $work_dir/${name}_${condition}_ports.sdc
+    set output [open $resolved w]
+    puts $output "# Port constraints of the $mode mode at $corner, $load fF and $transition ps, resolved from $sdc by scripts/check_views.tcl"
+    set counts [dict create resolved 0 kept 0 dropped 0]
+    foreach line [split $text "\n"] {
+        if {[regexp {^\s*(#|$)} $line]} {
+            continue
         }
-        close $output
-        puts "check_views: $resolved, [dict get $counts resolved] budgets resolved, [dict get $counts kept] lines kept,\
-            [dict get $counts dropped] dropped"
-        if {[dict get $counts resolved] == 0} {
-            fail "no port budget with a reference pin in $written"
+        regexp {^\s*(\S+)} $line -> command
+        if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) -reference_pin (\[get_pins \{[^\}]*\}\]) (.*)$} $line \
+                -> command value before reference after]} {
+            set pin [subst $reference]
+            set sign [expr {$command eq "set_input_delay" ? 1 : -1}]
+            set sides [expr {[regexp {(^| )-(max|min)( |$)} "$before $after" -> - chosen] ? $chosen : "max min"}]
+            foreach min_max $sides {
+                set words [string map {" -max" "" " -min" ""} " $before $after"]
+                set delay [expr {$value + $sign * [reference_latency $pin $min_max]}]
+                puts $output [format "%s %.4f -$min_max%s" $command $delay $words]
+            }
+            dict incr counts resolved
+        } elseif {[string match "*-reference_pin*" $line]} {
+            fail "cannot resolve '$line' in $written"
+        } elseif {$command in {set_timing_derate set_driving_cell current_design}
+                  || [regexp {get_(pins|cells|nets|lib_cells|lib_pins)} $line]} {
+            # Leave out derates and inner objects. The model was written with the
+            # derates set, and a derate on the model cell would count them twice.
+            puts "check_views: dropped from the port constraints: [string range $line 0 150]"
+            dict incr counts dropped
+        } else {
+            puts $output $line
+            dict incr counts kept
         }
-
-        puts "check_views: timing [llength $ports] ports at $load fF and $transition ps"
-        write_slacks $work_dir/${name}_${condition}_block.txt [port_slacks $ports]
-        puts "check_views: block slacks of [llength $ports] ports in $work_dir/${name}_${condition}_block.txt"
     }
+    close $output
+    puts "check_views: $resolved, [dict get $counts resolved] budgets resolved, [dict get $counts kept] lines kept,\
+        [dict get $counts dropped] dropped"
+    if {[dict get $counts resolved] == 0} {
+        fail "no port budget with a reference pin in $written"
+    }
+
+    puts "check_views: timing [llength $ports] ports at $load fF and $transition ps"
+    write_slacks $work_dir/${name}_${condition}_block.txt [port_slacks $ports]
+    puts "check_views: block slacks of [llength $ports] ports in $work_dir/${name}_${condition}_block.txt"
     exit 0
 }
 
-# Model side: link the model in the wrapper and time it with the resolved
-# budgets, at one load and transition a session
-if {[llength $conditions] != 2} {
-    fail "the model side takes one load and transition, not $conditions"
-}
-lassign $conditions load transition
-set condition [condition_name $load $transition]
+# Model side: link the model in the wrapper and time it with the resolved budgets
 puts "check_views: model $model at $load fF and $transition ps"
 set resolved [need_file $work_dir/${name}_${condition}_ports.sdc]
 set block_slacks [need_file $work_dir/${name}_${condition}_block.txt]
