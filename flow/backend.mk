@@ -87,9 +87,12 @@ handoff: views
 	@echo "handoff: copied $(words $(HANDOFF_VIEWS)) views from $(BUILD)/views"
 
 # Checksums of the build products that stay out of the repository. The GDS
-# header carries the time of writing, so the GDS is summed without its dates.
+# header and the SPEF's *DATE line carry the time of writing, so those are
+# summed without them.
 checksums: views
-	cd $(BUILD)/views && sha256sum hoylake_acq.def hoylake_acq.v hoylake_acq_physical.v hoylake_acq.lef \
-		hoylake_acq_SS.spef hoylake_acq_TT.spef hoylake_acq_FF.spef > checksums.txt
+	cd $(BUILD)/views && sha256sum hoylake_acq.def hoylake_acq.v hoylake_acq_physical.v hoylake_acq.lef > checksums.txt
+	cd $(BUILD)/views && for corner in SS TT FF; do \
+		echo "$$(sed '/^\*DATE /d' hoylake_acq_$$corner.spef | sha256sum | cut -d' ' -f1)  hoylake_acq_$$corner.spef  (without its *DATE line)"; \
+	done >> checksums.txt
 	python3 scripts/gds_digest.py $(BUILD)/views/hoylake_acq.gds | sed 's|  .*/|  |' >> $(BUILD)/views/checksums.txt
 	cat $(BUILD)/views/checksums.txt

@@ -17,6 +17,31 @@ synth = "$flow/1_synth.v"
 odb = "$flow/$stage.odb"
 gds = "$flow/$stage.gds"
 
+# Committed hand-off views against the ones that the run built
+[[rebuilt]]
+committed = "handoff/hoylake_acq.lef"
+built = "$flow/views/hoylake_acq.lef"
+
+[[rebuilt]]
+committed = "handoff/hoylake_acq_pins.txt"
+built = "$flow/views/hoylake_acq_pins.txt"
+
+[[rebuilt]]
+committed = "handoff/hoylake_acq_*.lib"
+built = "$flow/views/hoylake_acq_*.lib"
+
+[[rebuilt]]
+committed = "handoff/hoylake_acq_*_SS.sdc"
+built = "$flow/views/hoylake_acq_*_SS.sdc"
+
+[[rebuilt]]
+committed = "handoff/hoylake_acq_*_TT.sdc"
+built = "$flow/views/hoylake_acq_*_TT.sdc"
+
+[[rebuilt]]
+committed = "handoff/hoylake_acq_*_FF.sdc"
+built = "$flow/views/hoylake_acq_*_FF.sdc"
+
 # Modes, main mode first
 [[mode]]
 name = "func"
