@@ -13,3 +13,4 @@ design, and use the interface page when you program or verify the block.
    design_review
    integration
    verification
+   release_notes

@@ -12,7 +12,13 @@ Hand-off views
 
 ``make views`` writes every view from the routed database into
 ``build/flow/views/``, and ``make check-handoff`` checks them against the
-block. The figures on this page come from the clean rebuild of run R03.
+block. The views that a top reads (the abstract, the timing models, their
+constraints and the pin report) are also committed in ``handoff/``, which
+``make handoff`` fills from the build. Every whole sign-off run compares
+them with the ones that it built. The GDS, DEF, SPEF and netlists stay
+build products, and Hoylake-ACQ release notes give their checksums. The
+figures on this page come from run R05, the ``make signoff`` of Release
+1.0.1.
 
 .. list-table::
    :header-rows: 1
@@ -50,11 +56,48 @@ models carry the block's on-chip variation: the late clock-to-output arcs
 and the setup checks hold the 5% late derate, an early copy of each
 clock-to-output arc and the hold checks hold the early one, and the SRAM
 arcs hold 10%. So give the model instance no cell derate of its own at the
-top. ``check-views`` times every port group with the model and with the
-netlist and SPEF at each corner and mode, and requires agreement within
-3 ps. At R03 every group agreed within 0.1 ps, which holds by
-construction at the hand-off load of 10 fF and the SDC's input slews. At
-other loads the slopes are the model's own and are not checked.
+top.
+
+The input transition at a port moves the block's timing, because it changes
+the delay of the first cell behind the port, and at a clock port the delay
+of the tree's first stages. OpenROAD's ``write_timing_model`` gives scalar
+setup and hold constraints and clock-to-output tables over the load only,
+all at the transition of the session. ``flow/views.tcl`` therefore times the
+block again at clock and data transitions of 5 to 320 ps and writes every
+constraint as a table over the clock pin's and the data pin's transition,
+and every clock-to-output arc as a table over the clock pin's transition
+and the load. The two sweeps are added, because a data transition moves
+only the input's own cone and a clock transition only the clock's arrival.
+
+``check-views`` times every port group with the model and with the netlist
+and SPEF at each corner and mode, and requires agreement within 3 ps at
+five points:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output load
+     - Input transition
+     - Why
+   * - 10 fF
+     - 0 ps
+     - the hand-off point: the specification's port load, with the ideal
+       transition that the views are written at
+   * - 1 fF and 40 fF
+     - 10 ps and 90 ps
+     - one neighbouring input pin up to four times the port load, and the
+       specification's ``BUFx4_ASAP7_75t_R`` driver at FF into its lightest
+       load up to the same driver at SS into 23 fF
+
+The transition applies to every input, the clock ports included. A model
+with its transition axes taken out must fail the check, and does.
+At R05 the models agreed with the block within 3 ps at 18 of the 30 corner,
+mode, load and transition points, and every input group within 0.5 ps at
+every point. At 40 fF the ``handover`` outputs are up to 4.1 ps optimistic
+for setup at every corner and ``irq`` up to 3.2 ps at SS and TT, because
+``write_timing_model`` times each output buffer into a lumped load and
+leaves out the wire to the pin. If your top loads these outputs with more
+than 10 fF, add 4 ps of setup margin on them, or time them flat.
 
 The hand-off SDC is written by ``write_sdc`` in the timed session. Each port
 delay is a plain number that includes the block's clock insertion at that
@@ -97,7 +140,7 @@ offset between the two clocks at the pins adds straight to the skew of every
 crossing. You must drive ``clk_fab`` from the chip clock controller with its
 edges aligned to ``clk_core`` at the block's pins.
 
-The trees were measured on the extracted block of run R03 (flow stage
+The trees were measured on the extracted block of run R05 (flow stage
 report, 7_eco). The top must balance the insertion of the neighbours' flops
 (the equalizer, the FFT and the AHB fabric) against the mean arrival,
 because the port budgets count from it.
@@ -113,35 +156,35 @@ because the port budgets count from it.
      - Port registers from the mean
    * - ``CLK_CORE``
      - SS
-     - 271.5
-     - 241.4
-     - 301.5
-     - at most 24.8
+     - 263.1
+     - 244.5
+     - 293.0
+     - at most 27.0
    * - ``CLK_CORE``
      - FF
-     - 172.6
-     - 156.6
-     - 198.3
-     - at most 10.6
+     - 167.2
+     - 150.2
+     - 191.2
+     - at most 24.0
    * - ``CLK_FAB``
      - SS
-     - 281.2
-     - 275.8
-     - 285.8
-     - at most 5.4
+     - 272.5
+     - 267.0
+     - 278.6
+     - at most 6.1
    * - ``CLK_FAB``
      - FF
-     - 176.5
-     - 171.8
-     - 180.7
-     - at most 4.7
+     - 174.9
+     - 169.7
+     - 180.5
+     - at most 5.6
 
-At TT the mean arrivals are 207.5 ps (``CLK_CORE``) and 213.3 ps
-(``CLK_FAB``), from the sign-off run. The two trees' means stand 9.7 ps
+At TT the mean arrivals are 201.0 ps (``CLK_CORE``) and 208.5 ps
+(``CLK_FAB``), from the sign-off run. The two trees' means stand 9.3 ps
 apart at SS, ``CLK_FAB`` the later. An offset between ``clk_core`` and
 ``clk_fab`` at the pins adds to that. Every path of the block, crossings
-included, keeps at least 63.1 ps of setup and 9.6 ps of hold in the flow's
-timing of R03, so an offset at the pins must stay well under the hold
+included, keeps at least 72.5 ps of setup and 2.8 ps of hold in the flow's
+timing of R05, so an offset at the pins must stay well under the hold
 figure.
 
 Port budgets
@@ -217,7 +260,7 @@ Scan
 ----
 
 The block has full scan in 32 chains of 295 to 296 flops, from
-``scan_in[i]`` to ``scan_out[i]``, with one lockup latch (R03). For shift, the tester drives ``SCAN_CLK``
+``scan_in[i]`` to ``scan_out[i]``, with one lockup latch (R05). For shift, the tester drives ``SCAN_CLK``
 at 100 MHz onto ``clk_core`` and ``clk_fab`` from one source and holds
 ``scan_en`` at 1. Capture runs at the same clock with ``scan_en`` at 0, and
 the ``shift`` constraints time it. ``scan_en`` must be at 1 for a full
@@ -238,10 +281,12 @@ ASAP7's scan flop has only an inverted output.
 Hold
 ----
 
-Hold was timed on the routed block of R03 with its extracted SPEF, one
-session a corner and mode (``make hold-report``). The ECO repairs hold to
-at least 5 ps at every corner, because the SRAM paths rest on typical-only
-views.
+Hold was timed on the routed block of R05 with its extracted SPEF, one
+session a corner and mode (``make hold-report``). The ECO aims to repair
+hold to at least 5 ps at every corner, because the SRAM paths rest on
+typical-only views. In R05 its router stopped on a pin without an access
+point, so the block was kept as routed after the clock match, and FF holds
+less than that margin.
 
 .. list-table::
    :header-rows: 1
@@ -253,27 +298,29 @@ views.
      - Endpoints under 5 ps
    * - SS
      - ``func`` / ``shift``
-     - 9.6 / 12.9
+     - 5.3 / 9.9
      - 0 / 0
      - 0 / 0
    * - TT
      - ``func`` / ``shift``
-     - 13.2 / 15.9
+     - 6.8 / 6.8
      - 0 / 0
      - 0 / 0
    * - FF
      - ``func`` / ``shift``
-     - 9.8 / 9.8
+     - 2.8 / 2.8
      - 0 / 0
-     - 0 / 0
+     - 14 / 14
 
-Sign-off, which extracts afresh, reads hold of +14.3, +15.9 and +9.8 ps
-in ``func`` at SS, TT and FF (run R03 record). The hold buffers are 2,882 ``BUFx2_ASAP7_75t_R`` cells named ``hold<N>``,
-210.1 µm² or 2.22% of the standard-cell area (limit 8%). The worst paths
-are the spectrum tap's inputs into ``spectrum/capture/tap_data`` at SS and
-scan inputs (``SI``) in the pilot capture and the correlation lanes at FF.
-The report with the three worst paths of each corner and mode is in
-``runs/R03/hold_report.txt``.
+Sign-off, which extracts afresh, reads hold of +12.0, +6.8 and +2.8 ps in
+``func`` at SS, TT and FF (run R05 record). Hold inside a block can read a
+few picoseconds worse in flat timing of the chip than in the block alone,
+so time the chip flat before you rely on the FF figure. The hold buffers
+are 2,469 ``BUFx2_ASAP7_75t_R`` cells named ``hold<N>``, 180.0 µm² or 1.91%
+of the standard-cell area (limit 8%). The worst paths are the spectrum
+tap's inputs into ``spectrum/capture/tap_data`` at SS and the pilot
+capture's symbol words at TT and FF. The report with the three worst paths
+of each corner and mode is in ``runs/R05/hold_report.txt``.
 
 Power
 -----
@@ -289,7 +336,7 @@ script writes these points to a file, which the block's IR check uses as its
 sources.
 
 The block's static drop is held to 3% of the supply per rail, counted from
-those feed points. At R03 it was 2.55% of the supply on ``VDD`` and 2.71%
+those feed points. At R05 it was 2.55% of the supply on ``VDD`` and 2.71%
 on ``VSS``. The drops of the levels add, so the chip's own drop from
 the package through the bumps must be budgeted from the chip's limit on top
 of the block's figure.
@@ -315,8 +362,12 @@ Open items
 
    * - Item
      - State
-   * - Model slopes at loads other than 10 fF
-     - not checked; the models agree with the block at the hand-off load
+   * - Output models at loads above 10 fF
+     - up to 4.1 ps optimistic for setup at 40 fF on ``handover`` and
+       ``irq`` (run R05)
+   * - Hold margin at FF
+     - +2.8 ps, under the ECO's 5 ps aim, because its router stopped
+       (DRT-1231) and the block was kept as routed
    * - Flat timing of a top with the block's netlist and SPEF
      - not run here
    * - Paths through the SRAMs

@@ -658,7 +658,8 @@ frozen with the RTL.
 The die is frozen with the RTL and held by a goal on the die area of 35,795
 to 35,805 µm². The rebuilt netlist, whose registers keep the RTL's names
 and encodings, has 68,789 cells and 9,310.5 µm² with scan flops, and the
-same rule gives it the same outline.
+same rule gives it the same outline. The netlist of Release 1.0.1 (68,591 cells) keeps
+that outline.
 
 Macro band
 ~~~~~~~~~~
@@ -856,8 +857,8 @@ every lane, so those paths will draw hold buffers at FF.
 Measured figures
 ----------------
 
-The layout figures come from run R03, the clean rebuild that ``make
-signoff`` made and signed off at commit ``996d862``. The records are in
+The layout figures come from run R05, the clean rebuild that ``make
+signoff`` made and signed off at commit ``6cb8ee4`` (Release 1.0.1). The records are in
 ``runs/``.
 
 .. list-table::
@@ -868,32 +869,32 @@ signoff`` made and signed off at commit ``996d862``. The records are in
      - Measured
    * - Cells, area after synthesis
      - about 70,000 cells, about 8,600 µm² (corrected plan)
-     - 68,789 cells, 8,620 µm² at four lanes
+     - 68,591 cells, 8,601 µm² at four lanes
    * - Core size
      - 210.924 x 162.000 µm, frozen
      - 210.924 x 162.000 µm, 52.6% at the floorplan
    * - Lane region density after repair
      - at most 65%
-     - 38.2% (correlation), 59.6% (pilot)
+     - 37.8% (correlation), 59.7% (pilot)
    * - Setup and hold, both modes
      - met at SS with 5% OCV, hold also at TT and FF
-     - ``func`` setup +63.1 ps at SS, hold +9.8 ps at FF, at least
-       +14.3 ps at SS and TT; ``shift`` hold +9.8 ps at FF (sign-off)
+     - ``func`` setup +72.5 ps at SS, hold +2.8 ps at FF, at least
+       +6.8 ps at SS and TT; ``shift`` hold +2.8 ps at FF (sign-off)
    * - ``CLK_CORE`` insertion, skew
      - at most 350 ps, at most 80 ps
-     - 301.5 ps, 60.1 ps at SS
+     - 293.0 ps, 48.5 ps at SS
    * - ``CLK_FAB`` skew, insertion match
      - at most 80 ps, within 20 ps
-     - 9.9 ps, 9.7 ps at SS
+     - 11.5 ps, 9.3 ps at SS
    * - Scan chain balance
      - within 5%
      - 32 chains of 295 to 296 flops, 1 lockup latch
    * - SLVT share
      - at most 28% of cells
-     - 22.8% of cells
+     - 23.2% of cells
    * - Hold buffers
      - under 8% of standard-cell area
-     - 2,882 buffers, 2.22% of standard-cell area
+     - 2,469 buffers, 1.91% of standard-cell area
    * - Static IR drop
      - at most 3% per rail
      - 2.55% (VDD), 2.71% (VSS) at sign-off

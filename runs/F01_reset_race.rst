@@ -78,7 +78,7 @@ Lines of the failing run on the released RTL:
 
 ``signoff run --only lock,design,bench`` passed on ``3ab5bdd`` (16 of 16
 bench items, 28.3 s of simulation). The fix changes the netlist, so the
-block was built again from synthesis (run R04).
+block was built again from synthesis (run R05).
 
 Proofs on the fixed RTL
 -----------------------

@@ -151,3 +151,34 @@ run that decided something is in this folder.
      - 0
      - 9,471
      - ``R03_clean_rebuild.rst``
+   * - F01
+     - ``c471a94``, ``3ab5bdd``
+     - formal split of the last surviving mutant, then the reset race fix
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - ``F01_reset_race.rst``
+   * - R04
+     - ``c471a94``
+     - second rebuild of Release 1.0 to the ECO's routing (stopped for memory)
+     - +55.2 (final), as R03
+     - 0
+     - -3.5 (final, FF), as R03
+     - 0
+     - 0
+     - not kept
+     - ``R04_release_10_rebuild.rst``
+   * - R05
+     - ``6cb8ee4``
+     - Release 1.0.1 by ``make signoff``: synthesis to ECO (router stopped,
+       block kept after the clock match), views, whole sign-off (PASS)
+     - +72.5 (sign-off)
+     - 0
+     - +2.8 (sign-off, FF)
+     - 0
+     - 0
+     - 9,423
+     - ``R05_release_101.rst``

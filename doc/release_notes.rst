@@ -1,0 +1,106 @@
+Hoylake-ACQ release notes
+=========================
+
+Each release is one commit on which ``make signoff`` rebuilt the block from
+a clean clone and the sign-off command gave its verdict. The hand-off views
+that a top reads are committed in ``handoff/``. The GDS, DEF, SPEF and
+netlists stay build products, so their checksums are given here. You can
+compare a build of your own with ``make checksums``, which sums the GDS
+without the dates in its header (``scripts/gds_digest.py``), because the GDS
+writer stamps the time of the run there.
+
+Release 1.0.1
+-------------
+
+Release 1.0.1 is commit ``6cb8ee4``. ``make signoff`` on a clean clone of
+it, with ``build`` a fresh link and the pinned thread counts, ran
+uninterrupted for 2 h 59 min and ended SIGNOFF PASS with 28 checks passed
+(run R05). Commit ``38710a2`` adds the views that R05 built in ``handoff/``,
+and ``signoff run --release`` on the same block at that commit
+also ended SIGNOFF PASS, with 30 checks passed. Its ``rebuilt`` check found
+all 14 committed views equal to the ones that R05 built, and ``record``
+found R05's figures.
+
+Changes from 1.0:
+
+* **Reset race fixed.** When ``rst_fab_n`` ended while ``rst_core_n`` was
+  still asserted, a ``START`` taken in the first fabric cycle got OKAY and
+  the core acted on it once its own reset ended, with ``STATUS.BUSY`` at 0
+  during the search. ``STATUS.CORE_RESET`` now follows the core through a
+  fabric reset, so that ``START`` gets ERROR (Hoylake-ACQ interface, What a
+  reset of one domain does). The netlist changed, so the layout is new.
+* **Last surviving mutant settled.** The template read enable mutant is
+  proved equivalent at the ports of ``hoylake_acq`` on the fixed RTL
+  (Hoylake-ACQ verification, Mutants). The proof's first attempt found the
+  race above (run F01).
+* **Hand-off views committed.** ``handoff/`` holds the LEF abstract, the six
+  Liberty models, the six hand-off SDCs and the pin report, and the
+  sign-off configuration compares them with every whole run's build.
+* **Timing models over input transitions.** Setup and hold constraints are
+  tables over the clock and data transitions, and clock-to-output arcs
+  tables over the clock transition and the load (Hoylake-ACQ integration,
+  Hand-off views).
+* **Models checked across loads and transitions.** ``make check-views``
+  compares every port group at 1 and 40 fF and at 10 and 90 ps as well as
+  at the hand-off point.
+
+Known limits:
+
+* At 40 fF the ``handover`` models are up to 4.1 ps optimistic for setup
+  at every corner, and the ``irq`` model up to 3.2 ps at SS and TT (3 ps
+  allowed), because ``write_timing_model`` times each output buffer into a
+  lumped load and leaves out the wire to the pin. At 1 and 10 fF every
+  group agrees within 3 ps, and every input group within 0.5 ps at every
+  load and transition (run R05).
+* The ECO's hold repair did not route (DRT-1231 on an untouched pin), so
+  hold at FF is +2.8 ps, under the ECO's own 5 ps aim but above sign-off's
+  zero.
+
+.. list-table:: Release 1.0.1 checksums (SHA-256, run R05)
+   :header-rows: 1
+
+   * - File
+     - Sum
+   * - ``hoylake_acq.def``
+     - ``3fd99b3e0acd5f0aeb5bab954409c196a7267ad5ba0715947e9e7a3ced92f40c``
+   * - ``hoylake_acq.v``
+     - ``24056869d10f7ecf18b6ed3797b632fc1eb69813c161c9b1b5cc30a9f309aaf0``
+   * - ``hoylake_acq_physical.v``
+     - ``8118dee9b51e31bcc6a70381a21d6aa7a74bf29a38c945fb0186f869e4d0ba8b``
+   * - ``hoylake_acq.lef``
+     - ``220206124dd72ae8726991591d17f367c4993513b548b4d44caa742f21af558c``
+   * - ``hoylake_acq.gds``, without its header dates
+     - ``9717ff7ffb0d6b15b8a677cbe01f1745116711d0b9df4e7f2cb92af78e366097``
+   * - ``hoylake_acq_<corner>.spef``, without its ``*DATE`` line, each of
+       SS, TT and FF
+     - ``0f6ec43c5c5c23d10acbb5338cb7283ed3e27daa57f7bda7639a1d39453c4764``
+
+None of these equals Release 1.0's, because the reset race fix changed the
+netlist from synthesis on. The LEF differs in its pin positions too (the
+south pins moved by 0.144 µm) although every pin keeps its edge and order.
+
+Release 1.0
+-----------
+
+Release 1.0 is commit ``996d862``. ``make signoff`` on a clean clone ended
+SIGNOFF PASS with 28 checks passed (run R03), and ``signoff run --release``
+on the same block also passed. Its views were build products only. A
+second clean rebuild of the release's design, from commit ``c471a94``,
+reproduced R03's figures to the digit through the ECO's repair (run R04),
+but its ECO router was stopped for memory, so its checksums were not
+obtained. The sums below are those of the clean rebuild of ``c471a94``
+before this release.
+
+.. list-table:: Release 1.0 checksums (SHA-256)
+   :header-rows: 1
+
+   * - File
+     - Clean rebuild of ``c471a94``
+   * - ``hoylake_acq.def``
+     - ``0e6c746932d7d64e35ad4db7f76b4eb32b0703c535610a5e3e0273d2eeffb1d7``
+   * - ``hoylake_acq.v``
+     - ``fc095061348f4136bdb57f35b749195fc32963d54f4f4077e183f6afbe1d81ca``
+   * - ``hoylake_acq_physical.v``
+     - ``d068ba35d1b5a18c73d0e3147228ae0136df9b10a921e5bbd7c642e0dfc8bbec``
+   * - ``hoylake_acq.lef``
+     - ``e3e44e585228c2d357ccf8b8d6a9bfdf5a6397305b52c6ae3d864fba8d4a42f0``
