@@ -10,7 +10,7 @@
 set -uo pipefail
 
 root=$(cd "$(dirname "$0")/.." && pwd)
-work=${HELPER_FORMAL:-/var/cache/hoylake/helper_formal}
+work=${FORMAL_WORK:-$root/build/checks/formal}
 limit=${PROOF_TIMEOUT:-900}
 only=""
 replacement=""
