@@ -20,7 +20,7 @@ ORFS := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CU
 	WORK_HOME=$(FLOW_BUILD)/orfs NUM_CORES=4 FUNC_SDC=$(FUNC_SDC) RTL_FILES="$(RTL_FILES)" \
 	DONT_USE_CELLS="$(DONT_USE)"
 
-.PHONY: synth floorplan floorplan-init macros pins pdn regions gpl place picture clean do-synth
+.PHONY: synth floorplan floorplan-init macros pins pdn regions gpl spares spare-plan place picture clean do-synth
 
 synth:
 	@$(STAGE) 1_synth $(BUILD)/1_synth.v $(RTL_FILES) flow/config.mk flow/synth_canonicalize.tcl flow/synth_report.tcl \
@@ -61,8 +61,16 @@ gpl: regions
 	@$(STAGE) 3_gpl $(BUILD)/3_gpl.odb $(STAMPS)/2_regions.sum flow/setup.tcl flow/global_place.tcl flow/stage_checks.tcl \
 		$(FUNC_SDC) $(SCAN_STITCH) $(SCAN_REPORT) -- $(OPENROAD) flow/global_place.tcl
 
-place: gpl
-	@$(STAGE) 3_place $(BUILD)/3_place.odb $(STAMPS)/3_gpl.sum flow/setup.tcl flow/place.tcl flow/stage_checks.tcl $(FUNC_SDC) \
+spares: gpl
+	@$(STAGE) 3_spares $(BUILD)/3_spares.odb $(STAMPS)/3_gpl.sum flow/setup.tcl flow/spares.tcl flow/spare_islands.txt \
+		flow/stage_checks.tcl $(FUNC_SDC) -- $(OPENROAD) flow/spares.tcl
+
+# Write the island plan again from the floorplan, to be committed
+spare-plan: macros
+	FLOW_BUILD=$(FLOW_BUILD) openroad -no_init -exit scripts/plan_spares.tcl
+
+place: spares
+	@$(STAGE) 3_place $(BUILD)/3_place.odb $(STAMPS)/3_spares.sum flow/setup.tcl flow/place.tcl flow/stage_checks.tcl $(FUNC_SDC) \
 		-- $(OPENROAD) flow/place.tcl
 
 picture: place

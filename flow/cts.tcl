@@ -590,6 +590,7 @@ puts [format "tree insertion after matching: CLK_CORE %.1f ps, CLK_FAB %.1f ps, 
 
 # Place the new tree cells in their regions and legalize
 join_regions
+pad_spares
 detailed_placement
 report_progress "tree built"
 
@@ -689,6 +690,7 @@ puts [format "hold pass func: %d buffers, %.1f um2 (%.2f%% of standard-cell area
 
 # Legalize and check
 join_regions
+pad_spares
 detailed_placement
 check_placement -verbose
 report_progress "hold repaired"

@@ -40,6 +40,7 @@ puts [format "hold pass shift: %d buffers, %.1f um2 (%.2f%% of standard-cell are
 
 # Legalize and check
 join_regions
+pad_spares
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

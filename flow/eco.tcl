@@ -157,6 +157,7 @@ if {$setup_miss || $hold_miss || $electrical_miss} {
     }
     puts "eco $mode: [llength $changed] new or changed cells"
     join_regions
+    pad_spares
     detailed_placement
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "LOCKED"} {

@@ -1,7 +1,7 @@
 # Timing repair and detailed placement
 
 source [file join [file dirname [info script]] setup.tcl]
-read_stage 3_gpl.odb
+read_stage 3_spares.odb
 estimate_parasitics -placement
 
 # Repair setup, worst at the slow corner, then hold, worst at the fast corner
@@ -35,6 +35,7 @@ foreach region [$block getRegions] {
         $group addInst $inst
     }
 }
+pad_spares
 detailed_placement
 optimize_mirroring
 check_placement -verbose

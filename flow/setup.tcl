@@ -161,6 +161,15 @@ proc report_regions {} {
     }
 }
 
+# Pad the spare cells by a site on each side before each legalization, so
+# that no neighbour's pin loses its access points to them
+proc pad_spares {} {
+    set spares [get_cells -quiet spare_*]
+    if {[llength $spares] > 0} {
+        set_placement_padding -instances $spares -left 1 -right 1
+    }
+}
+
 # Add up standard cells, macros and taps
 proc netlist_area {} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]

@@ -1,0 +1,148 @@
+# Spare-cell island plan
+
+set flow_build [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build/flow"}]
+set plan_file [expr {[info exists ::env(SPARE_PLAN)] ? $::env(SPARE_PLAN) : "flow/spare_islands.txt"}]
+read_db $flow_build/2_macros.odb
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# Cells of one island: two-input logic, AOI/OAI, XOR, inverters, a strong
+# buffer for a long net, and registers
+set island_cells {
+    nand2 NAND2x1_ASAP7_75t_L 4
+    nor2 NOR2x1_ASAP7_75t_L 3
+    inv INVx2_ASAP7_75t_L 2
+    aoi21 AOI21x1_ASAP7_75t_L 2
+    oai21 OAI21x1_ASAP7_75t_L 2
+    aoi22 AOI22x1_ASAP7_75t_L 1
+    xor2 XOR2x2_ASAP7_75t_L 1
+    buf BUFx6f_ASAP7_75t_L 1
+    dff DFFHQNx1_ASAP7_75t_L 4
+}
+set tie_master TIELOx1_ASAP7_75t_L
+
+# Standard-cell areas between the macro columns (x0 y0 x1 y1, um). The north
+# band holds the spectrum capture and the equalizer port, the south band the
+# fabric registers, command crossing, sequencer and template port.
+set areas {
+    north {2.160 140.160 213.084 164.160}
+    south {2.160 2.160 213.084 56.160}
+    correlation {18.880 56.160 63.208 142.320}
+    accumulators {96.648 56.160 112.360 140.160}
+    pilot {145.800 56.160 196.364 140.160}
+}
+
+# Every point of an area lies within this Manhattan distance of an island
+# centre. Legalization and the later stages move the cells of an island
+# and the registers by about a micron, against the 25 um rule.
+set reach 20.0
+
+# Grid each area with the fewest islands that keep the reach
+set islands {}
+foreach {area box} $areas {
+    lassign $box x0 y0 x1 y1
+    set width [expr {$x1 - $x0}]
+    set height [expr {$y1 - $y0}]
+    set best {}
+    for {set rows 1} {$rows <= 20} {incr rows} {
+        set room [expr {$reach - $height / (2.0 * $rows)}]
+        if {$room <= 0} {
+            continue
+        }
+        set columns [expr {int(ceil($width / (2.0 * $room)))}]
+        set count [expr {$rows * $columns}]
+        set shape [expr {abs($width / $columns - $height / $rows)}]
+        if {$best eq "" || $count < [lindex $best 0] || ($count == [lindex $best 0] && $shape < [lindex $best 3])} {
+            set best [list $count $rows $columns $shape]
+        }
+    }
+    lassign $best count rows columns
+    for {set row 0} {$row < $rows} {incr row} {
+        for {set column 0} {$column < $columns} {incr column} {
+            set x [expr {$x0 + ($column + 0.5) * $width / $columns}]
+            set y [expr {$y0 + ($row + 0.5) * $height / $rows}]
+            lappend islands [list ${area}_r${row}c${column} $x $y]
+        }
+    }
+    puts [format "spare plan: %-12s %7.1f x %5.1f um, %d x %d islands" $area $width $height $columns $rows]
+}
+
+# Stop on an island centre off the rows. The rows are cut around the macros
+# and close the 2.16 um gap between the two copies of a store column.
+set rows {}
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [expr {[$box xMin] / $dbu}] [expr {[$box yMin] / $dbu}] \
+        [expr {[$box xMax] / $dbu}] [expr {[$box yMax] / $dbu}]]
+}
+proc on_rows {x y} {
+    foreach box $::rows {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+            return 1
+        }
+    }
+    return 0
+}
+foreach island $islands {
+    lassign $island name x y
+    if {![on_rows $x $y]} {
+        error "spare plan: island $name at ($x, $y) lies off the standard-cell rows"
+    }
+}
+
+# Measure the reach over every fourth row, at 1 um steps
+set worst 0.0
+set worst_point {}
+foreach box $rows {
+    lassign $box x0 y0 x1 y1
+    if {int(round($y0 / 0.27)) % 4 != 0} {
+        continue
+    }
+    set y [expr {($y0 + $y1) / 2.0}]
+    for {set x [expr {$x0 + 0.5}]} {$x < $x1} {set x [expr {$x + 1.0}]} {
+        set nearest 1e9
+        foreach island $islands {
+            set distance [expr {abs($x - [lindex $island 1]) + abs($y - [lindex $island 2])}]
+            if {$distance < $nearest} {
+                set nearest $distance
+            }
+        }
+        if {$nearest > $worst} {
+            set worst $nearest
+            set worst_point [format "(%.1f, %.1f)" $x $y]
+        }
+    }
+}
+puts [format "spare plan: %d islands, worst distance from a row to an island %.1f um at %s" [llength $islands] $worst $worst_point]
+if {$worst > $reach + 0.5} {
+    error "spare plan: the row at $worst_point is [format %.1f $worst] um from an island"
+}
+
+# Area of one island
+set island_area 0.0
+set island_count 0
+foreach {kind master count} $island_cells {
+    set cell [[ord::get_db] findMaster $master]
+    set island_area [expr {$island_area + $count * [$cell getWidth] * [$cell getHeight] / $dbu / $dbu}]
+    incr island_count $count
+}
+set cell [[ord::get_db] findMaster $tie_master]
+set tie_area [expr {[$cell getWidth] * [$cell getHeight] / $dbu / $dbu}]
+
+# Write the plan
+set file [open $plan_file w]
+puts $file "# Spare-cell islands, generated by scripts/plan_spares.tcl from the floorplan (make spare-plan)"
+puts $file [format "# %d islands of %d spares and one tie cell, %.3f um2 an island, %.1f um2 in all; worst distance %.1f um" \
+    [llength $islands] $island_count [expr {$island_area + $tie_area}] \
+    [expr {[llength $islands] * ($island_area + $tie_area)}] $worst]
+puts $file "tie $tie_master"
+foreach {kind master count} $island_cells {
+    puts $file "cell $kind $master $count"
+}
+foreach island $islands {
+    lassign $island name x y
+    puts $file [format "island %s %.3f %.3f" $name $x $y]
+}
+close $file
+puts "spare plan: wrote $plan_file"
