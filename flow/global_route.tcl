@@ -43,11 +43,26 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -repair_tns 100 -max_passes 4
 unset_dont_use $hold_cells
-if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 2} message]} {
+
+# Repair hold with the margin that extraction takes back. On R05's block,
+# extracted hold at FF fell up to 13.6 ps below this estimate at the D pins
+# that ended under 5 ps, and up to 10.3 ps at scan inputs (99th percentiles
+# 13.6 and 6.0 ps over all endpoints under 20 ps), because the estimate puts
+# the launch clock later than the capture clock by more than extraction
+# does. D pins get 20 ps. Scan inputs get 12 ps, in a pass of their own,
+# since 20 ps there would take about 7,000 buffers.
+set scan_inputs [get_pins -hierarchical */SI]
+if {[catch {repair_timing -hold -hold_margin 12 -max_buffer_percent 5} message]} {
     puts "hold repair stopped early: $message"
 }
+set_false_path -hold -to $scan_inputs
+if {[catch {repair_timing -hold -hold_margin 20 -max_buffer_percent 5} message]} {
+    puts "hold repair stopped early: $message"
+}
+unset_path_exceptions -hold -to $scan_inputs
 set_dont_use $hold_cells
 join_regions
+pad_spares
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $congestion_file
