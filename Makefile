@@ -121,4 +121,5 @@ signoff: views
 
 # Picture of the routed wiring on M4 to M7, for the run records
 routed-picture:
+	$(call require,$(FLOW_BUILD)/7_eco.gds)
 	klayout -zz -rd gds=$(FLOW_BUILD)/7_eco.gds -rd picture=$(FLOW_BUILD)/7_eco_wiring.png -r flow/routed_picture.py

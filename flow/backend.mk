@@ -82,14 +82,23 @@ do-views:
 HANDOFF_VIEWS := hoylake_acq.lef hoylake_acq_pins.txt \
 	$(foreach mode,func shift,$(foreach corner,SS TT FF,hoylake_acq_$(mode)_$(corner).lib hoylake_acq_$(mode)_$(corner).sdc))
 
-handoff: views
+# Targets that only read a build stop when a product is missing, and never
+# start a stage
+require = @for file in $(1); do test -e $$file || { echo "$@: $$file is missing, build it first (make views)" >&2; exit 1; }; done
+
+handoff:
+	$(call require,$(addprefix $(BUILD)/views/,$(HANDOFF_VIEWS)))
 	cp $(addprefix $(BUILD)/views/,$(HANDOFF_VIEWS)) handoff/
 	@echo "handoff: copied $(words $(HANDOFF_VIEWS)) views from $(BUILD)/views"
 
 # Checksums of the build products that stay out of the repository. The GDS
 # header and the SPEF's *DATE line carry the time of writing, so those are
 # summed without them.
-checksums: views
+CHECKSUM_VIEWS := hoylake_acq.def hoylake_acq.v hoylake_acq_physical.v hoylake_acq.lef hoylake_acq.gds \
+	hoylake_acq_SS.spef hoylake_acq_TT.spef hoylake_acq_FF.spef
+
+checksums:
+	$(call require,$(addprefix $(BUILD)/views/,$(CHECKSUM_VIEWS)))
 	cd $(BUILD)/views && sha256sum hoylake_acq.def hoylake_acq.v hoylake_acq_physical.v hoylake_acq.lef > checksums.txt
 	cd $(BUILD)/views && for corner in SS TT FF; do \
 		echo "$$(sed '/^\*DATE /d' hoylake_acq_$$corner.spef | sha256sum | cut -d' ' -f1)  hoylake_acq_$$corner.spef  (without its *DATE line)"; \

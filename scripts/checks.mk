@@ -94,6 +94,8 @@ hold-report:
 
 # Every check of the hand-off views
 check-handoff:
+	$(call require,$(CHECK_FINAL_ODB) $(CHECK_GDS) $(CHECK_FLOW)/klayout.lyt $(addprefix $(CHECK_VIEWS)/,$(HANDOFF_VIEWS) \
+		hoylake_acq_SS.spef hoylake_acq_TT.spef hoylake_acq_FF.spef))
 	$(MAKE) -k check-pin-order check-handoff-sdc check-abstract check-views hold-report
 
 # Prove the surviving mutants equivalent, then two mutations that are not, which must fail
