@@ -109,7 +109,7 @@ ci: model-test
 # Every level from a clean checkout to GDS, then sign-off with the own checks
 # beside it; both run to the end (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-floorplan check-targets check-scan-shift check-four-state
+OWN_CHECKS := check-floorplan check-targets check-scan-shift check-four-state check-spares
 signoff: views
 	@mkdir -p build/checks; status=0; \
 	echo "== own checks: $(OWN_CHECKS), log in build/checks/own_checks.log"; \

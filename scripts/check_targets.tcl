@@ -74,6 +74,9 @@ if {$spef ne ""} {
 set largest 0
 set largest_net ""
 foreach net [get_nets -of_objects [all_registers -clock_pins]] {
+    if {[string match spare_*_tie [get_full_name $net]]} {
+        continue
+    }
     set sinks [[sta::sta_to_db_net $net] getITermCount]
     if {$sinks > $largest} {
         set largest $sinks

@@ -15,7 +15,7 @@ CHECK_FINAL_NETLIST ?= $(if $(CHECK_FINAL_STAGE),$(CHECK_FLOW)/$(CHECK_FINAL_STA
 CHECK_SHIFT_NETLIST := $(or $(CHECK_FINAL_NETLIST),$(CHECK_BUILD)/scan_shift/real/netlist.v)
 
 .PHONY: check-floorplan check-targets check-scan-shift check-four-state check-pin-order check-handoff-sdc \
-	check-views check-abstract hold-report check-handoff formal-mutants
+	check-views check-abstract hold-report check-handoff formal-mutants check-spares
 
 check-floorplan:
 	PLACED_ODB=$(CHECK_PLACED_ODB) FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) CHECKS_DIR=$(CHECK_BUILD)/floorplan \
@@ -110,4 +110,29 @@ formal-mutants:
 		scripts/prove_mutants.sh --only mutant_template_read_enable --mutant tests/cases/formal_template_read_level.json \
 		--work $(CHECK_BUILD)/formal_negative_template \
 	|| status=1; \
+	exit $$status
+
+# Check the spare islands of the block that sign-off reads, then a copy with
+# each planted fault, which must fail: an island removed, a spare output
+# driving a functional pin and a spare input cut off its tie net
+check-spares:
+	@mkdir -p $(CHECK_BUILD)/spares/faults; status=0; \
+	SPARES_ODB=$(CHECK_FINAL_ODB) CHECKS_DIR=$(CHECK_BUILD)/spares scripts/check_spares.sh || status=1; \
+	for fault in missing_island driven_output floating_input; do \
+		case $$fault in \
+			missing_island) pattern='^FAIL islands .*: pilot_r1c1 missing' ;; \
+			driven_output) pattern='^FAIL outputs .*: spare_pilot_r1c1_nand2_0/Y drives ' ;; \
+			floating_input) pattern='^FAIL inputs .*: spare_pilot_r1c1_nand2_1/A floating' ;; \
+		esac; \
+		bad=$(CHECK_BUILD)/spares/faults/$$fault.odb; \
+		if SOURCE_ODB=$(CHECK_FINAL_ODB) BAD_ODB=$$bad FAULT=$$fault openroad -no_init -exit -threads 4 \
+				scripts/plant_spares_fault.tcl > $(CHECK_BUILD)/spares/faults/$$fault.plant.log 2>&1 && test -f $$bad; then \
+			SPARES_ODB=$$bad CHECKS_DIR=$(CHECK_BUILD)/spares/faults/$$fault scripts/expect_failure.sh $$fault "$$pattern" \
+				$(CHECK_BUILD)/spares/faults/$$fault.log scripts/check_spares.sh || status=1; \
+		else \
+			echo "negative test $$fault: FAIL, the fault could not be planted (log $(CHECK_BUILD)/spares/faults/$$fault.plant.log)"; \
+			status=1; \
+		fi; \
+		rm -f $$bad; \
+	done; \
 	exit $$status
