@@ -760,6 +760,119 @@ The 194 spectrum tap pins share about 80 µm of edge (0.41 µm a pin) and the
 163 equalizer pins about 63 µm (0.39 µm a pin), which is about eight M5
 tracks of 0.048 µm.
 
+Output port buffers
+~~~~~~~~~~~~~~~~~~~
+
+Every output that switches is driven by a ``BUFx2`` port buffer, which is
+moved onto the first row at its pin after global placement. The wire from
+the register to the buffer is then timed inside the block, and only about
+2.5 µm of wire lies between the buffer and the pin. With the buffer beside
+its register (up to 12 µm from the pin, about 0.5 kΩ), the timing models,
+which drive a lumped load, were up to 4.1 ps optimistic at 40 fF.
+
+Spare cells
+~~~~~~~~~~~
+
+Spare cells are built into the base layers, so that a late logic fix can
+be made in the metal layers only. They stand in 70 islands on a grid in
+each standard-cell area, sized so that every row of the core lies within
+20 µm (Manhattan) of an island centre. Legalization and the later stages
+move the cells by about a micron, so every functional register stays
+within the 25 µm that a fix can reach on short wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Area
+     - Holds
+     - Islands
+   * - North band, 210.9 x 24.0 µm
+     - spectrum capture and rounding, equalizer port
+     - 14 x 1
+   * - South band, 210.9 x 54.0 µm
+     - correlation and pilot lanes' south parts, AHB slave, fabric
+       registers, command crossing, sequencer, template port
+     - 10 x 3
+   * - Spectrum channel, 44.3 x 86.2 µm
+     - replay window and correlation lanes
+     - 2 x 5
+   * - Accumulator channel, 15.7 x 84.0 µm
+     - accumulate, square and peak search
+     - 1 x 4
+   * - Pilot channel, 50.6 x 84.0 µm
+     - symbol windows and pilot lanes
+     - 3 x 4
+
+Each island holds 20 spares and one ``TIELOx1``. The mix covers what a fix
+of a few gates needs: two-input logic, a complex gate for a mux or a
+masked enable, an XOR for a parity or compare bit, inverters, a strong
+buffer for a net across a channel, and registers for a pipeline stage or a
+held flag. All spares are LVT, like the functional registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - Per island
+     - Area per island
+   * - ``nand2``
+     - ``NAND2x1``
+     - 4
+     - 0.350 µm²
+   * - ``nor2``
+     - ``NOR2x1``
+     - 3
+     - 0.262 µm²
+   * - ``inv``
+     - ``INVx2``
+     - 2
+     - 0.117 µm²
+   * - ``aoi21``, ``oai21``
+     - ``AOI21x1``, ``OAI21x1``
+     - 2 each
+     - 0.467 µm²
+   * - ``aoi22``
+     - ``AOI22x1``
+     - 1
+     - 0.146 µm²
+   * - ``xor2``
+     - ``XOR2x2``
+     - 1
+     - 0.160 µm²
+   * - ``buf``
+     - ``BUFx6f``
+     - 1
+     - 0.146 µm²
+   * - ``dff``
+     - ``DFFHQNx1``
+     - 4
+     - 1.166 µm²
+   * - tie
+     - ``TIELOx1``
+     - 1
+     - 0.044 µm²
+
+The 70 islands hold 1,400 spares and 70 tie cells, 200.0 µm² in all,
+which is 2.1% of the 9,423 µm² of standard cells of Release 1.0.1.
+Instances are named ``spare_<island>_<kind>_<index>`` (for example
+``spare_pilot_r2c1_nand2_0``), and each island's tie cell
+``spare_<island>_tielo`` drives the net ``spare_<island>_tie``. Every
+input, the registers' ``CLK`` and ``D`` included, is on that net, and
+every output is left open. The spare registers therefore take no clock
+and join no scan chain. A fix that uses one joins its ``CLK`` to the
+nearest leaf net of the clock it needs, and the chains keep their balance.
+The logic spares and tie cells are marked dont-touch, so that repair and
+resizing leave them alone. The spare registers are not, because a
+dont-touch register stops the clock tree builder. Every stage pads the
+spares by one site on each side before it legalizes, so that no spare
+abuts a register and takes its pin's access points.
+
+The plan is the committed file ``flow/spare_islands.txt``, written from the
+floorplan by ``make spare-plan``. The stage ``3_spares`` builds it after
+global placement, and ``make check-spares`` lists the islands on the routed
+block.
+
 Routing layers
 ~~~~~~~~~~~~~~
 

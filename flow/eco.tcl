@@ -190,7 +190,79 @@ if {$setup_miss || $hold_miss || $electrical_miss} {
 
     # Route at 8 threads; the whole die is walked in every iteration
     set_thread_count 8
-    if {[catch {detailed_route -output_drc $build_dir/reports/${target_stage}_drc.rpt -verbose 1} message]} {
+    set route [list detailed_route -output_drc $build_dir/reports/${target_stage}_drc.rpt -verbose 1]
+
+    # Route again, in at most 3 more rounds, when the router stops on a pin
+    # without access point (DRT-1231 at R05, on a register that the ECO had
+    # kept, beside a new hold buffer). Each round takes the wires off the nets
+    # of the named pins, and off every net of the cell once a pin is named a
+    # second time. The error reaches catch without the pin, so the pins are
+    # read from the teed log. Note that a second detailed_route in the session
+    # keeps the router's own copy of the stopped block and does its pin access
+    # again.
+    set named {}
+    set round 0
+    while 1 {
+        set stopped [catch {tee -variable route_log $route} message]
+        if {!$stopped} {
+            puts "eco $mode: route round $round: the router finished with [drt::detailed_route_num_drvs] violations"
+            break
+        }
+        set pins {}
+        foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
+            lappend pins $pin
+        }
+        set pins [lsort -unique $pins]
+        set counts [regexp -all -inline {with (\d+) violations} $route_log]
+        puts "eco $mode: route round $round: the router stopped ($message) with [lindex $counts end] violations,\
+            on pins without access point: [join $pins {, }]"
+        if {$round == 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
+            break
+        }
+        incr round
+
+        # Find the nets of the named pins. The database keeps the escapes of
+        # Yosys names (shadow\[470\]$_DFF_P_), so a pin is looked up as the
+        # router prints it first, and without the backslashes after that.
+        set nets [dict create]
+        foreach pin $pins {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                set iterm [$block findITerm [string map {\\ {}} $pin]]
+            }
+            if {$iterm eq "NULL"} {
+                puts "eco $mode: route round $round: no pin $pin in the block"
+                continue
+            }
+            set iterms [list $iterm]
+            if {$pin in $named} {
+                set iterms [[$iterm getInst] getITerms]
+                puts "eco $mode: route round $round: $pin named again, every net of [[$iterm getInst] getName] is taken off"
+            }
+            lappend named $pin
+            foreach iterm $iterms {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                    dict set nets [$net getName] $net
+                }
+            }
+        }
+        if {[dict size $nets] == 0} {
+            break
+        }
+
+        # Take their wires off
+        global_route -start_incremental
+        foreach net [dict values $nets] {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+        global_route -end_incremental
+        puts "eco $mode: route round $round: wires taken off [dict size $nets] nets: [join [dict keys $nets] {, }]"
+    }
+    if {$stopped} {
         puts "eco $mode: the router stopped: $message"
         write_db $scratch/${target_stage}_routed.odb
         file copy -force $scratch/${target_stage}_unrepaired.odb $build_dir/$target_stage.odb

@@ -15,7 +15,7 @@ modes=${VIEW_MODES:-func}
 # to four times the port load, and 10 and 90 ps span the specification's
 # BUFx4 driver at FF into its lightest load to the same driver at SS into
 # 23 fF.
-conditions=${VIEW_CONDITIONS:-10 0 1 10 1 90 40 10 40 90}
+conditions=${VIEW_CONDITIONS:-10 0 1 10 1 90 10 10 10 90 40 10 40 90}
 read -r -a pairs <<< "$conditions"
 if [ $(( ${#pairs[@]} % 2 )) -ne 0 ] || [ ${#pairs[@]} -eq 0 ]; then
     echo "check_views: FAIL, VIEW_CONDITIONS must hold pairs of a load and a transition"
@@ -47,13 +47,30 @@ time_condition() {
     fi
 }
 
-# Time every mode, corner, load and transition
+# Time every mode, corner, load and transition, a few sessions at a time,
+# and print each one's lines in order once all have ended
+jobs=${VIEW_JOBS:-4}
+runs=()
 for mode in $modes; do
     for corner in $corners; do
         for ((i = 0; i < ${#pairs[@]}; i += 2)); do
-            time_condition "$mode" "$corner" "${pairs[i]}" "${pairs[i + 1]}" || status=1
+            run=$work/${mode}_${corner}_${pairs[i]}fF_${pairs[i + 1]}ps.check
+            runs+=("$run")
+            rm -f "$run.out" "$run.status"
+            while [ "$(jobs -rp | wc -l)" -ge "$jobs" ]; do
+                wait -n
+            done
+            ( time_condition "$mode" "$corner" "${pairs[i]}" "${pairs[i + 1]}" > "$run.out" 2>&1
+              echo $? > "$run.status" ) &
         done
     done
+done
+wait
+for run in "${runs[@]}"; do
+    cat "$run.out" 2>/dev/null
+    if [ "$(cat "$run.status" 2>/dev/null)" != 0 ]; then
+        status=1
+    fi
 done
 
 # Time a bad model at one load and transition against the block timed above,
