@@ -20,6 +20,7 @@ COLORS = {
     "equalizer": (190, 60, 150),
     "macro": (70, 74, 82),
     "macro_pins": (214, 64, 64),
+    "spare": (245, 170, 0),
     "text": (20, 20, 20),
     "text_light": (255, 255, 255),
 }
@@ -179,6 +180,13 @@ for group in block.getGroups():
     text(image, int(box[0] * SCALE) + 4, int((die_height - box[1]) * SCALE) - 12, label, COLORS["text"])
     print(f"region {group.getName()}: {len(cells)} cells, density {density:.1f}%")
 
+# Spare cells over the rest
+print("drawing spare cells")
+spares = [inst for inst in block.getInsts() if inst.getName().startswith("spare_")]
+for inst in spares:
+    fill(microns(inst.getBBox()), COLORS["spare"])
+print(f"spare cells: {len(spares)}")
+
 # Macros, with their pin edge in red
 print("drawing macros")
 for inst in block.getInsts():
@@ -207,7 +215,7 @@ print("drawing legend")
 x = 6
 y = height + 10
 for label, color in [("CORRELATION", COLORS["correlation"]), ("PILOT", COLORS["pilot"]),
-                     ("EQ PORT FLOPS", COLORS["equalizer"]), ("OTHER", COLORS["cell"]),
+                     ("EQ PORT FLOPS", COLORS["equalizer"]), ("SPARE", COLORS["spare"]), ("OTHER", COLORS["cell"]),
                      ("MACRO", COLORS["macro"]), ("PIN EDGE", COLORS["macro_pins"]), ("FFT", PIN_COLORS[0][1]),
                      ("EQ", PIN_COLORS[1][1]), ("CLK RST", PIN_COLORS[2][1]), ("AHB IRQ", PIN_COLORS[4][1]),
                      ("SCAN", PIN_COLORS[6][1])]:
