@@ -50,14 +50,20 @@ do-final:
 	STAGE=6_final MODE=func $(OPENROAD) $(REPORT)
 	STAGE=6_final MODE=shift $(OPENROAD) $(REPORT)
 
-# Timing ECO on the routed block, functional mode first
+# Timing ECO on the routed block, functional mode first. A mode whose router
+# stops on a pin without access point ends with code 3 and runs again.
 eco: final
 	@$(STAGE) 7_eco $(BUILD)/7_eco.odb $(STAMPS)/6_final.sum flow/setup.tcl flow/eco.tcl flow/extract.tcl $(REPORT) \
 		$(FUNC_SDC) $(SHIFT_SDC) -- $(SUBMAKE) do-eco
 
 do-eco:
-	MODE=func $(OPENROAD) flow/eco.tcl
-	MODE=shift $(OPENROAD) flow/eco.tcl
+	for mode in func shift; do \
+		round=0; \
+		until MODE=$$mode ECO_ROUND=$$round $(OPENROAD) flow/eco.tcl; do \
+			[ $$? -eq 3 ] && [ $$round -lt 3 ] || exit 1; \
+			round=$$((round + 1)); \
+		done; \
+	done
 	STAGE=7_eco MODE=func $(OPENROAD) $(REPORT)
 	STAGE=7_eco MODE=shift $(OPENROAD) $(REPORT)
 

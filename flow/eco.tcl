@@ -34,6 +34,14 @@ if {[info exists ::env(ECO_WRITE)]} {
     exit
 }
 
+# Count the rounds. A round after the first also takes the wires off the
+# nets of the pins that stopped the router before.
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 0}]
+set blocked_file $scratch/${target_stage}_blocked_pins.txt
+if {$round == 0} {
+    file delete $blocked_file
+}
+
 # Read the routed block and the mode's constraints on the built tree
 set ::clock_tree_built 1
 read_db $build_dir/$source_stage.odb
@@ -179,6 +187,37 @@ if {$setup_miss || $hold_miss || $electrical_miss} {
             }
         }
     }
+
+    # Take the wires off the nets of the pins that stopped an earlier round's
+    # router too, and off every signal net of a cell whose pin stopped it twice
+    if {[file exists $blocked_file]} {
+        set file [open $blocked_file]
+        set blocked [split [string trim [read $file]] \n]
+        close $file
+        set extra 0
+        foreach pin [lsort -unique $blocked] {
+            set iterm [$block findITerm $pin]
+            if {$iterm eq "NULL"} {
+                set iterm [$block findITerm [string map {\\ {}} $pin]]
+            }
+            if {$iterm eq "NULL"} {
+                error "eco $mode: round $round: no pin $pin in the block"
+            }
+            set iterms [list $iterm]
+            if {[llength [lsearch -all -exact $blocked $pin]] > 1} {
+                set iterms [[$iterm getInst] getITerms]
+            }
+            foreach iterm $iterms {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND CLOCK} && ![string match clknet_* [$net getName]]
+                        && ![dict exists $nets [$net getName]]} {
+                    dict set nets [$net getName] $net
+                    incr extra
+                }
+            }
+        }
+        puts "eco $mode: round $round: $extra more nets, on the pins that stopped the router before: [join [lsort -unique $blocked] {, }]"
+    }
     foreach net [dict values $nets] {
         set wire [$net getWire]
         if {$wire ne "NULL"} {
@@ -188,79 +227,35 @@ if {$setup_miss || $hold_miss || $electrical_miss} {
     puts "eco $mode: [dict size $nets] nets to route again"
     global_route -end_incremental
 
-    # Route at 8 threads; the whole die is walked in every iteration
+    # Route at 8 threads; the whole die is walked in every iteration. When the
+    # router stops on a pin without access point (DRT-1231 at R05, on a kept
+    # register beside a new hold buffer), write the pins out and end with
+    # code 3, and the stage runs the mode again in a fresh session, at most
+    # three more rounds. A second detailed_route in the same session started
+    # from the stopped router's state and left 20,470 violations after its
+    # first pass. The error reaches catch without the pin, so the pins are
+    # read from the teed log.
     set_thread_count 8
     set route [list detailed_route -output_drc $build_dir/reports/${target_stage}_drc.rpt -verbose 1]
-
-    # Route again, in at most 3 more rounds, when the router stops on a pin
-    # without access point (DRT-1231 at R05, on a register that the ECO had
-    # kept, beside a new hold buffer). Each round takes the wires off the nets
-    # of the named pins, and off every net of the cell once a pin is named a
-    # second time. The error reaches catch without the pin, so the pins are
-    # read from the teed log. Note that a second detailed_route in the session
-    # keeps the router's own copy of the stopped block and does its pin access
-    # again.
-    set named {}
-    set round 0
-    while 1 {
-        set stopped [catch {tee -variable route_log $route} message]
-        if {!$stopped} {
-            puts "eco $mode: route round $round: the router finished with [drt::detailed_route_num_drvs] violations"
-            break
-        }
+    set stopped [catch {tee -variable route_log $route} message]
+    if {$stopped} {
         set pins {}
         foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $route_log] {
             lappend pins $pin
         }
         set pins [lsort -unique $pins]
         set counts [regexp -all -inline {with (\d+) violations} $route_log]
-        puts "eco $mode: route round $round: the router stopped ($message) with [lindex $counts end] violations,\
+        puts "eco $mode: round $round: the router stopped ($message) with [lindex $counts end] violations,\
             on pins without access point: [join $pins {, }]"
-        if {$round == 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0} {
-            break
+        if {[string match *DRT-1231* $message] && [llength $pins] > 0 && $round < 3} {
+            set file [open $blocked_file a]
+            puts $file [join $pins \n]
+            close $file
+            puts "eco $mode: round $round: ROUTING AGAIN in a fresh session, round [expr {$round + 1}]"
+            exit 3
         }
-        incr round
-
-        # Find the nets of the named pins. The database keeps the escapes of
-        # Yosys names (shadow\[470\]$_DFF_P_), so a pin is looked up as the
-        # router prints it first, and without the backslashes after that.
-        set nets [dict create]
-        foreach pin $pins {
-            set iterm [$block findITerm $pin]
-            if {$iterm eq "NULL"} {
-                set iterm [$block findITerm [string map {\\ {}} $pin]]
-            }
-            if {$iterm eq "NULL"} {
-                puts "eco $mode: route round $round: no pin $pin in the block"
-                continue
-            }
-            set iterms [list $iterm]
-            if {$pin in $named} {
-                set iterms [[$iterm getInst] getITerms]
-                puts "eco $mode: route round $round: $pin named again, every net of [[$iterm getInst] getName] is taken off"
-            }
-            lappend named $pin
-            foreach iterm $iterms {
-                set net [$iterm getNet]
-                if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                    dict set nets [$net getName] $net
-                }
-            }
-        }
-        if {[dict size $nets] == 0} {
-            break
-        }
-
-        # Take their wires off
-        global_route -start_incremental
-        foreach net [dict values $nets] {
-            set wire [$net getWire]
-            if {$wire ne "NULL"} {
-                odb::dbWire_destroy $wire
-            }
-        }
-        global_route -end_incremental
-        puts "eco $mode: route round $round: wires taken off [dict size $nets] nets: [join [dict keys $nets] {, }]"
+    } else {
+        puts "eco $mode: round $round: the router finished with [drt::detailed_route_num_drvs] violations"
     }
     if {$stopped} {
         puts "eco $mode: the router stopped: $message"
