@@ -17,8 +17,8 @@ constraints and the pin report) are also committed in ``handoff/``, which
 ``make handoff`` fills from the build. Every whole sign-off run compares
 them with the ones that it built. The GDS, DEF, SPEF and netlists stay
 build products, and Hoylake-ACQ release notes give their checksums. The
-figures on this page come from run R05, the ``make signoff`` of Release
-1.0.1.
+figures on this page come from run R06, the ``make signoff`` of Release
+1.1, except where a section names R05.
 
 .. list-table::
    :header-rows: 1
@@ -71,7 +71,7 @@ only the input's own cone and a clock transition only the clock's arrival.
 
 ``check-views`` times every port group with the model and with the netlist
 and SPEF at each corner and mode, and requires agreement within 3 ps at
-five points:
+seven points:
 
 .. list-table::
    :header-rows: 1
@@ -83,7 +83,7 @@ five points:
      - 0 ps
      - the hand-off point: the specification's port load, with the ideal
        transition that the views are written at
-   * - 1 fF and 40 fF
+   * - 1 fF, 10 fF and 40 fF
      - 10 ps and 90 ps
      - one neighbouring input pin up to four times the port load, and the
        specification's ``BUFx4_ASAP7_75t_R`` driver at FF into its lightest
@@ -91,13 +91,14 @@ five points:
 
 The transition applies to every input, the clock ports included. A model
 with its transition axes taken out must fail the check, and does.
-At R05 the models agreed with the block within 3 ps at 18 of the 30 corner,
-mode, load and transition points, and every input group within 0.5 ps at
-every point. At 40 fF the ``handover`` outputs are up to 4.1 ps optimistic
-for setup at every corner and ``irq`` up to 3.2 ps at SS and TT, because
-``write_timing_model`` times each output buffer into a lumped load and
-leaves out the wire to the pin. If your top loads these outputs with more
-than 10 fF, add 4 ps of setup margin on them, or time them flat.
+At R06 the models agreed with the block within 3 ps at 30 of the 42
+corner, mode, load and transition points, every input group within 0.5 ps
+and ``irq`` within 1.5 ps at every point. At 40 fF the ``handover``
+outputs are 3.1 to 3.2 ps optimistic for setup at every corner and mode.
+The port buffers now stand at their pins, which took the miss down from
+4.1 ps at R05, and the rest was not traced. If your top loads these
+outputs with more than 10 fF, add 4 ps of setup margin on them, or time
+them flat.
 
 The hand-off SDC is written by ``write_sdc`` in the timed session. Each port
 delay is a plain number that includes the block's clock insertion at that
@@ -281,12 +282,11 @@ ASAP7's scan flop has only an inverted output.
 Hold
 ----
 
-Hold was timed on the routed block of R05 with its extracted SPEF, one
-session a corner and mode (``make hold-report``). The ECO aims to repair
-hold to at least 5 ps at every corner, because the SRAM paths rest on
-typical-only views. In R05 its router stopped on a pin without an access
-point, so the block was kept as routed after the clock match, and FF holds
-less than that margin.
+Hold was timed on the routed block of R06 with its extracted SPEF, one
+session a corner and mode (``make hold-report``). The flow repairs hold at
+global route with the margin that extraction takes back, and the ECO
+repairs what is left under 5 ps at every corner, because the SRAM paths
+rest on typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -298,29 +298,28 @@ less than that margin.
      - Endpoints under 5 ps
    * - SS
      - ``func`` / ``shift``
-     - 5.3 / 9.9
+     - 15.6 / 12.7
      - 0 / 0
      - 0 / 0
    * - TT
      - ``func`` / ``shift``
-     - 6.8 / 6.8
+     - 9.4 / 9.4
      - 0 / 0
      - 0 / 0
    * - FF
      - ``func`` / ``shift``
-     - 2.8 / 2.8
+     - 5.6 / 5.6
      - 0 / 0
-     - 14 / 14
+     - 0 / 0
 
-Sign-off, which extracts afresh, reads hold of +12.0, +6.8 and +2.8 ps in
-``func`` at SS, TT and FF (run R05 record). Hold inside a block can read a
-few picoseconds worse in flat timing of the chip than in the block alone,
-so time the chip flat before you rely on the FF figure. The hold buffers
-are 2,469 ``BUFx2_ASAP7_75t_R`` cells named ``hold<N>``, 180.0 µm² or 1.91%
-of the standard-cell area (limit 8%). The worst paths are the spectrum
-tap's inputs into ``spectrum/capture/tap_data`` at SS and the pilot
-capture's symbol words at TT and FF. The report with the three worst paths
-of each corner and mode is in ``runs/R05/hold_report.txt``.
+Sign-off, which extracts afresh, reads hold of +15.6, +9.4 and +5.6 ps in
+``func`` at SS, TT and FF (run R06). Hold inside a block can read a few
+picoseconds worse in flat timing of the chip than in the block alone, so
+time the chip flat before you rely on the FF figure. The hold buffers are
+3,656 ``BUFx2_ASAP7_75t_R`` cells named ``hold<N>``, 266.5 µm² or 2.74% of
+the standard-cell area (limit 8%). The worst paths are the pilot capture's
+symbol words into their scan inputs. The report with the three worst paths
+of each corner and mode is in ``runs/R06/hold_report.txt``.
 
 Power
 -----
@@ -340,6 +339,28 @@ those feed points. At R05 it was 2.55% of the supply on ``VDD`` and 2.71%
 on ``VSS``. The drops of the levels add, so the chip's own drop from
 the package through the bumps must be budgeted from the chip's limit on top
 of the block's figure.
+
+Spare cells and late fixes
+--------------------------
+
+The base layers hold 70 islands of spare cells, so that a late logic fix
+can be made in the metal layers only, from the routed database of the
+release that the fix starts from. Hoylake-ACQ specification, Spare cells,
+gives the plan and the cells of an island. ``make check-spares`` lists the
+islands from a routed database, with their cells, tie connections and open
+outputs, and the worst distance from a functional register to an island.
+
+To make such a fix, take the spares from the islands nearest the logic
+that changes, cut their inputs from the island's tie net
+(``spare_<island>_tie``) and connect them, and connect their outputs, in
+the metal layers only. A spare register takes no clock, so join its
+``CLK`` to the nearest leaf net of its clock tree, and list it with a
+reason under ``except`` of the frozen check, because the tree then gains
+a sink. The ECO stage's router runs
+again when it stops on a pin without an access point, so the same stage
+can route such a change. Sign-off's ``frozen`` check, with ``base_layers``
+kept against the release's routed database, shows that only the metal
+layers changed.
 
 Pin order
 ---------
@@ -363,11 +384,7 @@ Open items
    * - Item
      - State
    * - Output models at loads above 10 fF
-     - up to 4.1 ps optimistic for setup at 40 fF on ``handover`` and
-       ``irq`` (run R05)
-   * - Hold margin at FF
-     - +2.8 ps, under the ECO's 5 ps aim, because its router stopped
-       (DRT-1231) and the block was kept as routed
+     - ``handover`` up to 3.2 ps optimistic for setup at 40 fF (run R06)
    * - Flat timing of a top with the block's netlist and SPEF
      - not run here
    * - Paths through the SRAMs

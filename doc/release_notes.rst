@@ -9,6 +9,72 @@ compare a build of your own with ``make checksums``, which sums the GDS
 without the dates in its header (``scripts/gds_digest.py``), because the GDS
 writer stamps the time of the run there.
 
+Release 1.1
+-----------
+
+Release 1.1 is commit ``998cdef``. ``make signoff`` on a clean clone of it,
+with ``build`` a fresh link and the pinned thread counts, ran uninterrupted
+for 3 h 33 min and ended SIGNOFF OPEN with 28 checks passed and only
+``rebuilt`` open, as ``signoff/pending`` listed, because the committed
+views were Release 1.0.1's (run R06). Commit ``1b1180b`` adds R06's views,
+and ``signoff run --release`` on the same block at that commit ended
+SIGNOFF PASS with 30 checks passed, ``rebuilt`` 14 of 14 and ``record`` 19 of 19 (``runs/R06/release.txt``). The RTL and the testbench are unchanged, and R06 passed the bench,
+coverage and mutant checks again.
+
+Changes from 1.0.1:
+
+* **Spare cells.** 70 islands of 20 spares and a tie cell each (1,470
+  cells, 200.0 µm², 2.06% of the standard-cell area) stand in the base
+  layers, every functional register within 19.4 µm of one (Hoylake-ACQ
+  specification, Spare cells). ``make check-spares`` lists them.
+* **Hold margin restored.** Hold is repaired at global route to 20 ps at
+  D pins and 12 ps at scan inputs, from the gap to extraction measured on
+  R05 (run H01). Sign-off hold at FF is +5.6 ps in both modes.
+* **ECO routes past a stopped router.** When the ECO's router stops on a
+  pin without access point, the mode runs again in a fresh session with
+  that pin's net rerouted, at most three more rounds (run E03).
+* **Output port buffers at the pins.** The models are now at most 3.2 ps
+  optimistic at 40 fF, against 4.1 ps before.
+* **Read-only targets.** ``make checksums``, ``handoff``,
+  ``routed-picture`` and ``check-handoff`` stop on a missing product and
+  never start a stage.
+
+Known limits:
+
+* At 40 fF the ``handover`` models are 3.1 to 3.2 ps optimistic for setup
+  at every corner and mode (3 ps allowed). Every other group agrees within
+  3 ps at 1, 10 and 40 fF and at 10 and 90 ps, and ``irq`` within 1.5 ps.
+  If your top loads the handover outputs with more than 10 fF, add 4 ps of
+  setup margin on them, or time them flat.
+* Five of the 70 islands lie where no logic was placed (south-west corner)
+  and are the nearest island of no register.
+
+.. list-table:: Release 1.1 checksums (SHA-256, run R06)
+   :header-rows: 1
+
+   * - File
+     - Sum
+   * - ``hoylake_acq.def``
+     - ``c2c251cca12ab5ff104c36f66dfc33307ee102d444d92de3fa06032c433416e2``
+   * - ``hoylake_acq.v``
+     - ``75c9880fc80b1f68f85e3486edc7acc904d1e4a6dfd06addba1152b9f6355287``
+   * - ``hoylake_acq_physical.v``
+     - ``8034e5a724017610ad07c7d772d55a3498d105885329ed80d0b5b1a74b666239``
+   * - ``hoylake_acq.lef``
+     - ``220206124dd72ae8726991591d17f367c4993513b548b4d44caa742f21af558c``
+   * - ``hoylake_acq.gds``, without its header dates
+     - ``3b90b5a022053bf2cbc471b195d355b722e6c169ca864f8b8d745b3b46e8a7ad``
+   * - ``hoylake_acq_<corner>.spef``, without its ``*DATE`` line, each of
+       SS, TT and FF
+     - ``85c0b4826faaaf2d1b97f403024b57a1d7ac956f7fa989a6564c2626395571bc``
+
+The LEF equals Release 1.0.1's, because no pin moved. No second build of
+``998cdef`` was made, so it is not shown that another build gives the same
+DEF sum. Two builds of the same placement scripts gave equal placements
+whose DEFs listed the members of one region group in another order, so
+leave the ``GROUPS`` section out when you compare two builds' DEFs.
+The routed database of this release is the start of a metal-only change.
+
 Release 1.0.1
 -------------
 

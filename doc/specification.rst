@@ -854,7 +854,9 @@ held flag. All spares are LVT, like the functional registers.
      - 0.044 µm²
 
 The 70 islands hold 1,400 spares and 70 tie cells, 200.0 µm² in all,
-which is 2.1% of the 9,423 µm² of standard cells of Release 1.0.1.
+which is 2.06% of the 9,710 µm² of standard cells of the routed block
+(run R06), where the worst functional register stands 19.4 µm from an
+island.
 Instances are named ``spare_<island>_<kind>_<index>`` (for example
 ``spare_pilot_r2c1_nand2_0``), and each island's tie cell
 ``spare_<island>_tielo`` drives the net ``spare_<island>_tie``. Every
@@ -970,8 +972,8 @@ every lane, so those paths will draw hold buffers at FF.
 Measured figures
 ----------------
 
-The layout figures come from run R05, the clean rebuild that ``make
-signoff`` made and signed off at commit ``6cb8ee4`` (Release 1.0.1). The records are in
+The layout figures come from run R06, the clean rebuild that ``make
+signoff`` made at commit ``998cdef`` (Release 1.1). The records are in
 ``runs/``.
 
 .. list-table::
@@ -988,26 +990,26 @@ signoff`` made and signed off at commit ``6cb8ee4`` (Release 1.0.1). The records
      - 210.924 x 162.000 µm, 52.6% at the floorplan
    * - Lane region density after repair
      - at most 65%
-     - 37.8% (correlation), 59.7% (pilot)
+     - 38.8% (correlation), 60.7% (pilot)
    * - Setup and hold, both modes
      - met at SS with 5% OCV, hold also at TT and FF
-     - ``func`` setup +72.5 ps at SS, hold +2.8 ps at FF, at least
-       +6.8 ps at SS and TT; ``shift`` hold +2.8 ps at FF (sign-off)
+     - ``func`` setup +78.9 ps at SS, hold +5.6 ps at FF, at least
+       +9.4 ps at SS and TT; ``shift`` hold +5.6 ps at FF (sign-off)
    * - ``CLK_CORE`` insertion, skew
      - at most 350 ps, at most 80 ps
-     - 293.0 ps, 48.5 ps at SS
+     - 290.1 ps, 45.9 ps at SS
    * - ``CLK_FAB`` skew, insertion match
      - at most 80 ps, within 20 ps
-     - 11.5 ps, 9.3 ps at SS
+     - 10.6 ps, 8.3 ps at SS
    * - Scan chain balance
      - within 5%
      - 32 chains of 295 to 296 flops, 1 lockup latch
    * - SLVT share
      - at most 28% of cells
-     - 23.2% of cells
+     - 22.3% of cells
    * - Hold buffers
      - under 8% of standard-cell area
-     - 2,469 buffers, 1.91% of standard-cell area
+     - 3,656 buffers, 2.74% of standard-cell area
    * - Static IR drop
      - at most 3% per rail
      - 2.55% (VDD), 2.71% (VSS) at sign-off
@@ -1020,3 +1022,7 @@ signoff`` made and signed off at commit ``6cb8ee4`` (Release 1.0.1). The records
    * - Marker to strobe
      - 1 to 4 cycles
      - 1 cycle (bench)
+   * - Spare cells
+     - every functional register within 25 µm of an island, about 2% of
+       standard-cell area
+     - 70 islands, worst register 19.4 µm, 200.0 µm² (2.06%)

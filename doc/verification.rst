@@ -73,7 +73,10 @@ The cycle figures come from the sign-off run ``--only
 lock,design,bench,coverage,mutants,goals`` on the RTL of commit ``dbb7391``.
 The coverage and mutant figures come from the runs ``--only design,bench``,
 ``--only mutants`` and ``--only coverage`` on the testbench of commit
-``a1a3528``, whose RTL is the same.
+``a1a3528``, whose RTL is the same. Release 1.1 changes no RTL or
+testbench, and its whole sign-off run R06 passed the bench (16 of 16
+items), coverage (100% of lines and branches with the exclusions) and
+mutants (93.3% killed, 90.0% of control mutants) again.
 
 .. list-table::
    :header-rows: 1

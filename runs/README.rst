@@ -182,3 +182,36 @@ run that decided something is in this folder.
      - 0
      - 9,423
      - ``R05_release_101.rst``
+   * - H01
+     - ``8a927ae``
+     - hold at global route against extracted hold, R05's databases
+     - +58.9 (global route)
+     - 0
+     - +5.0 (global route), -0.3 (extracted, FF)
+     - 0
+     - not run
+     - 9,423
+     - ``H01_hold_gap.rst``
+   * - E03
+     - ``998cdef``
+     - ECO router stops on pins without access point: R05's ``func`` pass
+       in one session, R06's in fresh sessions
+     - +73.8 (R05, not kept), +78.9 (R06)
+     - 0
+     - +8.1 (R05, not kept), +5.6 (R06)
+     - 0
+     - 95 (R05), 0 (R06)
+     - 9,710
+     - ``E03_eco_router_stop.rst``
+   * - R06
+     - ``998cdef``
+     - Release 1.1 by ``make signoff``: spares, port buffers at the pins,
+       hold margins, ECO in three sessions, views, whole sign-off (OPEN on
+       ``rebuilt`` by plan, PASS with ``--release``)
+     - +78.9 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0
+     - 0
+     - 9,710
+     - ``R06_release_11.rst``

@@ -7,56 +7,66 @@ polarization order on the equalizer's symbol tap, and hands the result to the
 equalizer, which then switches to pilot-aided mode. It is one flat ASAP7
 block at 1.0 GHz with nine SRAM macros, configured over AHB-Lite.
 
-![Routed wiring](runs/R05/wiring.png)
+![Routed wiring](runs/R06/wiring.png)
 
-The picture shows the routed block of run R05 on M4 to M7 (M4 orange, M5
+The picture shows the routed block of run R06 on M4 to M7 (M4 orange, M5
 blue, M6 magenta, M7 green): the store, accumulator and pilot macro columns
 across the middle, with the correlation lanes between the store columns and
 the pilot lanes east of the accumulators, and the template macro at the
-south edge.
+south edge. `runs/R06/placement.png` shows the placement with the 70 spare
+islands in yellow.
 
 ## Status
 
-The block is **signed off** at Release 1.0.1: `make signoff` on a clean
-clone of commit `6cb8ee4` rebuilt it from synthesis to the ECO and the
-views and ended **SIGNOFF PASS** with 28 checks passed (run R05,
-`runs/R05_release_101.rst`), and the own checks beside it all passed.
-`signoff run --release` on the same block, with the hand-off views
-committed, also ended SIGNOFF PASS, with 30 checks passed and `rebuilt`
-(14 of 14 views equal) and `record` among them (`runs/R05/release.txt`).
+The block is **signed off** at Release 1.1: `make signoff` on a clean
+clone of commit `998cdef` rebuilt it from synthesis to the ECO and the
+views and ended SIGNOFF OPEN with 28 checks passed and only `rebuilt`
+open, which `signoff/pending` listed because the committed views were
+Release 1.0.1's (run R06, `runs/R06_release_11.rst`). With R06's views
+committed, `signoff run --release` on the same block ended
+SIGNOFF PASS with 30 checks passed, `rebuilt` 14 of 14 and `record` 19 of 19 (`runs/R06/release.txt`). The own checks beside the build all
+passed.
 
 Closed in this release:
 
-- A reset race is fixed. A `START` taken in the first fabric cycle after
-  `rst_fab_n`, while `rst_core_n` was still asserted, was accepted and
-  could start a search with `STATUS.BUSY` at 0. `STATUS.CORE_RESET` now
-  follows the core through a fabric reset (run F01).
-- The last surviving mutant, the template read enable, is proved
-  equivalent at the top's ports (`make formal-mutants`, nine proofs).
-- The hand-off views that a top reads are committed in `handoff/`, and
-  sign-off's `rebuilt` check compares them with every whole run's build.
-- The Liberty models carry tables over the clock and data input
-  transitions, and `make check-views` holds them to the block at two loads
-  and two transitions besides the hand-off point.
+- 70 spare-cell islands (1,400 spares and 70 tie cells, 200.0 um2, 2.06%
+  of the standard-cell area) are built into the base layers, so that a
+  late logic fix can be made in the metal layers. Every functional
+  register lies within 19.4 um of an island (`make check-spares`).
+- Hold is repaired at global route with the margin that extraction takes
+  back (run H01), so the routed block reached the ECO at +6.4 ps at FF in
+  both modes. Sign-off hold is +5.6 ps at FF, +9.4 ps at TT and at least
+  +15.1 ps at SS.
+- The ECO runs its mode again in a fresh session when the router stops on
+  a pin without access point. In R06 it stopped twice and the third
+  session routed clean (run E03).
+- Each output's port buffer stands on the core edge at its pin, so the
+  timing models no longer miss the wire to the pin.
+- Commands that only read a build (`checksums`, `handoff`,
+  `routed-picture`, `check-handoff`) stop on a missing product and never
+  start a stage.
 
 Open:
 
-- The ECO's router stopped on a pin without an access point (DRT-1231) in
-  both modes, so the ECO kept the block as routed, after its clock match.
-  Hold at FF is therefore +2.8 ps, which meets sign-off but not the
-  project's own 5 ps margin (the hold report lists 14 endpoints under
-  5 ps at FF). The ECO does not yet retry with the named net's wires
-  taken off.
-- At 40 fF the `handover` and `interrupt` models are up to 4.1 ps
-  optimistic for setup (3 ps allowed), because `write_timing_model` times
-  the output buffer into a lumped load and leaves out the resistance of
-  the wire from the buffer to the pin. At 1 and 10 fF every group agrees.
+- At 40 fF the `handover` models are 3.1 to 3.2 ps optimistic for setup
+  (3 ps allowed), down from 4.1 ps. Every other group agrees within 3 ps
+  at every load and transition, `irq` now too. The row stands in
+  `signoff/pending` under the project's own key `check_views`, so
+  sign-off's verdict is not affected.
 - No top has been timed flat with the block, and the SRAM paths rest on
   typical-only views.
 
-The first two stand in `signoff/pending` under the project's own keys
-(`eco_hold_margin`, `check_views`). They are the project's own margins and
-checks, so sign-off's verdict is not affected by them.
+## Release 1.1
+
+Release 1.1 is commit `998cdef`. `make signoff SIGNOFF_FLAGS=--record`
+on a clean clone of it, with `build` a fresh link and the pinned thread
+counts, ran uninterrupted for 3 h 33 min (run R06). The RTL is unchanged,
+and the bench, coverage and mutant checks passed again in that run. The
+layout changed: spare islands, port buffers at the pins and the hold
+margins. Commit `1b1180b` adds the views that R06 built and the sign-off
+figures, and reverts a slew margin (`3becd55`) that was committed while R06
+ran but was not in its build. Later commits add only records and
+documents. What changed is listed in Hoylake-ACQ release notes.
 
 ## Release 1.0.1
 
@@ -93,34 +103,36 @@ freeze fixed it, held by a locked goal on the die area.
 
 ## Targets
 
-Every layout figure is from run R05, `make signoff` at commit `6cb8ee4`.
+Every layout figure is from run R06, `make signoff` at commit `998cdef`.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Correlation products per frame (frame cycles x lanes) | 262,144 | 65,536 x 4 = 262,144 | bench, R05 |
-| Pilot search cycles | 32,768 | 32,768 | bench, R05 |
-| Frame marker to handover strobe | at most 4 cycles | 1 | bench, R05 |
-| Setup, func, SS / TT / FF (sign-off) | WNS >= 0 | +72.5 / +231.5 / +256.7 ps | R05 |
-| Hold, func, SS / TT / FF (sign-off) | >= 0 | +12.0 / +6.8 / +2.8 ps | R05 |
-| Hold, shift, SS / TT / FF (sign-off) | >= 0 | +12.9 / +6.8 / +2.8 ps | R05 |
-| CLK_CORE insertion (latest register, SS) | at most 350 ps | 293.0 ps | R05 |
-| CLK_CORE skew (SS) | at most 80 ps | 48.5 ps | R05 |
-| CLK_FAB skew (SS) | at most 80 ps | 11.5 ps | R05 |
-| Insertion match of the two trees (means, SS) | within 20 ps | 9.3 ps | R05 |
-| Port registers from the mean arrival | sign-off's clocks check | 27.0 ps, passed | R05 |
-| Detailed-route violations | 0 | 0 (the ECO routed nothing) | R05 |
-| Die area (locked goal) | 35,795 to 35,805 um2 | 35,799.4 um2 | R05 |
-| Utilization at the floorplan | 53% | 52.6% | R05 |
-| Lane region density | at most 65% | 37.8%, 59.7% | R05 |
-| Scan chains balanced | within 5% | 295 to 296 flops in 32 chains | R05 |
-| SLVT share of cells | at most 28% | 23.2% | R05 |
-| Hold buffers, share of standard-cell area | under 8% | 1.91% | R05 |
-| Static IR drop per rail (sign-off, 72 bump points a rail) | 3% | VDD 2.55%, VSS 2.71% | R05 |
+| Correlation products per frame (frame cycles x lanes) | 262,144 | 65,536 x 4 = 262,144 | bench, R06 |
+| Pilot search cycles | 32,768 | 32,768 | bench, R06 |
+| Frame marker to handover strobe | at most 4 cycles | 1 | bench, R06 |
+| Setup, func, SS / TT / FF (sign-off) | WNS >= 0 | +78.9 / +169.6 / +204.7 ps | R06 |
+| Hold, func, SS / TT / FF (sign-off) | >= 0, project 5 ps | +15.6 / +9.4 / +5.6 ps | R06 |
+| Hold, shift, SS / TT / FF (sign-off) | >= 0, project 5 ps | +15.1 / +9.4 / +5.6 ps | R06 |
+| CLK_CORE insertion (latest register, SS) | at most 350 ps | 290.1 ps | R06 |
+| CLK_CORE skew (SS) | at most 80 ps | 45.9 ps | R06 |
+| CLK_FAB skew (SS) | at most 80 ps | 10.6 ps | R06 |
+| Insertion match of the two trees (means, SS) | within 20 ps | 8.3 ps | R06 |
+| Port registers from the mean arrival | sign-off's clocks check | 27.0 ps, passed | R06 |
+| Detailed-route violations | 0 | 0 (route), 0 (ECO) | R06 |
+| Die area (locked goal) | 35,795 to 35,805 um2 | 35,799.4 um2 | R06 |
+| Utilization at the floorplan | 53% | 52.6% | R06 |
+| Lane region density | at most 65% | 38.8%, 60.7% | R06 |
+| Scan chains balanced | within 5% | 295 to 296 flops in 32 chains | R06 |
+| SLVT share of cells | at most 28% | 22.3% | R06 |
+| Hold buffers, share of standard-cell area | under 8% | 3,656, 2.74% | R06 |
+| Static IR drop per rail (sign-off, 72 bump points a rail) | 3% | VDD 2.55%, VSS 2.71% | R06 |
+| Spare islands | every functional register within 25 um | 70 islands, worst register 19.4 um | R06 |
+| Spare cells, share of standard-cell area | about 2% | 1,400 spares and 70 ties, 200.0 um2, 2.06% | R06 |
 
 The SRAMs have a typical timing view only, so sign-off counts the paths
-that touch them as estimates. The clock, hold-buffer, SLVT, scan, density
-and utilization figures come from the project's own `make check-targets`
-on the ECO's block.
+that touch them as estimates. The clock, hold-buffer, SLVT, scan, density,
+utilization and spare figures come from the project's own
+`make check-targets` and `make check-spares` on the ECO's block.
 
 ## Own checks
 
@@ -129,16 +141,17 @@ densities, it does not trace scan chains, and it does not check the
 hand-off views. These project scripts do, and each is seen to fail on a
 planted bad input:
 
-| Command | What it checks | Result at R05 |
+| Command | What it checks | Result at R06 |
 | --- | --- | --- |
 | `make check-targets` | CLK_CORE insertion and skew, CLK_FAB skew, the match of the trees, hold-buffer and SLVT shares, scan balance, utilization and region density | all 11 items pass at SS, the 4 at TT and FF too, and the planted fault fails |
 | `make check-scan-shift` | a random pattern through every chain of the final netlist in Icarus, with the `scan_en` assertion behind the shift false path | all 32 chains shift, and the cut chain and the `scan_en` glitch both fail as they should |
 | `make check-four-state` | no control output unknown after reset, on the synthesized and the final netlist | passes on both, and the netlist with `rst_fab_n` cut fails |
 | `make check-floorplan` | aspect, utilization, keep-outs, macro pin clearance, halo, pins, layers, scan and density on the placement (runs in CI) | all items pass, and all 13 planted faults fail |
-| `make check-handoff` | pin order, hand-off SDC read alone, LEF against GDS, each Liberty model against the netlist and SPEF within 3 ps at 10 fF and 0 ps, at 1 and 40 fF and at 10 and 90 ps, and the hold report | pin order, SDCs, abstract and hold report pass; the models agree at 18 of 30 points, and at 40 fF the handover group (every corner) and the interrupt (SS, TT) miss by up to 4.1 ps; the swapped pins, the block's own SDC, a moved pin, a cut obstruction, a model with `set_driving_cell` and a model without its transition axes fail |
+| `make check-handoff` | pin order, hand-off SDC read alone, LEF against GDS, each Liberty model against the netlist and SPEF within 3 ps at 10 fF and 0 ps, at 1, 10 and 40 fF and at 10 and 90 ps, and the hold report | pin order, SDCs, abstract and hold report pass (hold at least 5.6 ps, 0 endpoints under 5 ps); the models agree at 30 of 42 points, and at 40 fF the handover group misses by 3.1 to 3.2 ps at every corner and mode; the swapped pins, the block's own SDC, a moved pin, a cut obstruction, a model with `set_driving_cell` and a model without its transition axes fail |
+| `make check-spares` | every island of the plan with its cells, tie connections and open outputs, and the worst distance from a functional register to an island | all 8 items pass, and a missing island, a driven spare output and a floating spare input each fail |
 | `make formal-mutants` | equivalence of the four mutants that the testbench does not kill (sby) | four proofs and five guarantees pass, and two non-equivalent mutations fail |
 
-`make signoff` runs the first four beside sign-off; `make check-handoff`
+`make signoff` runs the first four and `check-spares` beside sign-off; `make check-handoff`
 and `make formal-mutants` run on their own.
 
 ## Tools
@@ -161,8 +174,8 @@ design, bench, coverage and mutants beside the flow through global
 placement (which stops on a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database, and
 the floorplan and scan check of `scripts/check_floorplan.sh` with its planted
-faults. CI calls it from `.ci/run`, and took 11 minutes on a clean clone
-of `26b138a`. The goals, whose die-area bound needs the layout, are
+faults. CI calls it from `.ci/run`, and took 11 minutes with an empty HOME on a
+clean clone of `1b1180b`. The goals, whose die-area bound needs the layout, are
 judged by the whole run.
 
 ## Building
@@ -175,6 +188,8 @@ judged by the whole run.
 | `make cts`, `make route`, `make final` | clock tree, routing, fill and GDS |
 | `make eco`, `make views` | the scripted ECO stage (timing repair, hold to 5 ps, routed) and the hand-off views, with models over input transitions |
 | `make signoff` | everything above, then `signoff` and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make spare-plan` | writes the spare-island plan `flow/spare_islands.txt` again from the floorplan |
+| `make picture` | a picture of the placement, spares in yellow |
 | `make routed-picture` | a picture of the ECO's GDS on M4 to M7 for the run records |
 | `make handoff` | copies the views that a top reads from `build/flow/views/` into `handoff/` |
 | `make checksums` | SHA-256 of the DEF, netlists, LEF and SPEF, and of the GDS without its header dates |
