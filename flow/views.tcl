@@ -332,6 +332,105 @@ foreach clock [all_clocks] {
 set derated_arrivals [output_arrivals]
 set derated_requireds [input_requireds]
 
+# Slews at the output ports, {port transition} to {max min}, in ps
+proc output_slews {} {
+    set slews [dict create]
+    foreach port [all_outputs] {
+        set vertex [lindex [[sta::find_pin [get_full_name $port]] vertices] 0]
+        foreach transition {rise fall} {
+            dict set slews [list [get_full_name $port] $transition] \
+                [lmap side {max min} {sta::time_sta_ui [$vertex slew $transition $side]}]
+        }
+    }
+    return $slews
+}
+
+# Copy of a SPEF with the nets of the given ports alone. Reading it again
+# replaces those nets' parasitics and nothing else.
+proc write_port_spef {source target ports} {
+    set wanted [dict create]
+    foreach port $ports {
+        dict set wanted $port 1
+    }
+    set in [open $source]
+    set out [open $target w]
+    set section header
+    set names [dict create]
+    set keep 1
+    set written 0
+    while {[gets $in line] >= 0} {
+        if {[string match {\*D_NET *} $line]} {
+            set section net
+            set id [lindex $line 1]
+            set net [expr {[dict exists $names $id] ? [dict get $names $id] : [string map {\\ ""} $id]}]
+            set keep [dict exists $wanted $net]
+            incr written $keep
+        } elseif {$section eq "header" && [string match {\*NAME_MAP*} $line]} {
+            set section map
+        } elseif {$section eq "map" && [regexp {^(\*\d+)\s+(\S+)$} $line -> id net]} {
+            dict set names $id [string map {\\ ""} $net]
+        } elseif {$section eq "map" && [string match {\*PORTS*} $line]} {
+            set section ports
+        }
+        if {$keep} {
+            puts $out $line
+        }
+        if {$section eq "net" && [string match {\*END*} $line]} {
+            set keep 1
+        }
+    }
+    close $in
+    close $out
+    if {$written != [llength $ports]} {
+        error "views: $source holds $written of the [llength $ports] nets of the output ports"
+    }
+}
+
+# Time the outputs at each load of the model's load axis. OpenSTA reduces a
+# net's parasitics with the load at which it first times the net and keeps
+# that reduction when the load changes later: on Release 1.1's block a port
+# timed at 10 fF and then at 46.08 fF arrived 4.9 ps earlier than in a
+# session that timed it at 46.08 fF first, and the models, whose load axis
+# came from write_timing_model in such a session, were 3.1 ps optimistic at
+# 40 fF. Reading the
+# output nets' parasitics again after each set_load gives the fresh session's
+# figures to the digit. The loads lie outside the port's own pin capacitance.
+# They double from 1.44 fF, with midpoints above 11.52 fF: with the doubling
+# steps alone, the interrupt's model was 1.6 ps off the block at 40 fF,
+# between the points at 23.04 and 46.08 fF, and 1.0 ps with the midpoints.
+set loads {1.44 2.88 5.76 11.52 17.28 23.04 34.56 46.08 69.12 92.16}
+set output_ports [lmap port [all_outputs] {get_full_name $port}]
+foreach port $output_ports {
+    if {![dict exists $port_loads $port]} {
+        error "views: no load on the output $port in the constraints"
+    }
+}
+set port_spef $ocv_dir/ports_$corner.spef
+write_port_spef $spef $port_spef $output_ports
+set derated_slews [output_slews]
+set load_arrivals {}
+set load_slews {}
+foreach load $loads {
+    set_load -pin_load $load [all_outputs]
+    read_spef $port_spef
+    lappend load_arrivals [output_arrivals]
+    lappend load_slews [output_slews]
+}
+foreach port $output_ports {
+    set_load -pin_load [dict get $port_loads $port] [get_ports $port]
+}
+read_spef $port_spef
+set largest 0.0
+dict for {key figures} [output_arrivals] {
+    foreach figure $figures other [dict get $derated_arrivals $key] {
+        set largest [expr {max($largest, abs($figure - $other))}]
+    }
+}
+if {$largest > 0.01} {
+    error [format "views: with the constraints' loads again the outputs arrive up to %.3f ps away from the first timing" $largest]
+}
+puts "views: timed the outputs at [llength $loads] loads from [lindex $loads 0] to [lindex $loads end] fF, each with the port nets' parasitics read again"
+
 # Sweep the input transitions with the derates set, first at the clock ports
 # and then at the data inputs. write_timing_model gives scalar constraints and
 # clock-to-output arcs at a zero input transition only, so the model below
@@ -408,16 +507,19 @@ proc table_value {indices values load} {
 }
 
 # Move the model onto the derated timing, which also derates the wires.
-# Every clock-to-output arc is shifted to meet the derated late arrival at
-# the session's load. It also gets an early copy that meets the derated
-# early arrival, with its slope scaled to the early derate, because
-# write_timing_model gives the late path alone. OpenSTA merges timing groups
-# with the same pins, type and conditions and keeps the first, so the copy
-# carries an sdf_cond of its own. The setup and hold constraints of every
-# input take the change of its required time from the conditions to the
-# derates. Constraints become tables over the clock and data transitions,
-# and clock-to-output arcs tables over the clock transition and the load.
-set slope [expr {0.95 / 1.05}]
+# Every clock-to-output arc takes the block's own derated arrivals: late and
+# early at the constraints' load, their change with the clock transition
+# from the transition sweep, and their change with the load from the load
+# sweep, so the load axis is the block's and not write_timing_model's. The
+# early copy is needed because write_timing_model gives the late path alone.
+# OpenSTA merges timing groups with the same pins, type and conditions and
+# keeps the first, so the copy carries an sdf_cond of its own. The output
+# transitions are the block's port slews at each load, late and early. The
+# setup and hold constraints of every input take the change of its required
+# time from the conditions to the derates. Constraints become tables over the
+# clock and data transitions, and clock-to-output arcs tables over the clock
+# transition and the load.
+set largest_load_change {0.0 - -}
 set file [open $raw_model]
 set raw_text [read $file]
 close $file
@@ -539,7 +641,9 @@ foreach line [split $raw_text "\n"] {
     regexp {related_pin : "([^"]+)"} $text -> related
     set clock [dict get $clock_of $related]
     set edge [expr {$timing_type eq "rising_edge" ? "^" : "v"}]
+    set arc_index [join [lmap each $loads {format %.5f [expr {$each + $pin_capacitance}]}] ", "]
     foreach copy {late early} {
+        set side [expr {$copy eq "late" ? 0 : 1}]
         set table ""
         foreach line [split $text "\n"] {
             if {[regexp {^(\s*)(cell_rise|cell_fall)\((\w+)\) \{$} $line -> indent word template]} {
@@ -553,14 +657,17 @@ foreach line [split $raw_text "\n"] {
             if {[regexp {^\s*(\w+)\(.*\{$} $line -> word]} {
                 set table $word
             }
-            if {[regexp {^(\s*)index_1\("([^"]*)"\)} $line -> indent indices] && $table in {cell_rise cell_fall}} {
+            if {[regexp {^(\s*)index_1\("([^"]*)"\)} $line -> indent indices] && $table in {cell_rise cell_fall rise_transition fall_transition}} {
                 if {[string map {" " ""} $indices] ne [string map {" " ""} $load_index]} {
                     error "views: the $table of $current_pin in $raw_model has other loads than its template"
                 }
-                lappend output "${indent}index_1(\"$transition_index\");" "${indent}index_2(\"$load_index\");"
+                if {$table in {cell_rise cell_fall}} {
+                    lappend output "${indent}index_1(\"$transition_index\");" "${indent}index_2(\"$arc_index\");"
+                } else {
+                    lappend output "${indent}index_1(\"$arc_index\");"
+                }
                 continue
             }
-            regexp {^\s*index_1\("([^"]*)"\)} $line -> indices
             if {$copy eq "early" && [regexp {^(\s*)timing_type : } $line -> indent]} {
                 lappend output $line "${indent}sdf_cond : \"early\";"
                 continue
@@ -570,28 +677,50 @@ foreach line [split $raw_text "\n"] {
                 if {![dict exists $derated_arrivals $key]} {
                     error "views: no arrival for the arc [join $key]"
                 }
-                set indices [split [string map {" " ""} $indices] ,]
-                set values [split $values ,]
-                set anchor [table_value $indices $values $load]
-                lassign [dict get $derated_arrivals $key] late
-                if {$copy eq "late" && abs($late - $anchor) > abs($largest_move)} {
-                    set largest_move [expr {$late - $anchor}]
+                set base [lindex [dict get $derated_arrivals $key] $side]
+                set changes {}
+                foreach arrivals $load_arrivals each $loads {
+                    if {![dict exists $arrivals $key]} {
+                        error "views: the arc [join $key] loses its arrival in the load sweep"
+                    }
+                    lappend changes [expr {[lindex [dict get $arrivals $key] $side] - $base}]
+                }
+                if {$copy eq "late"} {
+                    set indices [split [string map {" " ""} $indices] ,]
+                    set values [split $values ,]
+                    set anchor [table_value $indices $values $load]
+                    if {abs($base - $anchor) > abs($largest_move)} {
+                        set largest_move [expr {$base - $anchor}]
+                    }
+                    foreach each $loads change $changes {
+                        set raw_change [expr {[table_value $indices $values [expr {$each + $pin_capacitance}]] - $anchor}]
+                        if {abs($change - $raw_change) > abs([lindex $largest_load_change 0])} {
+                            set largest_load_change [list [expr {$change - $raw_change}] $current_pin $each]
+                        }
+                    }
                 }
                 set rows {}
                 foreach arrivals $swept_arrivals {
                     if {![dict exists $arrivals $key]} {
                         error "views: the arc [join $key] loses its arrival in the transition sweep"
                     }
-                    lassign [dict get $arrivals $key] late early
-                    set row {}
-                    foreach value $values {
-                        lappend row [format %.5f [expr {$copy eq "late" ? $late + $value - $anchor : $early + $slope * ($value - $anchor)}]]
-                    }
-                    lappend rows $row
+                    set swept [lindex [dict get $arrivals $key] $side]
+                    lappend rows [lmap change $changes {format %.5f [expr {$swept + $change}]}]
                 }
                 lappend output [table_rows $indent $rows]
                 continue
-            } elseif {[regexp {^\s*values\(} $line] && $table in {cell_rise cell_fall}} {
+            } elseif {$table in {rise_transition fall_transition} && [regexp {^(\s*)values\("([^"]*)"\);?$} $line -> indent values]} {
+                set key [list $current_pin [expr {$table eq "rise_transition" ? "rise" : "fall"}]]
+                set slews {}
+                foreach port_slews $load_slews {
+                    if {![dict exists $port_slews $key]} {
+                        error "views: the output $current_pin has no slew in the load sweep"
+                    }
+                    lappend slews [format %.5f [lindex [dict get $port_slews $key] $side]]
+                }
+                lappend output "${indent}values(\"[join $slews ,]\");"
+                continue
+            } elseif {[regexp {^\s*values\(} $line] && $table in {cell_rise cell_fall rise_transition fall_transition}} {
                 error "views: cannot read the table line '$line' of $current_pin in $raw_model"
             }
             lappend output $line
@@ -608,4 +737,5 @@ close $file
 file delete -force $ocv_dir
 puts "views: wrote $views_dir/$name.lib, $checks input constraints moved and $copies clock-to-output arcs given an early copy"
 puts [format "views: the late clock-to-output arcs moved by up to %+.2f ps" $largest_move]
+puts [format "views: the block's own load axis differs from write_timing_model's by up to %+.2f ps (%s at %s fF)" {*}$largest_load_change]
 puts "views: constraints and clock-to-output arcs take input transitions of [join $transitions {, }] ps as an axis"
