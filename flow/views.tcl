@@ -386,15 +386,15 @@ proc write_port_spef {source target ports} {
     }
 }
 
-# Time the outputs at each load of the model's load axis. OpenSTA reduces a
-# net's parasitics with the load at which it first times the net and keeps
-# that reduction when the load changes later: on Release 1.1's block a port
-# timed at 10 fF and then at 46.08 fF arrived 4.9 ps earlier than in a
-# session that timed it at 46.08 fF first, and the models, whose load axis
-# came from write_timing_model in such a session, were 3.1 ps optimistic at
-# 40 fF. Reading the
-# output nets' parasitics again after each set_load gives the fresh session's
-# figures to the digit. The loads lie outside the port's own pin capacitance.
+# Time the outputs at each load of the model's load axis. OpenSTA does not
+# fully time a port again when its load changes after the port's net was
+# first timed: on Release 1.1's block, eq_handover_word[14] timed at 10 fF
+# and then at 46.08 fF arrived 4.9 ps earlier than in a session that timed it
+# at 46.08 fF first, and at 1.44 fF after 10 fF it kept its 10 fF arrival
+# (run M01). The models, whose load axis came from write_timing_model in such
+# a session, were 3.1 ps optimistic at 40 fF. Reading the output nets'
+# parasitics again after each set_load gives the fresh session's figures to
+# the digit. The loads lie outside the port's own pin capacitance.
 # They double from 1.44 fF, with midpoints above 11.52 fF: with the doubling
 # steps alone, the interrupt's model was 1.6 ps off the block at 40 fF,
 # between the points at 23.04 and 46.08 fF, and 1.0 ps with the midpoints.
