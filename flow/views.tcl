@@ -189,6 +189,13 @@ foreach line $lines {
         error "views: the constraints keep a line that the top cannot read: $line"
     }
 }
+# write_sdc lists the memories' derates in an order that changed between two
+# sessions of the same block (run M01). Sort them in place, so that a rebuild
+# writes the same file.
+set places [lsearch -all -regexp $lines {^set_timing_derate .*get_lib_cells}]
+foreach place $places line [lsort [lmap place $places {lindex $lines $place}]] {
+    lset lines $place $line
+}
 set file [open $views_dir/$name.sdc w]
 puts $file [join $lines "\n"]
 close $file
