@@ -13,7 +13,8 @@ compares each file here with the one just built.
 | `hoylake_acq_<mode>_<corner>.sdc` | plain constraints that a top reads alone with the model of the same corner and mode |
 | `hoylake_acq_pins.txt` | every signal pin with its edge, order, position and layer |
 
-The files come from `make signoff` at commit `6cb8ee4` (run R05, Release
-1.0.1). The GDS, DEF, SPEF and both netlists are build products, and their
+The files come from `make views` at commit `71d026e` on the block that
+`make signoff` built at commit `998cdef` (run R06, Release 1.1's layout),
+for Release 1.1.1 (run M01). The GDS, DEF, SPEF and both netlists are build products, and their
 checksums are given in Hoylake-ACQ release notes. How a top uses the views is described in Hoylake-ACQ
 integration, Hand-off views.
