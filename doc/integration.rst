@@ -69,6 +69,17 @@ and every clock-to-output arc as a table over the clock pin's transition
 and the load. The two sweeps are added, because a data transition moves
 only the input's own cone and a clock transition only the clock's arrival.
 
+The load axis is the block's own as well. OpenSTA does not fully time a
+port again when its load changes after the port's net was first timed
+(run M01), so ``write_timing_model``'s load table, taken in a session
+timed at the constraints' 10 fF, missed the change of the wire's delay
+with the load, by up to 9.1 ps at 92 fF. ``flow/views.tcl`` therefore
+times the outputs at ten loads from 1.44 to 92.16 fF (beyond the pin's own
+capacitance), reading the output nets' parasitics again after each load,
+and writes every clock-to-output arc, late and early, and every output
+transition from those timings. The output transitions are the block's
+slews at the port; ``check-views`` compares slacks, not slews.
+
 ``check-views`` times every port group with the model and with the netlist
 and SPEF at each corner and mode, and requires agreement within 3 ps at
 seven points:
@@ -91,14 +102,12 @@ seven points:
 
 The transition applies to every input, the clock ports included. A model
 with its transition axes taken out must fail the check, and does.
-At R06 the models agreed with the block within 3 ps at 30 of the 42
-corner, mode, load and transition points, every input group within 0.5 ps
-and ``irq`` within 1.5 ps at every point. At 40 fF the ``handover``
-outputs are 3.1 to 3.2 ps optimistic for setup at every corner and mode.
-The port buffers now stand at their pins, which took the miss down from
-4.1 ps at R05, and the rest was not traced. If your top loads these
-outputs with more than 10 fF, add 4 ps of setup margin on them, or time
-them flat.
+With the block's own load axis (run M01, Release 1.1.1's views on R06's
+block), the models agree with the block within 3 ps at all 42 corner,
+mode, load and transition points: every group within 1.0 ps, ``handover``
+within 0.2 ps, and the largest single port 1.1 ps (``ahb_hrdata[21]``,
+hold, SS, 40 fF). At R06, with ``write_timing_model``'s load axis, the
+``handover`` outputs were 3.1 to 3.2 ps optimistic for setup at 40 fF.
 
 The hand-off SDC is written by ``write_sdc`` in the timed session. Each port
 delay is a plain number that includes the block's clock insertion at that
@@ -383,8 +392,9 @@ Open items
 
    * - Item
      - State
-   * - Output models at loads above 10 fF
-     - ``handover`` up to 3.2 ps optimistic for setup at 40 fF (run R06)
+   * - Output transitions of the models
+     - the block's port slews at each load; ``check-views`` compares
+       slacks only, so they are not checked against a top's timing
    * - Flat timing of a top with the block's netlist and SPEF
      - not run here
    * - Paths through the SRAMs

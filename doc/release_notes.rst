@@ -2,12 +2,47 @@ Hoylake-ACQ release notes
 =========================
 
 Each release is one commit on which ``make signoff`` rebuilt the block from
-a clean clone and the sign-off command gave its verdict. The hand-off views
+a clean clone and the sign-off command gave its verdict, except Release
+1.1.1, whose views were rebuilt on Release 1.1's block, as its section
+says. The hand-off views
 that a top reads are committed in ``handoff/``. The GDS, DEF, SPEF and
 netlists stay build products, so their checksums are given here. You can
 compare a build of your own with ``make checksums``, which sums the GDS
 without the dates in its header (``scripts/gds_digest.py``), because the GDS
 writer stamps the time of the run there.
+
+Release 1.1.1
+-------------
+
+Release 1.1.1 is commit ``fe348fb``. It is Release 1.1's RTL and layout
+with new timing models. ``make views`` at commit ``71d026e`` on R06's build,
+whose stages from synthesis to the ECO were up to date, wrote the same DEF,
+GDS, LEF, netlists and SPEF as R06 and new Liberty models (run M01).
+``make check-handoff`` passed on the views of ``99de30a``, whose models are
+these byte for byte and whose SDCs differ only in the order that
+``71d026e`` sorts (``check-handoff-sdc`` passed again on these), and ``signoff run --release`` with
+them committed ended SIGNOFF PASS with 30 checks passed, ``rebuilt`` 14 of 14 and ``record`` 19 of 19 (``runs/M01/release.txt``). No
+``make signoff`` of this commit from a clean clone has been run.
+
+Changes from 1.1:
+
+* **Load axis from the block.** The clock-to-output arcs and output
+  transitions of every model come from the block timed at ten loads from
+  1.44 to 92.16 fF, with the output nets' parasitics read again at each
+  load, because OpenSTA does not fully time a port again when its load
+  changes (run M01). The models now agree with the block within 1.0 ps at
+  1, 10 and 40 fF and 10 and 90 ps, every corner and mode; ``handover`` was
+  3.1 to 3.2 ps optimistic at 40 fF in 1.1.
+* **Stable SDCs.** The SRAM derates in the hand-off SDCs are sorted, since
+  ``write_sdc``'s order changed between two sessions of the same block.
+
+Known limits:
+
+* ``check-views`` compares slacks, not the output transitions.
+* Five of the 70 islands lie where no logic was placed (south-west corner)
+  and are the nearest island of no register.
+
+The DEF, GDS, LEF, netlist and SPEF checksums are Release 1.1's below.
 
 Release 1.1
 -----------

@@ -767,8 +767,11 @@ Every output that switches is driven by a ``BUFx2`` port buffer, which is
 moved onto the first row at its pin after global placement. The wire from
 the register to the buffer is then timed inside the block, and only about
 2.5 µm of wire lies between the buffer and the pin. With the buffer beside
-its register (up to 12 µm from the pin, about 0.5 kΩ), the timing models,
-which drive a lumped load, were up to 4.1 ps optimistic at 40 fF.
+its register (up to 12 µm from the pin, about 0.5 kΩ), the timing models
+were up to 4.1 ps optimistic at 40 fF (run R05), and 3.1 ps with the
+buffers at the pins (run R06). The rest came from the models' load axis,
+which is now taken from the block's own timing at each load (Hoylake-ACQ
+integration, Hand-off views).
 
 Spare cells
 ~~~~~~~~~~~

@@ -215,3 +215,15 @@ run that decided something is in this folder.
      - 0
      - 9,710
      - ``R06_release_11.rst``
+   * - M01
+     - ``71d026e``
+     - timing models' load axis from the block; ``make views`` and
+       ``make check-handoff`` on R06's build, ``--release`` with the new
+       views (Release 1.1.1)
+     - +78.9 (sign-off, R06's block)
+     - 0
+     - +5.6 (hold report, FF)
+     - 0
+     - 0 (R06)
+     - 9,710
+     - ``M01_model_load_axis.rst``

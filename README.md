@@ -18,16 +18,27 @@ islands in yellow.
 
 ## Status
 
-The block is **signed off** at Release 1.1: `make signoff` on a clean
-clone of commit `998cdef` rebuilt it from synthesis to the ECO and the
-views and ended SIGNOFF OPEN with 28 checks passed and only `rebuilt`
-open, which `signoff/pending` listed because the committed views were
-Release 1.0.1's (run R06, `runs/R06_release_11.rst`). With R06's views
-committed, `signoff run --release` on the same block ended
-SIGNOFF PASS with 30 checks passed, `rebuilt` 14 of 14 and `record` 19 of 19 (`runs/R06/release.txt`). The own checks beside the build all
-passed.
+The block is **signed off** at Release 1.1.1, which is Release 1.1's
+layout with corrected timing models. Release 1.1 (commit `998cdef`) was
+rebuilt by `make signoff` on a clean clone (run R06) and passed
+`signoff run --release`. Release 1.1.1 changes only the views stage: its
+models take their load axis from the block's own timing at each load
+(run M01). The views were rebuilt by `make views` at commit `71d026e` on
+R06's build, whose stages from synthesis to the ECO the stage runner found
+up to date, and `signoff run --release` on that block at commit `fe348fb`
+ended SIGNOFF PASS with 30 checks passed, `rebuilt` 14 of 14 and `record` 19 of 19 (`runs/M01/release.txt`).
 
-Closed in this release:
+Closed in Release 1.1.1:
+
+- The models agree with the block within 3 ps at all 42 points of
+  `make check-views` (six corner and mode pairs at 1, 10 and 40 fF and
+  10 and 90 ps, and the hand-off point); every group within 1.0 ps, and
+  `handover` within 0.2 ps, where it was 3.1 to 3.2 ps optimistic at
+  40 fF. `signoff/pending` is empty.
+- The hand-off SDCs list the SRAM derates in sorted order, so that a
+  rebuild writes the same files.
+
+Closed in Release 1.1:
 
 - 70 spare-cell islands (1,400 spares and 70 tie cells, 200.0 um2, 2.06%
   of the standard-cell area) are built into the base layers, so that a
@@ -40,21 +51,32 @@ Closed in this release:
 - The ECO runs its mode again in a fresh session when the router stops on
   a pin without access point. In R06 it stopped twice and the third
   session routed clean (run E03).
-- Each output's port buffer stands on the core edge at its pin, so the
-  timing models no longer miss the wire to the pin.
+- Each output's port buffer stands on the core edge at its pin.
 - Commands that only read a build (`checksums`, `handoff`,
   `routed-picture`, `check-handoff`) stop on a missing product and never
   start a stage.
 
 Open:
 
-- At 40 fF the `handover` models are 3.1 to 3.2 ps optimistic for setup
-  (3 ps allowed), down from 4.1 ps. Every other group agrees within 3 ps
-  at every load and transition, `irq` now too. The row stands in
-  `signoff/pending` under the project's own key `check_views`, so
-  sign-off's verdict is not affected.
+- No `make signoff` of Release 1.1.1 from a clean clone has been run. Its
+  layout stages are Release 1.1's unchanged, which R06 ran from a clean
+  clone; only the views stage is new.
 - No top has been timed flat with the block, and the SRAM paths rest on
   typical-only views.
+- `check-views` compares slacks at the ports, not the models' output
+  transitions, which are now the block's port slews.
+
+## Release 1.1.1
+
+Release 1.1.1 is commit `fe348fb`. The RTL, the layout scripts and the
+layout are Release 1.1's: the views stage at commit `71d026e` on R06's
+build wrote the same DEF, GDS, LEF, netlists and SPEF as R06 (equal sums,
+`runs/M01/checksums.txt`) and new Liberty models. Commit `9534b82` takes
+the models' load axis from the block, `71d026e` sorts the SDCs' SRAM
+derates. `make check-handoff` passed on the views of `99de30a`
+(`runs/M01/handoff_checks.txt`), whose models are byte for byte these,
+`check-handoff-sdc` passed again on the sorted SDCs, and `signoff run --release` with these
+views committed ended SIGNOFF PASS with 30 checks passed, `rebuilt` 14 of 14 and `record` 19 of 19 (`runs/M01/release.txt`).
 
 ## Release 1.1
 
@@ -103,7 +125,9 @@ freeze fixed it, held by a locked goal on the die area.
 
 ## Targets
 
-Every layout figure is from run R06, `make signoff` at commit `998cdef`.
+Every layout figure is from run R06, `make signoff` at commit `998cdef`;
+the model figure is from run M01, the views of Release 1.1.1 on R06's
+block.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
@@ -128,6 +152,7 @@ Every layout figure is from run R06, `make signoff` at commit `998cdef`.
 | Static IR drop per rail (sign-off, 72 bump points a rail) | 3% | VDD 2.55%, VSS 2.71% | R06 |
 | Spare islands | every functional register within 25 um | 70 islands, worst register 19.4 um | R06 |
 | Spare cells, share of standard-cell area | about 2% | 1,400 spares and 70 ties, 200.0 um2, 2.06% | R06 |
+| Timing models against the block, every port group | within 3 ps at 1, 10 and 40 fF and 10 and 90 ps | 42 of 42 points, every group within 1.0 ps | M01 (R06's block) |
 
 The SRAMs have a typical timing view only, so sign-off counts the paths
 that touch them as estimates. The clock, hold-buffer, SLVT, scan, density,
@@ -141,13 +166,13 @@ densities, it does not trace scan chains, and it does not check the
 hand-off views. These project scripts do, and each is seen to fail on a
 planted bad input:
 
-| Command | What it checks | Result at R06 |
+| Command | What it checks | Result at R06 (M01 for the models) |
 | --- | --- | --- |
 | `make check-targets` | CLK_CORE insertion and skew, CLK_FAB skew, the match of the trees, hold-buffer and SLVT shares, scan balance, utilization and region density | all 11 items pass at SS, the 4 at TT and FF too, and the planted fault fails |
 | `make check-scan-shift` | a random pattern through every chain of the final netlist in Icarus, with the `scan_en` assertion behind the shift false path | all 32 chains shift, and the cut chain and the `scan_en` glitch both fail as they should |
 | `make check-four-state` | no control output unknown after reset, on the synthesized and the final netlist | passes on both, and the netlist with `rst_fab_n` cut fails |
 | `make check-floorplan` | aspect, utilization, keep-outs, macro pin clearance, halo, pins, layers, scan and density on the placement (runs in CI) | all items pass, and all 13 planted faults fail |
-| `make check-handoff` | pin order, hand-off SDC read alone, LEF against GDS, each Liberty model against the netlist and SPEF within 3 ps at 10 fF and 0 ps, at 1, 10 and 40 fF and at 10 and 90 ps, and the hold report | pin order, SDCs, abstract and hold report pass (hold at least 5.6 ps, 0 endpoints under 5 ps); the models agree at 30 of 42 points, and at 40 fF the handover group misses by 3.1 to 3.2 ps at every corner and mode; the swapped pins, the block's own SDC, a moved pin, a cut obstruction, a model with `set_driving_cell` and a model without its transition axes fail |
+| `make check-handoff` | pin order, hand-off SDC read alone, LEF against GDS, each Liberty model against the netlist and SPEF within 3 ps at 10 fF and 0 ps, at 1, 10 and 40 fF and at 10 and 90 ps, and the hold report | pin order, SDCs, abstract and hold report pass (hold at least 5.6 ps, 0 endpoints under 5 ps); the models agree at all 42 points, every group within 1.0 ps (run M01; 30 of 42 at R06); the swapped pins, the block's own SDC, a moved pin, a cut obstruction, a model with `set_driving_cell` and a model without its transition axes fail |
 | `make check-spares` | every island of the plan with its cells, tie connections and open outputs, and the worst distance from a functional register to an island | all 8 items pass, and a missing island, a driven spare output and a floating spare input each fail |
 | `make formal-mutants` | equivalence of the four mutants that the testbench does not kill (sby) | four proofs and five guarantees pass, and two non-equivalent mutations fail |
 
