@@ -80,7 +80,8 @@ Known limits:
   at every corner and mode (3 ps allowed). Every other group agrees within
   3 ps at 1, 10 and 40 fF and at 10 and 90 ps, and ``irq`` within 1.5 ps.
   If your top loads the handover outputs with more than 10 fF, add 4 ps of
-  setup margin on them, or time them flat.
+  setup margin on them, or time them flat. Release 1.1.1's models mend
+  this.
 * Five of the 70 islands lie where no logic was placed (south-west corner)
   and are the nearest island of no register.
 
