@@ -383,12 +383,21 @@ Handover word
      - quadrant of U(d, o, X)
    * - ``[18:17]``
      - quadrant of U(d, o, Y)
-   * - ``[31:19]``
+   * - ``[30:19]``
      - 0
+   * - ``[31]``
+     - sequence bit
 
 ``eq_handover_strobe`` is 1 for exactly one ``clk_core`` cycle. The word is
 valid in that cycle and holds its value until the next strobe or a core
 reset.
+
+The sequence bit is 0 after a core reset and is inverted at each strobe, so
+the word in the strobe cycle already carries the new value. A reader that
+kept an earlier word can therefore tell a new word from it even when the
+profile and the offset are the same. Only an acquisition that ends as locked
+issues a strobe. A failed or aborted acquisition leaves the bit unchanged,
+like the rest of the word.
 
 Acquisition sequence
 --------------------
@@ -607,7 +616,7 @@ registers from ``0x100`` are on the core side and reset with the core.
      - ``HANDOVER``
      - RO
      - 0
-     - the last handover word
+     - the last handover word, ``[31:0]`` as on ``eq_handover_word``
    * - ``0x108``
      - ``CANDIDATES``
      - RO

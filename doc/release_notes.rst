@@ -11,6 +11,36 @@ compare a build of your own with ``make checksums``, which sums the GDS
 without the dates in its header (``scripts/gds_digest.py``), because the GDS
 writer stamps the time of the run there.
 
+Release 1.2
+-----------
+
+Release 1.2 carries a change of the specification made after the RTL
+freeze. The equalizer's firmware reads the handover word back over its own
+path after a warm restart, and it could not tell a new word from an earlier
+one with the same profile and offset.
+
+Changes from 1.1.1:
+
+* **Sequence bit in the handover word.** Bit 31 of ``eq_handover_word`` is
+  0 after a core reset and is inverted at each handover strobe, and
+  ``HANDOVER`` (``0x104``) reads it with the rest of the word (Hoylake-ACQ
+  interface, Handover word). Bits [30:19] stay 0. In ``handover_output``
+  the bit is bit 31 of the ``word`` register, which loads its own inverse
+  with the rest of the word at the strobe decision and clears on the unit's
+  core reset. No other RTL changes.
+* **Model and cases.** The reference model takes the word before an
+  acquisition and inverts bit 31 when it locks. The expected ``HANDOVER``
+  of each locked case, as the first lock after a core reset, now has bit
+  31 set.
+* **Testbench.** The handover monitor checks bit 31 and bits [30:19] at
+  every strobe, and the ``handover`` run checks the bit after the reset,
+  after three locks, a failed and an aborted acquisition, and a core reset
+  (Verification, Sequence bit). 7 of the 12 runs fail on
+  Release 1.1's ``handover_output`` (run F02). The run ``--only
+  bench,coverage,mutants`` passed with 16 of 16 bench items, 100% of lines
+  and branches with the exclusions, and 28 of 30 mutants caught (18 of 20
+  control).
+
 Release 1.1.1
 -------------
 

@@ -301,6 +301,14 @@ ERROR. The sequencer and the core-side result registers run on
 ``cancel``, and it drives ``eq_handover_word`` and ``eq_handover_strobe``
 from its own output registers, which are set from ``marker_seen``.
 
+Bit 31 of the handover word is the sequence bit. It is a plain register
+among the output registers (``handover_output``), cleared by the unit's core
+reset and inverted in the cycle that loads the rest of the word. It lets
+the equalizer's firmware, which reads the word back over its own path after
+a warm restart, tell a new word from an earlier one with the same profile
+and offset. ``HANDOVER`` reads the output register itself, so the port and
+the register never differ.
+
 Pipeline and derived sizes
 --------------------------
 

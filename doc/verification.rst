@@ -46,7 +46,9 @@ bench``. Each run is one ``+test=NAME`` entry of ``design.json``.
        acquisition started while the first one's result is unread, and a
        core reset alone while busy
    * - ``handover``
-     - ABORT swept across the cycles around the handover marker
+     - the sequence bit (below), then ABORT swept across the cycles around
+       the handover marker, with bit 31 inverted by each strobe that the
+       abort does not stop and HANDOVER unchanged where it does
    * - ``reset_core``
      - a core reset alone in mid-traffic and an access in the first cycle
        after it ends
@@ -66,6 +68,48 @@ bench``. Each run is one ``+test=NAME`` entry of ``design.json``.
        random point of an acquisition and at each phase of a transfer
        between the clocks
 
+Sequence bit
+------------
+
+The handover monitor keeps its own copy of the sequence bit, cleared while
+the core logic is in reset and inverted at each strobe. In every run it
+checks bit 31 of the word at each strobe against that copy and bits [30:19]
+against 0, and it already fails any change of the word without a strobe. A
+case file gives ``HANDOVER`` after the first strobe since a core reset, so
+the bench inverts bit 31 of the file's word when the monitor's copy is 0.
+
+The ``handover`` run starts with these steps on ``r1_power``. After each
+one it reads ``HANDOVER`` and requires it to equal ``eq_handover_word``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Bit 31 expected
+   * - power-up reset
+     - 0, and the whole word 0
+   * - lock
+     - inverted (1)
+   * - acquisition that fails by its frame timeout
+     - unchanged, and the whole word unchanged
+   * - acquisition aborted while it waits for a frame start
+     - unchanged, and the whole word unchanged
+   * - two more locks
+     - inverted at each (0, then 1)
+   * - core reset while idle
+     - 0, and the whole word 0
+
+The abort sweep that follows covers an abort after the commit point, where
+the acquisition locks and bit 31 is inverted. With Release 1.1's
+``handover_output``, 7 of the 12 runs fail on bit 31 (run F02,
+``runs/F02/sequence_bit_on_release_11.txt``).
+
+The mutant draw of the sign-off check holds no mutant of the sequence bit,
+so five were made by hand in copies of ``handover_output`` and run in a
+local build of the bench: no inversion, bit 31 stuck at 1, bit 19 set, bit
+31 left out of the reset, and bit 31 reset to 1. Each fails the
+``handover`` and ``cases`` runs, and from three to all twelve runs in all.
+
 Measured figures
 ----------------
 
@@ -76,7 +120,11 @@ The coverage and mutant figures come from the runs ``--only design,bench``,
 ``a1a3528``, whose RTL is the same. Release 1.1 changes no RTL or
 testbench, and its whole sign-off run R06 passed the bench (16 of 16
 items), coverage (100% of lines and branches with the exclusions) and
-mutants (93.3% killed, 90.0% of control mutants) again.
+mutants (93.3% killed, 90.0% of control mutants) again. On Release 1.2's
+RTL and testbench, the run ``--only bench,coverage,mutants`` passed the
+bench (16 of 16 items), coverage (1,081 of 1,081 lines and 443 of 443
+branches with the exclusions) and mutants (28 of 30 caught, 93.3%, and 18
+of 20 control mutants, 90.0%), with the same four survivors.
 
 .. list-table::
    :header-rows: 1

@@ -390,9 +390,13 @@ def pilot_search(r_i, r_q, t_i, t_q):
     }
 
 
-def pack_handover(profile, offset, order, quadrant_x, quadrant_y):
+def pack_handover(profile, offset, order, quadrant_x, quadrant_y, sequence=0):
     return (profile & 0x7) | ((offset & 0x7FF) << 3) | ((order & 1) << 14) \
-        | ((quadrant_x & 3) << 15) | ((quadrant_y & 3) << 17)
+        | ((quadrant_x & 3) << 15) | ((quadrant_y & 3) << 17) | ((sequence & 1) << 31)
+
+
+def handover_sequence(word):
+    return (word >> 31) & 1
 
 
 def pack_result(outcome, cause, attempts):
@@ -421,11 +425,13 @@ def spectrum_pass(config, fft_beats):
     }
 
 
-def acquire(writes, fft_beats, symbol_beats):
+# handover is the HANDOVER word before the acquisition, 0 after a core reset
+def acquire(writes, fft_beats, symbol_beats, handover=0):
     config = Config(writes)
     spectrum = spectrum_pass(config, fft_beats)
     peaks, peak_lags, passed, candidates = peak_search(spectrum["metric"], config)
     registers = dict.fromkeys(EXPECT_NAMES, 0)
+    registers["HANDOVER"] = handover
     for p in range(PROFILES):
         if peaks[p] is not None:
             registers["PEAK_METRIC_%d" % p] = (peaks[p] >> 4) & 0xFFFFFFFF
@@ -451,7 +457,8 @@ def acquire(writes, fft_beats, symbol_beats):
     # Every attempt sees the same frames, so a failed attempt fails again alike
     if winner is not None:
         registers["HANDOVER"] = pack_handover(winner["profile"], winner["offset"], winner["order"],
-                                              winner["quadrant_x"], winner["quadrant_y"])
+                                              winner["quadrant_x"], winner["quadrant_y"],
+                                              1 - handover_sequence(handover))
         registers["RESULT"] = pack_result(OUTCOME_LOCKED, CAUSE_NONE, 1)
     else:
         cause = CAUSE_WEAK_PILOT if candidates else CAUSE_NO_CANDIDATE

@@ -216,9 +216,10 @@ def expect_outcome(name, result, outcome, cause=0, attempts=1, candidates=None, 
     if searched is not None and [s["profile"] for s in result["searches"]] != searched:
         fail(name, "searched profiles %s, the case is built for %s" % (
             [s["profile"] for s in result["searches"]], searched))
-    if handover is not None and registers["HANDOVER"] != model.pack_handover(*handover):
+    # A case is the first acquisition after a core reset, so its lock sets the sequence bit
+    if handover is not None and registers["HANDOVER"] != model.pack_handover(*handover, sequence=1):
         fail(name, "handover 0x%08X, the case is built for 0x%08X" % (
-            registers["HANDOVER"], model.pack_handover(*handover)))
+            registers["HANDOVER"], model.pack_handover(*handover, sequence=1)))
 
 
 # Case files
@@ -247,7 +248,8 @@ def write_case(name, writes, fft_beats, symbol_beats, result):
                        + [hex_line(model.END_ADDRESS << 32, 11)])
     size += write_file(name, "fft", "spectrum frame", [hex_line(beat, 48) for beat in fft_beats])
     size += write_file(name, "sym", "symbol frame", [hex_line(beat, 32) for beat in symbol_beats])
-    size += write_file(name, "expect", "expected " + " ".join(model.EXPECT_NAMES[:4]) + " PEAK_METRIC_0..7 PEAK_LAG_0..7",
+    size += write_file(name, "expect", "expected " + " ".join(model.EXPECT_NAMES[:4])
+                       + " PEAK_METRIC_0..7 PEAK_LAG_0..7 after a core reset",
                        [hex_line(value, 8) for value in result["expect"]])
     print("  wrote tests/cases/%s.{cfg,fft,sym,expect}.hex, %.1f KB" % (name, size / 1024))
 

@@ -280,6 +280,7 @@ def pilot_ties():
 @test
 def handover_and_result():
     expect_equal(model.pack_handover(5, 2047, 1, 3, 2), 0x5FFFD, "handover")
+    expect_equal(model.pack_handover(5, 2047, 1, 3, 2, 1), 0x8005FFFD, "handover with the sequence bit")
     expect_equal(model.pack_result(model.OUTCOME_FAILED, model.CAUSE_NO_CANDIDATE, 2), 0x212, "failed")
     expect_equal(model.pack_result(model.OUTCOME_LOCKED, model.CAUSE_NONE, 1), 0x101, "locked")
     expect_equal(model.pack_result(model.OUTCOME_FAILED, model.CAUSE_WEAK_PILOT, 16), 0x1022, "sixteen attempts")
@@ -315,8 +316,24 @@ def zero_thresholds_lock():
     writes = [(model.window_address(p), model.window_value(0, 127)) for p in range(8)] + plain_template()
     result = model.acquire(writes, [0] * 256, [0] * 512)
     expect_equal(result["registers"]["CANDIDATES"], 0x08FAC688, "every profile listed")
-    expect_equal(result["registers"]["HANDOVER"], 0x28000, "profile 0, d 0, quadrants 1")
+    expect_equal(result["registers"]["HANDOVER"], 0x80028000, "profile 0, d 0, quadrants 1, sequence 1")
     expect_equal(result["registers"]["RESULT"], 0x101, "locked")
+
+
+@test
+def sequence_bit():
+    writes = [(model.window_address(p), model.window_value(0, 127)) for p in range(8)] + plain_template()
+    word = 0
+    for count in range(1, 4):
+        word = model.acquire(writes, [0] * 256, [0] * 512, word)["registers"]["HANDOVER"]
+        expect_equal(word, 0x28000 | (count % 2) << 31, "word after lock %d" % count)
+
+    # a failed acquisition keeps the last word
+    high = [(model.peak_threshold_address(p), 1) for p in range(8)]
+    result = model.acquire(writes + high, [0] * 256, [0] * 512, word)
+    expect_equal(result["registers"]["HANDOVER"], word, "word after a failure")
+    result = model.acquire(writes, [0] * 256, [0] * 512, result["registers"]["HANDOVER"])
+    expect_equal(result["registers"]["HANDOVER"], 0x28000, "word after the next lock")
 
 
 @test

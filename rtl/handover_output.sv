@@ -16,7 +16,7 @@ module handover_output (
         unit_reset <= core_reset;
     end
 
-    // load strobe and word at the strobe decision
+    // load strobe and word at the strobe decision, inverting the sequence bit
     always_ff @(posedge clk_core) begin
         if (unit_reset) begin
             strobe <= 1'b0;
@@ -24,7 +24,7 @@ module handover_output (
         end else begin
             strobe <= decision;
             if (decision) begin
-                word <= {13'd0, word_next};
+                word <= {~word[31], 12'd0, word_next};
             end
         end
     end

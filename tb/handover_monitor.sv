@@ -21,6 +21,9 @@ module handover_monitor (
     int          marker_delay;
     int          errors;
 
+    // expected bit 31 of the word, 0 after a core reset and inverted at each strobe
+    bit          sequence_bit;
+
     logic [31:0] held_word;
     bit          strobe_before;
     bit          reset_seen;
@@ -35,6 +38,7 @@ module handover_monitor (
         strobe_word = 0;
         marker_delay = 0;
         errors = 0;
+        sequence_bit = 0;
         held_word = 0;
         strobe_before = 0;
         reset_seen = 0;
@@ -65,6 +69,8 @@ module handover_monitor (
         bit in_reset;
         longint marker;
         in_reset = reset_seen && cycle >= reset_first_edge + 2 && cycle <= reset_last_edge + 2;
+        if (in_reset)
+            sequence_bit = 0;
 
         if (!armed) begin
             strobe_before = 0;
@@ -78,6 +84,12 @@ module handover_monitor (
                     complain("strobe high for more than one cycle");
                 if (!allowed)
                     complain($sformatf("strobe where none may appear, word %08h", eq_handover_word));
+                sequence_bit = !sequence_bit;
+                if (eq_handover_word[31] !== sequence_bit)
+                    complain($sformatf("sequence bit %b at the strobe, expected %b (word %08h, before %08h)",
+                                       eq_handover_word[31], sequence_bit, eq_handover_word, held_word));
+                if (eq_handover_word[30:19] !== 12'd0)
+                    complain($sformatf("bits [30:19] of the word %08h are not 0", eq_handover_word));
                 strobes++;
                 strobe_cycle = cycle;
                 strobe_word = eq_handover_word;

@@ -965,6 +965,12 @@ module hoylake_acq_tb;
         program_case_done = program_case_calls;
     end
 
+    // A case file gives HANDOVER after the first strobe since a core reset. Later strobes
+    // invert bit 31, which the monitor follows.
+    function automatic logic [31:0] case_handover();
+        return case_expect[1] ^ {!handover.sequence_bit, 31'd0};
+    endfunction
+
     function automatic int expected_outcome();
         return int'(case_expect[0][1:0]);
     endfunction
@@ -1167,7 +1173,7 @@ module hoylake_acq_tb;
 
         outcome = expected_outcome();
         first = bus_read_expect(REG_RESULT, case_expect[0], 32'hFFFF_FFFF);
-        handover_index = bus_read_expect(REG_HANDOVER, case_expect[1], 32'hFFFF_FFFF);
+        handover_index = bus_read_expect(REG_HANDOVER, case_handover(), 32'hFFFF_FFFF);
         if (outcome != OUTCOME_LOCKED)
             want_check[handover_index] = 0;
         for (int i = 2; i < 20; i++)
@@ -1495,7 +1501,7 @@ module hoylake_acq_tb;
             "timeouts":      limit = 700000;
             "abort":         limit = 900000;
             "review":        limit = 400000;
-            "handover":      limit = 1200000;
+            "handover":      limit = 1600000;
             "reset_core":    limit = 600000;
             "reset_fab":     limit = 600000;
             "reset_minimum": limit = 900000;

@@ -651,7 +651,7 @@
         release_one_marker(marker);
         wait_idle(case_cycle_bound(), 1, ended);
         void'(bus_read_expect(REG_RESULT, 32'h0000_0142, 32'hFFFF_FFFF));
-        void'(bus_read_expect(REG_HANDOVER, case_expect[1], 32'hFFFF_FFFF));
+        void'(bus_read_expect(REG_HANDOVER, case_handover(), 32'hFFFF_FFFF));
         for (int i = 2; i < 20; i++)
             void'(bus_read_expect(result_address(i), case_expect[i], 32'hFFFF_FFFF));
         void'(bus_read_expect(REG_SEARCH_CYCLES, 32'd32768, 32'hFFFF_FFFF));
@@ -975,6 +975,76 @@
     endtask
 
     // ------------------------------------------------------------------
+    // handover sequence bit
+
+    // Compare HANDOVER and the port word after an acquisition with the word before it.
+    task automatic check_sequence(input string what, input logic [31:0] word_before, input bit inverted);
+        logic [31:0] value;
+
+        read_register(REG_HANDOVER, value);
+        note($sformatf("sequence bit after %s: HANDOVER %08h, eq_handover_word %08h, before %08h",
+                       what, value, eq_handover_word, word_before));
+        check_value({"HANDOVER against eq_handover_word after ", what}, value, eq_handover_word);
+        check_value({"sequence bit after ", what}, 32'(eq_handover_word[31]), 32'(handover.sequence_bit));
+        if (inverted)
+            check(eq_handover_word[31] !== word_before[31], {"sequence bit not inverted by ", what});
+        else
+            check_value({"eq_handover_word after ", what}, eq_handover_word, word_before);
+    endtask
+
+    // Lock, fail, abort and lock twice more, then reset the core with bit 31 at 1.
+    task automatic test_sequence_bit();
+        logic [31:0] word;
+        logic [31:0] value;
+        int cycles;
+
+        phase = "sequence bit after reset";
+        read_register(REG_HANDOVER, value);
+        check_value("HANDOVER after reset", value, 0);
+        check_value("eq_handover_word after reset", eq_handover_word, 0);
+
+        note("sequence bit: first lock after the reset");
+        word = eq_handover_word;
+        run_case("r1_power", 0, 0, 1, 0);
+        check_sequence("the first lock", word, 1);
+
+        phase = "sequence bit on a failure";
+        note("sequence bit: an acquisition that fails by its frame timeout");
+        word = eq_handover_word;
+        probe_setup();
+        probe("the first lock");
+        check_sequence("a failed acquisition", word, 0);
+
+        phase = "sequence bit on an abort";
+        note("sequence bit: an acquisition aborted while it waits for a frame start");
+        clear_interrupts();
+        start_acquisition();
+        core_ticks(40);
+        abort_and_measure(cycles);
+        void'(bus_read_expect(REG_RESULT, OUTCOME_ABORTED, 32'h3));
+        bus_go();
+        clear_interrupts();
+        check_sequence("an aborted acquisition", word, 0);
+
+        for (int lock = 2; lock <= 3; lock++) begin
+            note($sformatf("sequence bit: lock %0d", lock));
+            word = eq_handover_word;
+            run_case("r1_power", 0, 0, 1, 0);
+            check_sequence($sformatf("lock %0d", lock), word, 1);
+        end
+
+        phase = "sequence bit at a core reset";
+        note("sequence bit: core reset while idle with bit 31 at 1");
+        check(eq_handover_word[31] === 1'b1, "bit 31 is not 1 before the core reset");
+        core_reset(CORE_RESET_MINIMUM);
+        core_ticks(12);
+        check_value("eq_handover_word after the core reset", eq_handover_word, 0);
+        read_register(REG_HANDOVER, value);
+        check_value("HANDOVER after the core reset", value, 0);
+        clear_interrupts();
+    endtask
+
+    // ------------------------------------------------------------------
     // abort against the handover strobe
 
     // An ABORT that ends 18 cycles before the marker edge must win, since the sequencer is idle
@@ -985,6 +1055,8 @@
         int early;
         int late;
         int outcome;
+
+        test_sequence_bit();
 
         prepare_case("r1_power", ready);
         if (!ready)
@@ -1042,9 +1114,11 @@
         bit ended;
         logic [31:0] result;
         logic [31:0] word;
+        logic [31:0] word_before;
         logic [31:0] status;
 
         phase = $sformatf("abort %0d cycles from the marker", offset);
+        word_before = eq_handover_word;
         clear_interrupts();
         spectrum.starts_allowed = -1;
         symbols.markers_allowed = 0;
@@ -1094,10 +1168,12 @@
         if (strobes == 1) begin
             check_value("RESULT after the strobe", result, case_expect[0]);
             check_value("HANDOVER after the strobe", word, handover.strobe_word);
-            check_value("handover word", handover.strobe_word, case_expect[1]);
+            check_value("handover word", handover.strobe_word, case_handover());
+            check(word[31] !== word_before[31], $sformatf("sequence bit %b not inverted by the strobe", word[31]));
             check_value("IRQ_STATUS after the strobe", status, IRQ_LOCKED);
         end else begin
             check(strobes == 0, $sformatf("%0d strobes", strobes));
+            check_value("HANDOVER without a strobe", word, word_before);
             check_value("RESULT.OUTCOME without a strobe", result & 32'h73, OUTCOME_ABORTED);
             check_value("IRQ_STATUS without a strobe", status, IRQ_ABORTED);
         end
