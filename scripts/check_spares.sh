@@ -6,12 +6,14 @@ set -uo pipefail
 root=$(cd "$(dirname "$0")/.." && pwd)
 export SPARES_ODB=${SPARES_ODB:-$root/build/flow/7_eco.odb}
 export SPARE_PLAN=${SPARE_PLAN:-$root/flow/spare_islands.txt}
+# Keep an empty PATCH_TABLE empty, since it stands for a block without a patch
+export PATCH_TABLE=${PATCH_TABLE-$root/flow/metal_patch.txt}
 export CHECKS_DIR=${CHECKS_DIR:-$root/build/checks/spares}
 mkdir -p "$CHECKS_DIR"
 log=$CHECKS_DIR/check_spares.log
 
 # Stop on a missing input before starting the tool
-for file in "$SPARES_ODB" "$SPARE_PLAN"; do
+for file in "$SPARES_ODB" "$SPARE_PLAN" ${PATCH_TABLE:+"$PATCH_TABLE"}; do
     if [ ! -f "$file" ]; then
         echo "FAIL input        $file is missing"
         echo "check_spares: FAIL, an input is missing"
@@ -20,8 +22,8 @@ for file in "$SPARES_ODB" "$SPARE_PLAN"; do
 done
 
 # Run the check and keep its log
-echo "check_spares: $SPARES_ODB against $SPARE_PLAN"
-openroad -no_init -exit -threads 4 "$root/scripts/check_spares.tcl" 2>&1 | tee "$log"
+echo "check_spares: $SPARES_ODB against $SPARE_PLAN and patch table ${PATCH_TABLE:-(none)}"
+openroad -no_init -exit -threads 1 "$root/scripts/check_spares.tcl" 2>&1 | tee "$log"
 status=${PIPESTATUS[0]}
 
 # Judge the log as well as the exit status. A check that stopped early

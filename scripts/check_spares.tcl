@@ -80,6 +80,47 @@ check plan {
     details $unparsed
 }
 
+# Read the metal patch table. Only an empty PATCH_TABLE means no patch, and a
+# missing file fails, so that a mistyped path never passes as an unpatched block.
+set patch_file [expr {[info exists ::env(PATCH_TABLE)] ? $::env(PATCH_TABLE) : "$flow_dir/metal_patch.txt"}]
+set patch {}
+set patch_nets [dict create]
+set patch_read 0
+check patch {
+    if {$patch_file eq ""} {
+        report patch 1 "no patch table, every spare checked as unused"
+    } elseif {![file exists $patch_file]} {
+        report patch 0 "table $patch_file is missing, set PATCH_TABLE empty for a block without a patch"
+    } else {
+        note "check_spares: patch table $patch_file"
+        set file [open $patch_file]
+        set number 0
+        set unparsed {}
+        while {[gets $file line] >= 0} {
+            incr number
+            regsub {(^|\s)#.*$} $line {} line
+            set words [regexp -all -inline {\S+} $line]
+            if {[llength $words] == 0} {
+                continue
+            }
+            lassign $words action first pin net
+            if {$action eq "net" && [llength $words] >= 3 && ![dict exists $patch_nets $first]} {
+                dict set patch_nets $first $number
+            } elseif {$action in {connect disconnect} && [llength $words] >= 5} {
+                lappend patch [list $number $action $first $pin $net]
+            } else {
+                lappend unparsed "line $number not understood: [string trim $line]"
+            }
+        }
+        close $file
+        set patch_read 1
+        set connects [llength [lsearch -all -index 1 $patch connect]]
+        report patch [expr {[llength $unparsed] == 0}] "[dict size $patch_nets] nets, $connects connects and\
+            [expr {[llength $patch] - $connects}] disconnects, [llength $unparsed] lines not understood"
+        details $unparsed
+    }
+}
+
 proc require_plan {} {
     if {[dict size $::planned] == 0 || [dict size $::kinds] == 0} {
         error "no plan to compare with"
@@ -127,6 +168,7 @@ proc tie_driver {net} {
 set spares {}
 set ties {}
 set members [dict create]
+set island_of [dict create]
 set strays {}
 set island_names [lsort -command {apply {{a b} {expr {[string length $b] - [string length $a]}}}} [dict keys $planned]]
 foreach inst [$block getInsts] {
@@ -150,8 +192,19 @@ foreach inst [$block getInsts] {
         lappend strays $name
     } else {
         dict lappend members $found $inst
+        dict set island_of $name $found
     }
 }
+
+# Sort the spares into those that the patch uses and the rest
+set used [dict create]
+foreach entry $patch {
+    lassign $entry number action name
+    if {$action eq "connect" && [dict exists $island_of $name] && ![is_tie [$block findInst $name]]} {
+        dict set used $name [dict get $island_of $name]
+    }
+}
+set unused [lmap inst $spares {expr {[dict exists $used [$inst getName]] ? [continue] : $inst}}]
 note "check_spares: [llength $spares] spare cells and [llength $ties] tie cells named spare_*"
 
 # Compare each island with the plan, one row each
@@ -252,11 +305,11 @@ check islands {
     details [lrange $problems 3 end]
 }
 
-# Check that every spare input is on a net that a tie cell alone drives
+# Check that every input of an unused spare is on a net that a tie cell alone drives
 check inputs {
     set pins 0
     set faults {}
-    foreach inst $spares {
+    foreach inst $unused {
         foreach iterm [signal_pins $inst INPUT] {
             incr pins
             set net [$iterm getNet]
@@ -270,17 +323,17 @@ check inputs {
     if {$pins == 0} {
         error "no spare input pins"
     }
-    report inputs [expr {[llength $faults] == 0}] "[llength $faults] of $pins spare input pins not on a tie net[expr {\
-        [llength $faults] ? ": [lindex $faults 0]" : ""}]"
+    report inputs [expr {[llength $faults] == 0}] "[llength $faults] of $pins input pins of unused spares not on a tie\
+        net[expr {[llength $faults] ? ": [lindex $faults 0]" : ""}]"
     details [lrange $faults 1 end]
 }
 
-# Check that every spare output is open, or alone on its net
+# Check that every output of an unused spare is open, or alone on its net
 check outputs {
     set pins 0
     set open 0
     set faults {}
-    foreach inst $spares {
+    foreach inst $unused {
         foreach iterm [signal_pins $inst OUTPUT] {
             incr pins
             set net [$iterm getNet]
@@ -299,9 +352,152 @@ check outputs {
     if {$pins == 0} {
         error "no spare output pins"
     }
-    report outputs [expr {[llength $faults] == 0}] "[llength $faults] of $pins spare output pins drive anything,\
-        $open open[expr {[llength $faults] ? ": [lindex $faults 0]" : ""}]"
+    report outputs [expr {[llength $faults] == 0}] "[llength $faults] of $pins output pins of unused spares drive\
+        anything, $open open[expr {[llength $faults] ? ": [lindex $faults 0]" : ""}]"
     details [lrange $faults 1 end]
+}
+
+# Check that every line of the patch table holds in the database
+if {$patch_read} {
+    check table {
+        set faults {}
+        set held 0
+        set touched [dict create]
+        dict for {name number} $patch_nets {
+            if {[$block findNet $name] eq "NULL"} {
+                lappend faults "line $number: no net $name"
+            } else {
+                dict set touched $name $number
+            }
+        }
+        foreach entry $patch {
+            lassign $entry number action name pin net_name
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} {
+                lappend faults "line $number: no instance $name"
+                continue
+            }
+            set iterm [$inst findITerm $pin]
+            if {$iterm eq "NULL"} {
+                lappend faults "line $number: $name has no pin $pin"
+                continue
+            }
+            set net [$iterm getNet]
+            set actual [expr {$net eq "NULL" ? "" : [$net getName]}]
+            if {$action eq "connect" && $actual ne $net_name} {
+                set where [expr {$actual eq "" ? "floating" : "on $actual"}]
+                lappend faults "line $number: $name/$pin $where, not on $net_name"
+            } elseif {$action eq "disconnect" && $actual eq $net_name} {
+                lappend faults "line $number: $name/$pin still on $net_name"
+            } elseif {$action eq "disconnect" && [dict exists $used $name] && [$iterm getIoType] eq "INPUT"
+                    && $net_name ne "spare_[dict get $used $name]_tie"} {
+                lappend faults "line $number: $name/$pin leaves $net_name, not spare_[dict get $used $name]_tie"
+            } else {
+                incr held
+            }
+            if {$action eq "connect" && ![dict exists $touched $net_name] && [$block findNet $net_name] ne "NULL"} {
+                dict set touched $net_name $number
+            }
+        }
+
+        # Count the drivers and loads on every net that the table creates or connects to
+        set driven 0
+        dict for {name number} $touched {
+            set net [$block findNet $name]
+            set drivers {}
+            set loads 0
+            foreach iterm [$net getITerms] {
+                switch [$iterm getIoType] {
+                    OUTPUT {lappend drivers [pin_name $iterm]}
+                    INPUT {incr loads}
+                }
+            }
+            foreach bterm [$net getBTerms] {
+                switch [$bterm getIoType] {
+                    INPUT {lappend drivers "port [$bterm getName]"}
+                    OUTPUT {incr loads}
+                }
+            }
+            if {[llength $drivers] != 1} {
+                lappend faults "$name (line $number) has [llength $drivers] drivers[expr {[llength $drivers] ?\
+                    " ([join [lrange $drivers 0 2] {, }])" : ""}]"
+            } elseif {$loads == 0} {
+                lappend faults "$name (line $number) has no load"
+            } else {
+                incr driven
+            }
+        }
+        report table [expr {[llength $faults] == 0}] "$held of [llength $patch] connect and disconnect lines hold,\
+            $driven of [dict size $touched] nets with one driver and loads[expr {\
+            [llength $faults] ? ": [lindex $faults 0]" : ""}]"
+        details [lrange $faults 1 end]
+    }
+
+    # Check each pin of the used spares against the table
+    check used {
+        set faults {}
+        set pins 0
+        set by_kind [dict create]
+        set by_island [dict create]
+        foreach inst $spares {
+            set name [$inst getName]
+            if {![dict exists $used $name]} {
+                continue
+            }
+            set island [dict get $used $name]
+            set rest [string range $name [string length spare_${island}_] end]
+            dict incr by_kind [regsub {_[0-9]+$} $rest {}]
+            dict lappend by_island $island $rest
+            foreach iterm [concat [signal_pins $inst INPUT] [signal_pins $inst OUTPUT]] {
+                incr pins
+                set pin [[$iterm getMTerm] getName]
+                set input [expr {[$iterm getIoType] eq "INPUT"}]
+                set connects {}
+                set disconnects {}
+                foreach entry $patch {
+                    lassign $entry number action entry_name entry_pin net_name
+                    if {$entry_name eq $name && $entry_pin eq $pin && $action eq "connect"} {
+                        lappend connects $net_name
+                    } elseif {$entry_name eq $name && $entry_pin eq $pin} {
+                        lappend disconnects $net_name
+                    }
+                }
+                set net [$iterm getNet]
+                set actual [expr {$net eq "NULL" ? "" : [$net getName]}]
+                set where [expr {$actual eq "" ? "floating" : "on $actual"}]
+                if {[llength $connects] > 1} {
+                    lappend faults "$name/$pin joins [llength $connects] nets in the table ([join $connects {, }])"
+                } elseif {[llength $connects] == 1} {
+                    if {$actual ne [lindex $connects 0]} {
+                        lappend faults "$name/$pin $where, not [lindex $connects 0]"
+                    } elseif {$input && "spare_${island}_tie" ni $disconnects} {
+                        lappend faults "$name/$pin has no line to leave spare_${island}_tie"
+                    }
+                } elseif {[llength $disconnects]} {
+                    if {$actual ne ""} {
+                        lappend faults "$name/$pin $where, which the table leaves open"
+                    } elseif {$input} {
+                        lappend faults "$name/$pin left floating by the table"
+                    }
+                } elseif {$input && ($actual eq "" || [tie_driver $net] eq "")} {
+                    lappend faults "$name/$pin $where, off a tie net and not in the table"
+                } elseif {!$input && $actual ne ""} {
+                    lappend faults "$name/$pin drives $actual, which the table does not name"
+                }
+            }
+        }
+        dict for {island names} $by_island {
+            note "    $island: [join [lsort $names] {, }]"
+        }
+        set kinds_used [join [lmap {kind count} [lsort -stride 2 $by_kind] {expr {"$count $kind"}}] {, }]
+        if {$kinds_used eq ""} {
+            set kinds_used none
+        }
+        report used [expr {[llength $faults] == 0}] "[dict size $used] spares used in [dict size $by_island] of\
+            [dict size $planned] islands ($kinds_used), [llength $faults] of $pins pins off the table,\
+            [llength $unused] unused spares checked as before[expr {[llength $faults] ? ": [lindex $faults 0]" : ""}]"
+        details [lrange $faults 1 end]
+    }
 }
 
 # Check dont_touch on the logic spares and tie cells. The spare registers are
@@ -430,7 +626,7 @@ check totals {
         $expected_spares [llength $ties] [dict size $planned] $spare_area [expr {100 * $spare_area / $cell_area}] $cell_area]
 }
 
-# Check that the spare registers' clock pins stay on tie nets, off the clock trees
+# Check that the unused spare registers' clock pins stay on tie nets, off the clock trees
 check registers {
     require_plan
     set expected 0
@@ -447,6 +643,9 @@ check registers {
             continue
         }
         incr registers
+        if {[dict exists $used [$inst getName]]} {
+            continue
+        }
         set clocks [lmap iterm [signal_pins $inst INPUT] {
             expr {[$iterm getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK" ? $iterm : [continue]}
         }]
@@ -463,7 +662,7 @@ check registers {
         }
     }
     report registers [expr {$registers == $expected && [llength $faults] == 0}] \
-        "$registers of $expected spare registers, [llength $faults] clock pins off a tie net[expr {\
+        "$registers of $expected spare registers, [llength $faults] clock pins of unused ones off a tie net[expr {\
         [llength $faults] ? ": [lindex $faults 0]" : ""}]"
     details [lrange $faults 1 end]
 }

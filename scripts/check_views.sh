@@ -23,6 +23,55 @@ if [ $(( ${#pairs[@]} % 2 )) -ne 0 ] || [ ${#pairs[@]} -eq 0 ]; then
 fi
 mkdir -p "$work"
 status=0
+threads=${VIEW_THREADS:-4}
+export VIEW_THREADS=$threads
+
+# Read the constant outputs from the sign-off configuration and its includes
+config=${SIGNOFF_CONFIG:-$root/signoff/hoylake_acq.toml}
+export VIEW_CONSTANT_OUTPUTS=$work/constant_outputs.txt
+rm -f "$VIEW_CONSTANT_OUTPUTS"
+if ! python3 - "$root" "$config" > "$VIEW_CONSTANT_OUTPUTS" <<'END'
+import sys
+import tomllib
+from pathlib import Path
+
+root, config = Path(sys.argv[1]), Path(sys.argv[2])
+names = []
+
+
+def read(path):
+    try:
+        data = tomllib.loads(path.read_text())
+    except (OSError, tomllib.TOMLDecodeError) as error:
+        sys.exit(f"cannot read {path}: {error}")
+    allowed = data.get("allow", [])
+    if not isinstance(allowed, list):
+        sys.exit(f"{path}: allow is not an array of tables")
+    for entry in allowed:
+        if not isinstance(entry, dict) or not isinstance(entry.get("what"), str):
+            sys.exit(f"{path}: an [[allow]] entry has no what")
+        if entry["what"] != "constant_output":
+            continue
+        listed = entry.get("names")
+        if not isinstance(listed, list) or not all(isinstance(name, str) and name and not name.isspace() for name in listed):
+            sys.exit(f"{path}: the names of a constant_output entry are not a list of port names")
+        names.extend(listed)
+    return data
+
+
+includes = read(config).get("include", [])
+if not isinstance(includes, list):
+    sys.exit(f"{config}: include is not a list")
+for include in includes:
+    read(root / include)
+for name in sorted(set(names)):
+    print(name)
+END
+then
+    echo "check_views: FAIL, the constant outputs could not be read from $config"
+    exit 1
+fi
+echo "check_views: $(wc -l < "$VIEW_CONSTANT_OUTPUTS") constant outputs in $config and its includes"
 
 # Time the block and then the model at one load and transition, each in a
 # session of its own
@@ -30,16 +79,16 @@ time_condition() {
     local mode=$1 corner=$2 load=$3 transition=$4
     local name=${mode}_${corner}_${load}fF_${transition}ps
     local start=$SECONDS
-    rm -f "$work/${name}_block.txt" "$work/${name}_ports.sdc"
+    rm -f "$work/${name}_block.txt" "$work/${name}_ports.sdc" "$work/${name}_slews.txt" "$work/${name}_transitions.txt"
     if ! VIEW_SIDE=block MODE=$mode CORNER=$corner CHECKS_DIR=$work VIEW_CONDITIONS="$load $transition" \
-            openroad -no_init -exit -threads 4 "$root/scripts/check_views.tcl" > "$work/$name.block.log" 2>&1; then
+            openroad -no_init -exit -threads "$threads" "$root/scripts/check_views.tcl" > "$work/$name.block.log" 2>&1; then
         grep -E '^check_views: FAIL|^Error' "$work/$name.block.log" | head -n 5
         echo "FAIL $mode $corner at $load fF and $transition ps: the block could not be timed (log $work/$name.block.log)"
         return 1
     fi
     echo "check_views: $mode at $corner, $load fF and $transition ps, block timed in $((SECONDS - start)) s"
     VIEW_SIDE=model MODE=$mode CORNER=$corner CHECKS_DIR=$work VIEW_CONDITIONS="$load $transition" \
-        sta -no_init -exit -threads 4 "$root/scripts/check_views.tcl" > "$work/$name.model.log" 2>&1
+        sta -no_init -exit -threads "$threads" "$root/scripts/check_views.tcl" > "$work/$name.model.log" 2>&1
     local result=$?
     sed -n '/^check_views: \(model\|FAIL\|PASS\|'"$mode"' at\)/,$p' "$work/$name.model.log" | grep -v '^$'
     if [ $result -ne 0 ] || ! grep -q '^check_views: PASS' "$work/$name.model.log"; then
@@ -73,16 +122,26 @@ for run in "${runs[@]}"; do
     fi
 done
 
+# Gather the output transitions of every mode and corner
+VIEW_SIDE=summary VIEW_MODES="$modes" VIEW_CORNERS="$corners" CHECKS_DIR=$work VIEW_CONDITIONS="$conditions" \
+    sta -no_init -exit -threads 1 "$root/scripts/check_views.tcl" > "$work/transitions.log" 2>&1
+result=$?
+sed -n '/^check_views: output transitions/,$p' "$work/transitions.log"
+if [ $result -ne 0 ] || ! grep -q '^check_views: PASS' "$work/transitions.log"; then
+    grep -E '^Error' "$work/transitions.log" | head -n 5
+    status=1
+fi
+
 # Time a bad model at one load and transition against the block timed above,
 # and expect the check to fail
 expect_bad_model() {
     local test=$1 pattern=$2 directory=$3 load=$4 transition=$5
     local condition=${load}fF_${transition}ps
     cp "$work/${first_mode}_${first_corner}_${condition}_block.txt" "$work/${first_mode}_${first_corner}_${condition}_ports.sdc" \
-        "$work/hoylake_acq_wrapper.v" "$directory/"
+        "$work/${first_mode}_${first_corner}_${condition}_slews.txt" "$work/hoylake_acq_wrapper.v" "$directory/"
     VIEW_SIDE=model MODE=$first_mode CORNER=$first_corner CHECKS_DIR=$directory MODEL_DIR=$directory \
         VIEW_CONDITIONS="$load $transition" "$root/scripts/expect_failure.sh" "$test" "$pattern" "$directory/check.log" \
-        sta -no_init -exit -threads 4 "$root/scripts/check_views.tcl"
+        sta -no_init -exit -threads "$threads" "$root/scripts/check_views.tcl"
 }
 first_mode=${modes%% *}
 first_corner=${corners%% *}
@@ -98,7 +157,7 @@ if [ "$first_mode" != func ]; then
 elif [ ! -f "$work/${first_mode}_${first_corner}_${pairs[0]}fF_${pairs[1]}ps_block.txt" ]; then
     echo "negative test driving-cell: FAIL, the block was not timed at $first_corner"
     status=1
-elif CORNER=$first_corner BAD_MODEL=$bad/hoylake_acq_func_$first_corner.lib openroad -no_init -exit -threads 4 \
+elif CORNER=$first_corner BAD_MODEL=$bad/hoylake_acq_func_$first_corner.lib openroad -no_init -exit -threads "$threads" \
         "$root/tests/cases/views_driving_cell.tcl" > "$bad/write.log" 2>&1 \
         && [ -f "$bad/hoylake_acq_func_$first_corner.lib" ]; then
     expect_bad_model driving-cell "^FAIL +$groups " "$bad" "${pairs[0]}" "${pairs[1]}" || status=1
@@ -120,6 +179,37 @@ elif python3 "$root/tests/cases/views_flat_transition.py" "$VIEWS_DIR/hoylake_ac
     expect_bad_model flat-transition "^FAIL +$groups " "$flat" "${pairs[-2]}" "${pairs[-1]}" || status=1
 else
     echo "negative test flat-transition: FAIL, the model could not be written (log $flat/write.log)"
+    status=1
+fi
+
+# Scale one output transition table of the first model by 1.2, which must
+# fail at the hand-off point
+scaled=$work/scaled_transition
+mkdir -p "$scaled"
+echo "check_views: negative test, $first_mode model at $first_corner with the rise transition of irq scaled by 1.2"
+if [ ! -f "$work/${first_mode}_${first_corner}_${pairs[0]}fF_${pairs[1]}ps_slews.txt" ]; then
+    echo "negative test scaled-transition: FAIL, the block was not timed at $first_corner"
+    status=1
+elif python3 "$root/tests/cases/views_scaled_transition.py" "$VIEWS_DIR/hoylake_acq_${first_mode}_$first_corner.lib" \
+        "$scaled/hoylake_acq_${first_mode}_$first_corner.lib" irq rise_transition 1.2 > "$scaled/write.log" 2>&1; then
+    expect_bad_model scaled-transition '^FAIL +transitions .* at irq rise ' "$scaled" "${pairs[0]}" "${pairs[1]}" || status=1
+else
+    echo "negative test scaled-transition: FAIL, the model could not be written (log $scaled/write.log)"
+    status=1
+fi
+
+# Take the clock-to-output arcs of one driven output out of the first model
+dropped=$work/missing_arc
+mkdir -p "$dropped"
+echo "check_views: negative test, $first_mode model at $first_corner without the arcs of eq_handover_word[18]"
+if [ ! -f "$work/${first_mode}_${first_corner}_${pairs[0]}fF_${pairs[1]}ps_slews.txt" ]; then
+    echo "negative test missing-arc: FAIL, the block was not timed at $first_corner"
+    status=1
+elif python3 "$root/tests/cases/views_missing_arc.py" "$VIEWS_DIR/hoylake_acq_${first_mode}_$first_corner.lib" \
+        "$dropped/hoylake_acq_${first_mode}_$first_corner.lib" 'eq_handover_word[18]' > "$dropped/write.log" 2>&1; then
+    expect_bad_model missing-arc '^FAIL +arcs .*eq_handover_word\[18\]' "$dropped" "${pairs[0]}" "${pairs[1]}" || status=1
+else
+    echo "negative test missing-arc: FAIL, the model could not be written (log $dropped/write.log)"
     status=1
 fi
 

@@ -10,10 +10,104 @@ set views_dir [setting VIEWS_DIR $build_dir/views]
 set model_dir [setting MODEL_DIR $views_dir]
 set work_dir [setting CHECKS_DIR $project_root/build/checks/views]
 set side $::env(VIEW_SIDE)
+file mkdir $work_dir
+
+proc fail {message} {
+    puts "check_views: FAIL, $message"
+    exit 1
+}
+
+proc need_file {path} {
+    if {![file exists $path]} {
+        fail "$path is missing"
+    }
+    return $path
+}
+
+# Hold each model output transition to 5% of the block's port slew
+set transition_bound 5.0
+
+# Lines of a file as lists, failing on a line of another length
+proc read_table {path words} {
+    set file [open [need_file $path]]
+    set lines {}
+    while {[gets $file line] >= 0} {
+        if {[llength $line] != $words} {
+            fail "cannot read '$line' in $path"
+        }
+        lappend lines $line
+    }
+    close $file
+    return $lines
+}
+
+# Summary of the output transitions over every mode, corner, load and transition
+if {$side eq "summary"} {
+    set conditions [setting VIEW_CONDITIONS {10 0}]
+    puts ""
+    puts "check_views: output transitions, model minus block in percent of the block's port slew, bound $transition_bound%"
+    puts [format "%-6s %-5s %-6s %6s %8s   %s" "" mode corner points worst "at the port, edge, clock, arc copy, load and transition"]
+    set failing {}
+    set missing 0
+    set empty 0
+    foreach mode $::env(VIEW_MODES) {
+        foreach corner $::env(VIEW_CORNERS) {
+            set worst ""
+            set points 0
+            foreach {load transition} $conditions {
+                set path $work_dir/${mode}_${corner}_${load}fF_${transition}ps_transitions.txt
+                if {![file exists $path]} {
+                    puts "check_views: FAIL, $path is missing, the $mode model at $corner was not compared at $load fF and $transition ps"
+                    incr missing
+                    continue
+                }
+                foreach point [read_table $path 6] {
+                    lassign $point port edge related copy block model
+                    if {![string is double -strict $block] || $block <= 0 || ![string is double -strict $model]} {
+                        fail "cannot read '$point' in $path"
+                    }
+                    set percent [expr {100.0 * ($model - $block) / $block}]
+                    set entry [list $percent "$port $edge $related $copy, $load fF, $transition ps" $block $model]
+                    if {$worst eq "" || abs($percent) > abs([lindex $worst 0])} {
+                        set worst $entry
+                    }
+                    if {abs($percent) > $transition_bound} {
+                        lappend failing [list $mode $corner {*}$entry]
+                    }
+                    incr points
+                }
+            }
+            if {$worst eq ""} {
+                puts [format "%-6s %-5s %-6s %6d" FAIL $mode $corner 0]
+                incr empty
+                continue
+            }
+            lassign $worst percent where block model
+            puts [format "%-6s %-5s %-6s %6d %+7.2f%%   %s, block %.1f ps, model %.1f ps" \
+                [expr {abs($percent) <= $transition_bound ? "PASS" : "FAIL"}] $mode $corner $points $percent $where $block $model]
+        }
+    }
+    foreach point [lrange $failing 0 9] {
+        lassign $point mode corner percent where block model
+        puts [format "FAIL transition %s at %s, %s: block %.1f ps, model %.1f ps, %+.2f%%" $mode $corner $where $block $model $percent]
+    }
+    if {[llength $failing] > 10} {
+        puts "FAIL transition, and [expr {[llength $failing] - 10}] more points outside $transition_bound%"
+    }
+    puts ""
+    if {$missing || $empty} {
+        fail "$missing comparisons of the output transitions are missing and $empty models have no point compared"
+    }
+    if {[llength $failing]} {
+        fail "[llength $failing] output transition points lie outside $transition_bound% of the block's port slews"
+    }
+    puts "check_views: PASS, every output transition lies within $transition_bound% of the block's port slew"
+    exit 0
+}
+
 set corner $::env(CORNER)
 set mode $::env(MODE)
 set name ${mode}_$corner
-file mkdir $work_dir
 
 # Output load in fF and input transition in ps of this session
 set conditions [setting VIEW_CONDITIONS {10 0}]
@@ -23,7 +117,7 @@ if {[llength $conditions] != 2} {
 lassign $conditions load transition
 set condition ${load}fF_${transition}ps
 if {[info commands set_thread_count] ne ""} {
-    set_thread_count 4
+    set_thread_count [setting VIEW_THREADS 4]
 }
 
 # Interfaces, as the constraints group them, by port base name
@@ -36,18 +130,6 @@ set port_groups {
     AHB            {ahb_hsel ahb_haddr ahb_htrans ahb_hwrite ahb_hsize ahb_hwdata ahb_hready ahb_hreadyout ahb_hresp ahb_hrdata}
     interrupt      {irq}
     scan           {scan_en scan_in scan_out}
-}
-
-proc fail {message} {
-    puts "check_views: FAIL, $message"
-    exit 1
-}
-
-proc need_file {path} {
-    if {![file exists $path]} {
-        fail "$path is missing"
-    }
-    return $path
 }
 
 # Worst slack in ps of the paths from each input and to each output:
@@ -232,6 +314,38 @@ if {$side eq "block"} {
     puts "check_views: timing [llength $ports] ports at $load fF and $transition ps"
     write_slacks $work_dir/${name}_${condition}_block.txt [port_slacks $ports]
     puts "check_views: block slacks of [llength $ports] ports in $work_dir/${name}_${condition}_block.txt"
+
+    # Write every output's slews in ps, rise then fall, max then min, and its
+    # logic value with the mode's case analysis and then without it. An output
+    # that is constant only with the case analysis is held by the mode.
+    set figures [dict create]
+    foreach port [all_outputs] {
+        set pin [sta::find_pin [get_full_name $port]]
+        set vertex [lindex [$pin vertices] 0]
+        set values [list [sta::pin_sim_logic_value $pin]]
+        foreach edge {rise fall} {
+            foreach delay {max min} {
+                lappend values [format %.4f [sta::time_sta_ui [$vertex slew $edge $delay]]]
+            }
+        }
+        dict set figures [get_full_name $port] $values
+    }
+    set file [open $written]
+    set cases 0
+    foreach line [split [string map [list "\\\n" " "] [read $file]] "\n"] {
+        if {[regexp {^set_case_analysis \S+ (.*)$} $line -> objects]} {
+            unset_case_analysis [subst $objects]
+            incr cases
+        }
+    }
+    close $file
+    set slews $work_dir/${name}_${condition}_slews.txt
+    set file [open $slews w]
+    dict for {port values} $figures {
+        puts $file "$port [linsert $values 1 [sta::pin_sim_logic_value [sta::find_pin $port]]]"
+    }
+    close $file
+    puts "check_views: block slews of [dict size $figures] outputs in $slews, $cases case analyses taken off for the logic values"
     exit 0
 }
 
@@ -384,8 +498,372 @@ puts ""
 if {$compared == 0} {
     fail "no group was timed on both sides"
 }
+set problems {}
 if {$failures} {
-    fail "$failures groups of the $mode model at $corner, $load fF and $transition ps, lie outside $bound ps of the block"
+    lappend problems "$failures groups lie outside $bound ps of the block"
 }
-puts "check_views: PASS, every timed group of the $mode model at $corner, $load fF and $transition ps, lies within $bound ps of the block"
+
+# Numbers of a Liberty list such as "1.0, 2.0", failing on anything else
+proc liberty_numbers {text where} {
+    set numbers {}
+    foreach word [split [string trim $text {" }] ,] {
+        set word [string trim $word]
+        if {![string is double -strict $word]} {
+            fail "cannot read the number '$word' in $where"
+        }
+        lappend numbers $word
+    }
+    return $numbers
+}
+
+# Scale of a Liberty time or capacitance unit to ps or fF
+proc unit_scale {text where} {
+    set scales {1ps 1 10ps 10 100ps 100 1ns 1000 1,ff 1 1,pf 1000}
+    set key [string tolower [string map {" " "" "\"" ""} $text]]
+    if {![dict exists $scales $key]} {
+        fail "unknown unit '$text' in $where"
+    }
+    dict get $scales $key
+}
+
+# Transition table of a timing group, in ps over ps and fF:
+# {variables indices values}, one index list and one row list a variable
+proc transition_table {group templates units where} {
+    set template [dict get $group name]
+    set attributes [dict get $group attributes]
+    if {$template eq "scalar"} {
+        set variables {}
+    } elseif {[dict exists $templates $template]} {
+        set variables {}
+        foreach key {variable_1 variable_2} {
+            if {[dict exists $templates $template $key]} {
+                lappend variables [dict get $templates $template $key]
+            }
+        }
+    } else {
+        fail "$where uses the template $template, which is not defined"
+    }
+    set indices {}
+    set quantities {input_net_transition time total_output_net_capacitance capacitance}
+    foreach variable $variables key {index_1 index_2} {
+        if {$variable eq ""} {
+            continue
+        }
+        if {![dict exists $quantities $variable]} {
+            fail "$where varies with $variable, which an output transition cannot"
+        }
+        set scale [dict get $units [dict get $quantities $variable]]
+        if {[dict exists $attributes $key]} {
+            set text [dict get $attributes $key]
+        } elseif {[dict exists $templates $template $key]} {
+            set text [dict get $templates $template $key]
+        } else {
+            fail "$where has no $key"
+        }
+        lappend indices [lmap value [liberty_numbers $text $where] {expr {$value * $scale}}]
+    }
+    if {![dict exists $attributes values]} {
+        fail "$where has no values"
+    }
+    set rows {}
+    foreach row [regexp -all -inline {"[^"]*"} [dict get $attributes values]] {
+        lappend rows [lmap value [liberty_numbers $row $where] {expr {$value * [dict get $units time]}}]
+    }
+    set shape [expr {[llength $variables] == 2 ? [list [llength [lindex $indices 0]] [llength [lindex $indices 1]]] \
+        : [list 1 [expr {[llength $variables] ? [llength [lindex $indices 0]] : 1}]]}]
+    if {[llength $rows] != [lindex $shape 0] || [llength [lsort -unique [lmap row $rows {llength $row}]]] != 1
+            || [llength [lindex $rows 0]] != [lindex $shape 1]} {
+        fail "the values of $where do not fit its indices"
+    }
+    list $variables $indices $rows
+}
+
+# Output pins of a Liberty model with their arcs: {pin {capacitance arcs}},
+# each arc {related type copy rise_table fall_table where}, with the early
+# copy of an arc marked by its sdf_cond
+proc model_arcs {path} {
+    set file [open $path]
+    set lines [split [read $file] "\n"]
+    close $file
+    set units [dict create]
+    set templates [dict create]
+    set outputs [dict create]
+    set stack {}
+    set statement ""
+    set number 0
+    foreach line $lines {
+        incr number
+        if {[regexp {^(.*)\\\s*$} $line -> head]} {
+            append statement $head
+            continue
+        }
+        set line [string trim [regsub -all {/\*.*?\*/} $statement$line ""]]
+        set statement ""
+        set where "line $number of $path"
+        if {$line eq ""} {
+            continue
+        }
+        if {[regexp {^(\w+)\s*\(\s*"?([^"()]*)"?\s*\)\s*\{$} $line -> type group_name]} {
+            lappend stack [dict create type $type name $group_name attributes {} tables {} arcs {} line $number]
+            continue
+        }
+        if {[regexp {^(\w+)\s*:\s*([^;]*);?$} $line -> key value]} {
+            set value [string trim $value {" }]
+        } elseif {![regexp {^(\w+)\s*\((.*)\)\s*;$} $line -> key value]} {
+            set key ""
+        }
+        if {$key ne ""} {
+            if {![llength $stack]} {
+                fail "cannot read $where outside a group"
+            }
+            set top [lindex $stack end]
+            dict set top attributes $key $value
+            lset stack end $top
+            if {[llength $stack] == 1 && $key in {time_unit capacitive_load_unit}} {
+                dict set units [expr {$key eq "time_unit" ? "time" : "capacitance"}] [unit_scale $value $where]
+            }
+            continue
+        }
+        if {$line ne "\}"} {
+            fail "cannot read $where: [string range $line 0 80]"
+        }
+
+        # Close a group and hand what it holds to its parent
+        if {![llength $stack]} {
+            fail "$where closes no group"
+        }
+        set group [lindex $stack end]
+        set stack [lrange $stack 0 end-1]
+        set parent [lindex $stack end]
+        set type [dict get $group type]
+        set attributes [dict get $group attributes]
+        set where "the $type group at line [dict get $group line] of $path"
+        switch -- $type {
+            library {
+                foreach key {time_unit capacitive_load_unit} {
+                    if {![dict exists $attributes $key]} {
+                        fail "$path has no $key"
+                    }
+                }
+            }
+            lu_table_template {
+                dict set templates [dict get $group name] $attributes
+            }
+            rise_transition - fall_transition {
+                if {![llength $stack] || [dict get $parent type] ne "timing"} {
+                    continue
+                }
+                if {[dict size $units] != 2} {
+                    fail "$where comes before the library's units"
+                }
+                dict set parent tables $type [transition_table $group $templates $units $where]
+                lset stack end $parent
+            }
+            timing {
+                if {![llength $stack] || [dict get $parent type] ne "pin"} {
+                    fail "$where lies outside a pin"
+                }
+                set timing_type [expr {[dict exists $attributes timing_type] ? [dict get $attributes timing_type] : "combinational"}]
+                set copy [expr {[dict exists $attributes sdf_cond] && [dict get $attributes sdf_cond] eq "early" ? "early" : "late"}]
+                set tables [dict get $group tables]
+                set related [expr {[dict exists $attributes related_pin] ? [dict get $attributes related_pin] : ""}]
+                set arc [list $related $timing_type $copy]
+                foreach table {rise_transition fall_transition} {
+                    lappend arc [expr {[dict exists $tables $table] ? [dict get $tables $table] : ""}]
+                }
+                dict lappend parent arcs [lappend arc $where]
+                lset stack end $parent
+            }
+            pin {
+                set direction [expr {[dict exists $attributes direction] ? [dict get $attributes direction] : ""}]
+                if {$direction eq "" && [llength $stack] && [dict exists $parent attributes direction]} {
+                    set direction [dict get $parent attributes direction]
+                }
+                if {$direction ne "output"} {
+                    continue
+                }
+                if {![dict exists $attributes capacitance]} {
+                    fail "$where has no capacitance"
+                }
+                set capacitance [expr {[lindex [liberty_numbers [dict get $attributes capacitance] $where] 0] \
+                    * [dict get $units capacitance]}]
+                foreach arc [dict get $group arcs] {
+                    if {[lindex $arc 0] eq ""} {
+                        fail "[lindex $arc 5] has no related_pin"
+                    }
+                    foreach table {rise_transition fall_transition} index {3 4} {
+                        if {[lindex $arc $index] eq ""} {
+                            fail "[lindex $arc 5] has no $table"
+                        }
+                    }
+                }
+                dict set outputs [dict get $group name] [list $capacitance [dict get $group arcs]]
+            }
+        }
+    }
+    if {[llength $stack] || $statement ne ""} {
+        fail "$path ends inside a group"
+    }
+    return $outputs
+}
+
+# Value of a table at an input transition in ps and a load in fF, extended
+# linearly past the ends of each index as the timer does
+proc axis_value {indices values point} {
+    if {[llength $indices] == 1} {
+        return [lindex $values 0]
+    }
+    set last [expr {[llength $indices] - 2}]
+    for {set i 0} {$i < $last && $point >= [lindex $indices [expr {$i + 1}]]} {incr i} {}
+    lassign [lrange $indices $i [expr {$i + 1}]] low high
+    lassign [lrange $values $i [expr {$i + 1}]] low_value high_value
+    expr {$low_value + ($high_value - $low_value) * ($point - $low) / ($high - $low)}
+}
+proc table_value {table transition load} {
+    lassign $table variables indices rows
+    if {![llength $variables]} {
+        return [lindex $rows 0 0]
+    }
+    set points [lmap variable $variables {dict get [list input_net_transition $transition total_output_net_capacitance $load] $variable}]
+    if {[llength $variables] == 1} {
+        return [axis_value [lindex $indices 0] [lindex $rows 0] [lindex $points 0]]
+    }
+    set column [lmap row $rows {axis_value [lindex $indices 1] $row [lindex $points 1]}]
+    axis_value [lindex $indices 0] $column [lindex $points 0]
+}
+
+# Outputs of the block with their logic values and slews, and the outputs
+# that the sign-off configuration lists as constant
+set block_outputs [dict create]
+foreach line [read_table [need_file $work_dir/${name}_${condition}_slews.txt] 7] {
+    dict set block_outputs [lindex $line 0] [lrange $line 1 end]
+}
+set constant_list [need_file [setting VIEW_CONSTANT_OUTPUTS $work_dir/constant_outputs.txt]]
+set constant_outputs {}
+foreach pattern [read_table $constant_list 1] {
+    set matched [lsearch -all -inline -glob [dict keys $block_outputs] [string map {[ \\[ ] \\]} [lindex $pattern 0]]]
+    if {![llength $matched]} {
+        fail "the constant output [lindex $pattern 0] in $constant_list is no output of the block"
+    }
+    lappend constant_outputs {*}$matched
+}
+
+# Parse the model's output arcs and pick out the clock-to-output ones
+set model_outputs [model_arcs $model]
+dict for {port entry} $model_outputs {
+    lassign $entry capacitance arcs
+    set clocked {}
+    foreach arc $arcs {
+        if {[lindex $arc 1] in {rising_edge falling_edge} && [lindex $arc 0] in $clock_ports} {
+            lappend clocked $arc
+        }
+    }
+    dict set model_outputs $port [list $capacitance $clocked $arcs]
+}
+
+# Require a clock-to-output arc at every output that the block drives in
+# this mode. An output that the mode's case analysis alone holds at 0 or 1
+# in the block (scan_out with scan_en low) is not driven, so it needs none.
+# A tied output needs an arc unless the sign-off configuration lists it.
+set held {}
+set lacking {}
+set required 0
+dict for {port figures} $block_outputs {
+    if {$port in $constant_outputs} {
+        continue
+    }
+    if {[lindex $figures 0] in {0 1} && [lindex $figures 1] ni {0 1}} {
+        lappend held $port
+        continue
+    }
+    incr required
+    if {![dict exists $model_outputs $port] || ![llength [lindex [dict get $model_outputs $port] 1]]} {
+        lappend lacking $port
+    }
+}
+if {[llength $lacking]} {
+    puts [format "%-6s %-13s %s" FAIL arcs "[llength $lacking] of $required driven outputs have no clock-to-output arc:\
+        [join [lrange $lacking 0 9]][expr {[llength $lacking] > 10 ? " and [expr {[llength $lacking] - 10}] more" : ""}]"]
+    lappend problems "[llength $lacking] driven outputs have no clock-to-output arc"
+} else {
+    puts [format "%-6s %-13s %s" PASS arcs "every one of $required driven outputs has a clock-to-output arc,\
+        [llength [lsort -unique $constant_outputs]] constant outputs and [llength $held] held by the $mode mode left out"]
+}
+
+# Compare each clock-to-output arc's output transitions with the block's
+# port slew, the late copy with the max slew and the early copy with the min
+# slew. The timer takes the largest and smallest slew over every arc of an
+# output, so check that it reads the tables as they are read here, and note
+# how far the other arcs (scan_en to scan_out in shift) take the port slews.
+set points {}
+set worst ""
+set outside 0
+set others ""
+dict for {port entry} $model_outputs {
+    lassign $entry capacitance clocked arcs
+    if {![llength $clocked]} {
+        continue
+    }
+    if {![dict exists $block_outputs $port]} {
+        fail "the model's output $port is no output of the block"
+    }
+    set vertex [lindex [[sta::find_pin block/$port] vertices] 0]
+    foreach edge {rise fall} table_index {3 4} slew_index {2 4} {
+        foreach arc $clocked {
+            lassign $arc related - copy
+            set value [table_value [lindex $arc $table_index] $transition [expr {$load + $capacitance}]]
+            set block_value [lindex [dict get $block_outputs $port] [expr {$copy eq "early" ? $slew_index + 1 : $slew_index}]]
+            if {$block_value <= 0} {
+                fail "the block has no $edge slew at $port, which has a clock-to-output arc in the model"
+            }
+            set percent [expr {100.0 * ($value - $block_value) / $block_value}]
+            lappend points [format "%s %s %s %s %.4f %.4f" $port $edge $related $copy $block_value $value]
+            if {abs($percent) > $transition_bound} {
+                incr outside
+            }
+            if {$worst eq "" || abs($percent) > abs([lindex $worst 0])} {
+                set worst [list $percent "$port $edge $related $copy" $block_value $value]
+            }
+        }
+        set values [lmap arc $arcs {table_value [lindex $arc $table_index] $transition [expr {$load + $capacitance}]}]
+        foreach delay {max min} offset {0 1} {
+            set table [tcl::mathfunc::$delay {*}$values]
+            set timer [sta::time_sta_ui [$vertex slew $edge $delay]]
+            if {abs($table - $timer) > 0.01} {
+                fail [format "the timer gives %s a %s %s slew of %.3f ps, where its tables give %.3f ps" $port $delay $edge $timer $table]
+            }
+            if {[llength $arcs] > [llength $clocked]} {
+                set block_value [lindex [dict get $block_outputs $port] [expr {$slew_index + $offset}]]
+                set percent [expr {100.0 * ($timer - $block_value) / $block_value}]
+                if {$others eq "" || abs($percent) > abs([lindex $others 0])} {
+                    set others [list $percent "$port $delay $edge" $block_value $timer]
+                }
+            }
+        }
+    }
+}
+if {$worst eq ""} {
+    fail "the model has no clock-to-output arc to compare"
+}
+set file [open $work_dir/${name}_${condition}_transitions.txt w]
+puts $file [join $points "\n"]
+close $file
+lassign $worst percent where block_value value
+set summary [format "worst %+.2f%% at %s, block %.1f ps, model %.1f ps" $percent $where $block_value $value]
+if {$outside} {
+    puts [format "%-6s %-13s %s" FAIL transitions "$outside of [llength $points] points outside $transition_bound% of the block's port slew, $summary"]
+    lappend problems "$outside output transition points lie outside $transition_bound% of the block's port slews"
+} else {
+    puts [format "%-6s %-13s %s" PASS transitions "[llength $points] points within $transition_bound% of the block's port slew, $summary"]
+}
+if {$others ne ""} {
+    puts [format "%-6s %-13s %s" NOTE "other arcs" [format "with every arc, the timer's port slews lie up to %+.2f%% from the block's,\
+        at %s, block %.1f ps, model %.1f ps" {*}$others]]
+}
+puts ""
+if {[llength $problems]} {
+    fail "the $mode model at $corner, $load fF and $transition ps: [join $problems {, }]"
+}
+puts "check_views: PASS, every timed group of the $mode model at $corner, $load fF and $transition ps, lies within $bound ps\
+    of the block, and its output transitions within $transition_bound% of the block's port slews"
 exit 0
