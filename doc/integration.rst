@@ -249,6 +249,24 @@ flops sit next to their pins and are clocked close to the mean arrival, so a
 neighbour flop that the top clocks late or early takes the difference
 straight out of the block's setup or hold margin.
 
+Handover to the equalizer
+-------------------------
+
+The equalizer takes ``eq_handover_word`` in the cycle in which
+``eq_handover_strobe`` is 1, and the word holds until the next strobe or a
+core reset (Hoylake-ACQ interface, Handover word). Bit 31 is the sequence
+bit. It is 0 after a core reset and is inverted at each strobe, and the word
+in the strobe cycle already carries the new value. Bits [30:19] are 0.
+
+Firmware that reads the word back after a warm restart, over the
+equalizer's own path or as ``HANDOVER`` (``0x104``), which reads the same 32
+bits, can compare bit 31 with the word that it kept. A different bit means
+a new handover, even with the same profile and offset. Failed and aborted
+acquisitions issue no strobe and leave the word as it was. Because a core
+reset clears the bit, the first word after a core reset can repeat a word
+kept from before it, so discard the kept word when you reset the block's
+core.
+
 Resets
 ------
 
@@ -287,6 +305,32 @@ drives them otherwise is not timed.
 The scan stitch step writes a chain report, a plain text file with one line
 per chain element in shift order. Your pattern tools must follow it, because
 ASAP7's scan flop has only an inverted output.
+
+From Release 1.2 the block has one non-scan register. The handover sequence
+bit (bit 31 of ``eq_handover_word``) was added in the metal layers from a
+spare ``DFFHQNx1`` (``spare_north_r0c11_dff_0``), which has no scan input,
+so it joins no chain and the chains stay as Release 1.1 stitched them. It is
+clocked by ``clk_core`` in shift and capture like its neighbours and loads
+its functional next state in every cycle. Treat it as a non-scan register in
+your pattern tools. With full-scan patterns the following cannot be tested:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Logic
+     - Why scan misses it
+   * - the register itself (``spare_north_r0c11_dff_0``)
+     - it is neither loaded nor unloaded by a chain
+   * - its next-state logic (``spare_north_r0c11_xor2_0``,
+       ``spare_north_r0c11_nand2_0``, ``spare_north_r0c11_inv_1``)
+     - its only load is the register
+   * - the bit's drivers (``spare_north_r0c11_inv_0``,
+       ``spare_north_r0c11_buf_0``, ``spare_north_r0c13_buf_0``) and the
+       ``A1`` term of the ``HANDOVER`` read (``registers/_10553_``)
+     - their value comes from the register alone, so a pattern cannot set it
+
+The testbench exercises all of it in functional simulation (Hoylake-ACQ
+verification, Sequence bit).
 
 Hold
 ----

@@ -9,7 +9,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Extract routed stages as sign-off does, with the kit's via resistances
-set routed [expr {[lsearch -exact {5_route 6_final 7_eco} $stage] >= 0}]
+set routed [expr {[lsearch -exact {5_route 6_final 7_eco 8_metal} $stage] >= 0}]
 set spef $project_root/build/backend/$stage.spef
 if {$routed && (![file exists $spef] || [file mtime $spef] < [file mtime $build_dir/$stage.odb])} {
     file mkdir [file dirname $spef]

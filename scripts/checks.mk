@@ -9,7 +9,7 @@ CHECK_SYNTH_NETLIST ?= $(CHECK_FLOW)/1_synth.v
 
 # The ECO's database and netlist once routed (the block that sign-off reads),
 # else the final one, else the placed database
-CHECK_FINAL_STAGE ?= $(firstword $(patsubst %.odb,%,$(notdir $(wildcard $(CHECK_FLOW)/7_eco.odb $(CHECK_FLOW)/6_final.odb))))
+CHECK_FINAL_STAGE ?= $(firstword $(patsubst %.odb,%,$(notdir $(wildcard $(CHECK_FLOW)/8_metal.odb $(CHECK_FLOW)/7_eco.odb $(CHECK_FLOW)/6_final.odb))))
 CHECK_FINAL_ODB ?= $(if $(CHECK_FINAL_STAGE),$(CHECK_FLOW)/$(CHECK_FINAL_STAGE).odb,$(CHECK_PLACED_ODB))
 CHECK_FINAL_NETLIST ?= $(if $(CHECK_FINAL_STAGE),$(CHECK_FLOW)/$(CHECK_FINAL_STAGE).v)
 CHECK_SHIFT_NETLIST := $(or $(CHECK_FINAL_NETLIST),$(CHECK_BUILD)/scan_shift/real/netlist.v)
@@ -69,8 +69,10 @@ PYTHON_EXE ?= /opt/eda/bin/python3
 CHECK_VIEWS ?= $(CHECK_FLOW)/views
 CHECK_GDS ?= $(CHECK_FLOW)/$(CHECK_FINAL_STAGE).gds
 
-# Time each corner's model against the routed block with its SPEF, then a
-# model written with set_driving_cell kept, which must fail
+# Time each corner's and mode's model against the routed block with its SPEF,
+# with its output transitions and arcs, then bad models, which must fail: one
+# written with set_driving_cell kept, one without its transition axes, one
+# with an output transition scaled by 1.2 and one with an output's arcs dropped
 check-views:
 	VIEWS_DIR=$(CHECK_VIEWS) VIEWS_ODB=$(CHECK_FINAL_ODB) CHECKS_DIR=$(CHECK_BUILD)/views VIEW_MODES="func shift" \
 		scripts/check_views.sh
@@ -112,23 +114,37 @@ formal-mutants:
 	|| status=1; \
 	exit $$status
 
-# Check the spare islands of the block that sign-off reads, then a copy with
-# each planted fault, which must fail: an island removed, a spare output
-# driving a functional pin and a spare input cut off its tie net
+# Check the spare islands of the block that sign-off reads against the metal
+# patch table, then a copy with each planted fault, which must fail: an island
+# removed, a spare output driving a functional pin, a spare input cut off its
+# tie net and a used spare's pin on a net of its own. An empty PATCH_TABLE
+# stands for a block without a patch, and leaves out the last fault. The
+# metal change's block is taken where it is built, since the table describes it.
+SPARES_ODB ?= $(firstword $(wildcard $(CHECK_FLOW)/8_metal.odb) $(CHECK_FINAL_ODB))
+PATCH_TABLE ?= $(CURDIR)/flow/metal_patch.txt
+
 check-spares:
 	@mkdir -p $(CHECK_BUILD)/spares/faults; status=0; \
-	SPARES_ODB=$(CHECK_FINAL_ODB) CHECKS_DIR=$(CHECK_BUILD)/spares scripts/check_spares.sh || status=1; \
-	for fault in missing_island driven_output floating_input; do \
+	SPARES_ODB=$(SPARES_ODB) PATCH_TABLE="$(PATCH_TABLE)" CHECKS_DIR=$(CHECK_BUILD)/spares scripts/check_spares.sh \
+	|| status=1; \
+	for fault in missing_island driven_output floating_input wrong_net; do \
 		case $$fault in \
 			missing_island) pattern='^FAIL islands .*: pilot_r1c1 missing' ;; \
 			driven_output) pattern='^FAIL outputs .*: spare_pilot_r1c1_nand2_0/Y drives ' ;; \
 			floating_input) pattern='^FAIL inputs .*: spare_pilot_r1c1_nand2_1/A floating' ;; \
+			wrong_net) pattern='^FAIL used .*: spare_[^ ]+ on spare_fault_net, not ' ;; \
 		esac; \
+		if [ $$fault = wrong_net ] && [ -z "$(PATCH_TABLE)" ]; then \
+			echo "negative test wrong_net: not run, no patch table"; \
+			continue; \
+		fi; \
 		bad=$(CHECK_BUILD)/spares/faults/$$fault.odb; \
-		if SOURCE_ODB=$(CHECK_FINAL_ODB) BAD_ODB=$$bad FAULT=$$fault openroad -no_init -exit -threads 4 \
-				scripts/plant_spares_fault.tcl > $(CHECK_BUILD)/spares/faults/$$fault.plant.log 2>&1 && test -f $$bad; then \
-			SPARES_ODB=$$bad CHECKS_DIR=$(CHECK_BUILD)/spares/faults/$$fault scripts/expect_failure.sh $$fault "$$pattern" \
-				$(CHECK_BUILD)/spares/faults/$$fault.log scripts/check_spares.sh || status=1; \
+		if SOURCE_ODB=$(SPARES_ODB) BAD_ODB=$$bad FAULT=$$fault PATCH_TABLE="$(PATCH_TABLE)" \
+				openroad -no_init -exit -threads 1 scripts/plant_spares_fault.tcl \
+				> $(CHECK_BUILD)/spares/faults/$$fault.plant.log 2>&1 && test -f $$bad; then \
+			SPARES_ODB=$$bad PATCH_TABLE="$(PATCH_TABLE)" CHECKS_DIR=$(CHECK_BUILD)/spares/faults/$$fault \
+				scripts/expect_failure.sh $$fault "$$pattern" $(CHECK_BUILD)/spares/faults/$$fault.log \
+				scripts/check_spares.sh || status=1; \
 		else \
 			echo "negative test $$fault: FAIL, the fault could not be planted (log $(CHECK_BUILD)/spares/faults/$$fault.plant.log)"; \
 			status=1; \

@@ -7,15 +7,23 @@ patience = 4
 # CLK_FAB is CLK_CORE divided by two outside the block, with rising edges aligned
 related_clocks = [["CLK_CORE", "CLK_FAB"]]
 
-# The flow's build folder and its last stage: the ECO on the routed block
+# The flow's build folder and its last stage: the metal-only change on
+# Release 1.1's routed block
 [vars]
 flow = "build/flow"
-stage = "7_eco"
+stage = "8_metal"
 
 [files]
 synth = "$flow/1_synth.v"
 odb = "$flow/$stage.odb"
 gds = "$flow/$stage.gds"
+
+# Release 1.2 changes only metal on Release 1.1's routed block
+[frozen]
+start = "build/start/hoylake_acq.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
+layers = ["M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5"]
+reason = "Release 1.1's base layers are taped out, so the handover sequence bit is made from spares with new metal only; the patch routes on M2 to M4, and V4 and M5 reach the pin of eq_handover_word[31], which lies on M5"
 
 # Committed hand-off views against the ones that the run built
 [[rebuilt]]
@@ -79,8 +87,8 @@ reason = "a DLLx1 lockup latch holds the last bit of one clock's chain segment f
 # Outputs and inputs that the interface fixes
 [[allow]]
 what = "constant_output"
-names = ["eq_handover_word[19]", "eq_handover_word[20]", "eq_handover_word[21]", "eq_handover_word[22]", "eq_handover_word[23]", "eq_handover_word[24]", "eq_handover_word[25]", "eq_handover_word[26]", "eq_handover_word[27]", "eq_handover_word[28]", "eq_handover_word[29]", "eq_handover_word[30]", "eq_handover_word[31]"]
-reason = "bits [31:19] of the handover word are 0 (Hoylake-ACQ interface, Handover word)"
+names = ["eq_handover_word[19]", "eq_handover_word[20]", "eq_handover_word[21]", "eq_handover_word[22]", "eq_handover_word[23]", "eq_handover_word[24]", "eq_handover_word[25]", "eq_handover_word[26]", "eq_handover_word[27]", "eq_handover_word[28]", "eq_handover_word[29]", "eq_handover_word[30]"]
+reason = "bits [30:19] of the handover word are 0 (Hoylake-ACQ interface, Handover word)"
 
 [[allow]]
 what = "unread_input"

@@ -172,12 +172,16 @@ planted bad input:
 | `make check-scan-shift` | a random pattern through every chain of the final netlist in Icarus, with the `scan_en` assertion behind the shift false path | all 32 chains shift, and the cut chain and the `scan_en` glitch both fail as they should |
 | `make check-four-state` | no control output unknown after reset, on the synthesized and the final netlist | passes on both, and the netlist with `rst_fab_n` cut fails |
 | `make check-floorplan` | aspect, utilization, keep-outs, macro pin clearance, halo, pins, layers, scan and density on the placement (runs in CI) | all items pass, and all 13 planted faults fail |
-| `make check-handoff` | pin order, hand-off SDC read alone, LEF against GDS, each Liberty model against the netlist and SPEF within 3 ps at 10 fF and 0 ps, at 1, 10 and 40 fF and at 10 and 90 ps, and the hold report | pin order, SDCs, abstract and hold report pass (hold at least 5.6 ps, 0 endpoints under 5 ps); the models agree at all 42 points, every group within 1.0 ps (run M01; 30 of 42 at R06); the swapped pins, the block's own SDC, a moved pin, a cut obstruction, a model with `set_driving_cell` and a model without its transition axes fail |
-| `make check-spares` | every island of the plan with its cells, tie connections and open outputs, and the worst distance from a functional register to an island | all 8 items pass, and a missing island, a driven spare output and a floating spare input each fail |
+| `make check-handoff` | pin order, hand-off SDC read alone, LEF against GDS, each Liberty model against the netlist and SPEF within 3 ps at 10 fF and 0 ps, at 1, 10 and 40 fF and at 10 and 90 ps, each model's output transitions against the block's port slews within 5% at the same points, a clock-to-output arc for every output that the block drives, and the hold report | see the Release 1.2 section; the swapped pins, the block's own SDC, a moved pin, a cut obstruction, a model with `set_driving_cell`, a model without its transition axes, a model with one output transition scaled by 1.2 and a model without one output's arcs fail |
+| `make check-spares` | every island of the plan with its cells, tie connections and open outputs, the worst distance from a functional register to an island, and each line of the metal patch table (`flow/metal_patch.txt`) against the block | see the Release 1.2 section; a missing island, a driven spare output, a floating spare input and a used spare's pin on a net other than the table's each fail |
+| `make mask-diff` | the GDS of the metal change against Release 1.1's, layer by layer (flattened XOR), every changed layer within the masks that the change may alter | see the Release 1.2 section; `make mask-diff-fault` plants an M3 bar and takes a V2 cut out, and the comparison fails on exactly those two layers |
 | `make formal-mutants` | equivalence of the four mutants that the testbench does not kill (sby) | four proofs and five guarantees pass, and two non-equivalent mutations fail |
 
-`make signoff` runs the first four and `check-spares` beside sign-off; `make check-handoff`
-and `make formal-mutants` run on their own.
+`make signoff` runs `check-targets`, `check-scan-shift`, `check-four-state`,
+`check-spares`, `check-handoff`, `mask-diff` and the metal change's path
+report beside sign-off. `check-floorplan` runs in CI on the placement of the
+RTL, since the metal change places nothing, and `make formal-mutants` runs
+on its own.
 
 ## Tools
 
@@ -211,11 +215,16 @@ judged by the whole run.
 | `make floorplan` | floorplan, macros, pins and power grid |
 | `make place` | placement with scan and timing repair, `build/flow/3_place.odb` |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill and GDS |
-| `make eco`, `make views` | the scripted ECO stage (timing repair, hold to 5 ps, routed) and the hand-off views, with models over input transitions |
-| `make signoff` | everything above, then `signoff` and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make eco` | the scripted ECO stage of Release 1.1 (timing repair, hold to 5 ps, routed) |
+| `make start` | unpacks Release 1.1's routed block from `start/` into `build/start/` and stops unless its sum is Release 1.1's |
+| `make metal` | the metal-only change of `flow/metal_patch.txt` on that block, `build/flow/8_metal.odb`, with its DEF, netlist and GDS |
+| `make views` | the hand-off views of the changed block, with models over input transitions and loads |
+| `make signoff` | synthesis of the RTL, the metal change and its views, then `signoff` and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make metal-report` | the metal change's paths at SS, TT and FF in both modes, on the views' SPEF |
+| `make metal-picture` | a picture of the changed nets and used spares over the changed block |
 | `make spare-plan` | writes the spare-island plan `flow/spare_islands.txt` again from the floorplan |
 | `make picture` | a picture of the placement, spares in yellow |
-| `make routed-picture` | a picture of the ECO's GDS on M4 to M7 for the run records |
+| `make routed-picture` | a picture of the changed block's GDS on M4 to M7 for the run records |
 | `make handoff` | copies the views that a top reads from `build/flow/views/` into `handoff/` |
 | `make checksums` | SHA-256 of the DEF, netlists, LEF and SPEF, and of the GDS without its header dates |
 

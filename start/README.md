@@ -1,0 +1,17 @@
+# Start of the metal change
+
+`hoylake_acq_1.1.def.xz` is the routed block that Release 1.1 shipped
+(commit `998cdef`, run R06), as its ECO stage wrote it to
+`build/flow/7_eco.def`, compressed with `xz -9`. Its SHA-256 before
+compression is in `hoylake_acq_1.1.def.sha256` and equals the DEF sum of
+`runs/R06/checksums.txt`.
+
+`make start` unpacks it to `build/start/hoylake_acq.def` and stops unless
+the sum matches. The metal change (`make metal`, `flow/metal_eco.tcl`)
+checks the sum again before it reads the file, and the `frozen` check of
+sign-off compares the changed block with it.
+
+A DEF was kept rather than an OpenDB database, because it needs only the
+kit's LEF files to be read and does not depend on the database format of
+one OpenROAD build. Read back and written again by OpenROAD, it differs
+from the original only in the member order of its GROUPS.
