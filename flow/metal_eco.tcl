@@ -39,6 +39,9 @@ if {[info exists ::env(METAL_WRITE)]} {
     set block [ord::get_db_block]
     keep_spares $block
     write_stage $target_stage
+
+    # Write the DEF again from the database, so that it is the newer of the two
+    write_def $build_dir/$target_stage.def
     set physical_only {}
     foreach lib [[ord::get_db] getLibs] {
         foreach master [$lib getMasters] {
