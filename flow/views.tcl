@@ -665,8 +665,14 @@ foreach line [split $raw_text "\n"] {
                 set table $word
             }
             if {[regexp {^(\s*)index_1\("([^"]*)"\)} $line -> indent indices] && $table in {cell_rise cell_fall rise_transition fall_transition}} {
-                if {[string map {" " ""} $indices] ne [string map {" " ""} $load_index]} {
-                    error "views: the $table of $current_pin in $raw_model has other loads than its template"
+                # write_timing_model gives an output with a strong driver a
+                # load axis of its own (2.88 to 184.32 fF behind a BUFx6f). The
+                # arc takes the block's axis in any case, and the raw table is
+                # only read at its own loads below.
+                set raw_loads [split [string map {" " ""} $indices] ,]
+                if {[llength $raw_loads] != [llength [split [string map {" " ""} $load_index] ,]]
+                        || $raw_loads ne [lsort -real $raw_loads]} {
+                    error "views: the $table of $current_pin in $raw_model has a load axis that cannot be read: $indices"
                 }
                 if {$table in {cell_rise cell_fall}} {
                     lappend output "${indent}index_1(\"$transition_index\");" "${indent}index_2(\"$arc_index\");"

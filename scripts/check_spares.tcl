@@ -401,16 +401,27 @@ if {$patch_read} {
         }
 
         # Count the drivers and loads on every net that the table creates or connects to
+        # A tie cell taken off its net keeps a net of its own with no load,
+        # so that the cell stays in the netlist
         set driven 0
+        set tie_holders 0
         dict for {name number} $touched {
             set net [$block findNet $name]
             set drivers {}
             set loads 0
+            set tie_only [expr {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0}]
             foreach iterm [$net getITerms] {
+                if {![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+                    set tie_only 0
+                }
                 switch [$iterm getIoType] {
                     OUTPUT {lappend drivers [pin_name $iterm]}
                     INPUT {incr loads}
                 }
+            }
+            if {$tie_only} {
+                incr tie_holders
+                continue
             }
             foreach bterm [$net getBTerms] {
                 switch [$bterm getIoType] {
@@ -428,7 +439,7 @@ if {$patch_read} {
             }
         }
         report table [expr {[llength $faults] == 0}] "$held of [llength $patch] connect and disconnect lines hold,\
-            $driven of [dict size $touched] nets with one driver and loads[expr {\
+            $driven of [expr {[dict size $touched] - $tie_holders}] nets with one driver and loads, $tie_holders with a tie cell alone[expr {\
             [llength $faults] ? ": [lindex $faults 0]" : ""}]"
         details [lrange $faults 1 end]
     }
