@@ -83,6 +83,10 @@ while not layers.at_end():
     node = layers.current()
     index = node.layer_index()
     node.visible = index >= 0 and layout.get_info(index).layer == 235
+    if node.visible:
+        node.fill_color = 0x606060
+        node.frame_color = 0x606060
+        node.dither_pattern = 1
     view.set_layer_properties(layers, node)
     layers.next()
 

@@ -88,8 +88,5 @@ foreach side {max min} {
     line [format "worst %s slack of the new paths: %.1f ps" [dict get {max setup min hold} $side] $worst]
 }
 
-# Give the block's worst slacks beside them
-line [format "block worst setup slack %.1f ps, hold slack %.1f ps" \
-    [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
-report_checks -through [get_pins spare_north_r0c11_buf_0/Y] -path_delay max -format full_clock_expanded -digits 1 > $build_dir/reports/8_metal_port_path_${mode}_$corner.txt
+report_checks -through [get_pins spare_north_r0c13_buf_0/Y] -path_delay max -format full_clock_expanded -digits 1 > $build_dir/reports/8_metal_port_path_${mode}_$corner.txt
 close $report

@@ -9,10 +9,10 @@ hoylake_acq,die_area_um2,35799.4
 hoylake_acq,excepted_endpoints,32
 hoylake_acq,exceptions,3
 hoylake_acq,frame_lane_cycles,262144
-hoylake_acq,hold_slack_ns,0.005566
+hoylake_acq,hold_slack_ns,0.005567
 hoylake_acq,period_ns,1
-hoylake_acq,power_mw,68.8782
+hoylake_acq,power_mw,68.8799
 hoylake_acq,setup_slack_ns,0.078901
-hoylake_acq,synth_cells,68591
-hoylake_acq,timed_endpoints,49434
-hoylake_acq,wire_length_um,316172
+hoylake_acq,synth_cells,68594
+hoylake_acq,timed_endpoints,49438
+hoylake_acq,wire_length_um,316195
