@@ -4,7 +4,8 @@ Hoylake-ACQ release notes
 Each release is one commit on which ``make signoff`` rebuilt the block from
 a clean clone and the sign-off command gave its verdict, except Release
 1.1.1, whose views were rebuilt on Release 1.1's block, as its section
-says. The hand-off views
+says. From Release 1.2 the rebuild starts from Release 1.1's routed block,
+committed in ``start/``, and changes only metal on it. The hand-off views
 that a top reads are committed in ``handoff/``. The GDS, DEF, SPEF and
 netlists stay build products, so their checksums are given here. You can
 compare a build of your own with ``make checksums``, which sums the GDS
@@ -14,8 +15,10 @@ writer stamps the time of the run there.
 Release 1.2
 -----------
 
-Release 1.2 carries a change of the specification made after the RTL
-freeze. The equalizer's firmware reads the handover word back over its own
+Release 1.2 is commit ``b34e735``. ``make signoff`` rebuilt it on a clean
+clone of ``e288a4b`` (run R07), and ``signoff run --release`` on that block
+with its views committed ended SIGNOFF PASS with 31 checks passed. It
+carries a change of the specification made after the RTL freeze. The equalizer's firmware reads the handover word back over its own
 path after a warm restart, and it could not tell a new word from an earlier
 one with the same profile and offset.
 
@@ -40,6 +43,42 @@ Changes from 1.1.1:
   bench,coverage,mutants`` passed with 16 of 16 bench items, 100% of lines
   and branches with the exclusions, and 28 of 30 mutants caught (18 of 20
   control).
+* **Metal-only layout change.** Release 1.1's base layers are kept as
+  taped out. The bit is built from seven spare cells (six of island
+  ``north_r0c11`` and the port buffer of ``north_r0c13``) by the patch
+  table ``flow/metal_patch.txt`` and the metal stage ``flow/metal_eco.tcl``,
+  which reroutes only the 12 nets whose pins change. Sign-off's ``frozen``
+  check against Release 1.1's routed block finds no cell added, removed,
+  resized or moved, 12 nets rerouted and the layers V5 to M9 unchanged.
+  The masks that change are M1, V1, M2, V2, M3, V3, M4, V4 and M5
+  (run R07, ``runs/R07/mask_diff.txt``). The tie cell that held bit 31 at
+  0 stays in place on a net of its own.
+* **Scan.** The new register has no scan input and joins no chain. The
+  logic that scan cannot test is listed in Hoylake-ACQ integration notes,
+  Scan.
+* **Views.** ``eq_handover_word[31]`` now has clock-to-output arcs in every
+  model, and ``check-views`` also holds the models' output transitions to
+  the block's port slews within 5% (worst 1.96%). The views were written
+  from an extraction that OpenSTA read with over 1,000 pins and nets not
+  found; see the run record of R07.
+
+Checksums of the 1.2 build products (run R07):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``hoylake_acq.def``
+     - ``54af1bd90ce8a7ae4adcac590039431d14c4343e2ca51b343272937044820ef7``
+   * - ``hoylake_acq.v``
+     - ``29a974631daf49a677ac22786f410a921bd2dce4d2cb055a32e1b7d6b41af10d``
+   * - ``hoylake_acq.lef``
+     - ``b104bf16a390e9d18b8e262da48b521b18d45c92729b287c63fe621cbf75e829``
+   * - ``hoylake_acq_SS.spef`` (without ``*DATE``)
+     - ``8832166175e5b01d25727b253755ed1ac85835a7fda4ec088a304120d1ca9098``
+   * - ``hoylake_acq.gds`` (dates zeroed)
+     - ``ec0d3da096188826965d02155b5d40665fc1a5abcfa45244ec00ddb94bf6f38f``
 
 Release 1.1.1
 -------------

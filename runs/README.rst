@@ -227,3 +227,26 @@ run that decided something is in this folder.
      - 0 (R06)
      - 9,710
      - ``M01_model_load_axis.rst``
+   * - F02
+     - ``ae53258``
+     - sequence bit tests on Release 1.1's ``handover_output`` (fail, 7
+       of 12 runs) and mutant draws over the new bit
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - ``F02/``
+   * - R07
+     - ``e288a4b``
+     - Release 1.2: metal-only patch on Release 1.1's routed block,
+       views, sign-off (``rebuilt`` failed on the 1.1.1 views), then
+       ``--release`` at ``b34e735``
+     - +78.9 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - not run
+     - 0 (sign-off ``routing``), 51 router markers off the patch
+     - 9,710
+     - ``R07_metal_change.rst``
