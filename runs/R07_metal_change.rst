@@ -199,8 +199,10 @@ What is wrong or unchecked
 - Every views session read its own extracted SPEF with OpenSTA warnings
   ``STA-1648`` and ``STA-1650`` (an instance pin or a net of the SPEF not
   found), each stopped at its limit of 1,000, where R06's views had none.
-  The block read from DEF is the cause as far as is known; the root was not
-  found. Sign-off extracts for itself and is not affected, but the project's
+  A probe after the run found the likely cause: R06's database holds the
+  netlist's 116 module instances, the block read from DEF holds none, and
+  its names keep the ``/`` of the hierarchy (``registers/_06884_``), which
+  OpenSTA takes as a divider when it reads the SPEF back. No fix was tried. Sign-off extracts for itself and is not affected, but the project's
   own timing on that SPEF is: the hold report gives -24.2 ps at FF (a
   ``fakeram`` write-data pin) where sign-off gives +5.6 ps
   (``hold_report.txt``), ``check-targets`` gives a tree match of 18.9 ps

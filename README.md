@@ -46,7 +46,11 @@ Open:
   and is not affected, but the hand-off models and the project's own timing
   rest on that SPEF: the hold report reads -24.2 ps at FF where sign-off
   reads +5.6 ps, and `check-targets` reads a tree match of 18.9 ps
-  (run R07). The cause was not found.
+  (run R07). A probe after R07 found the likely cause: Release 1.1's
+  database held the netlist's 116 module instances, while the block read
+  from DEF is flat with `/` inside its names (`registers/_06884_`), which
+  OpenSTA takes as a hierarchy divider when it reads the SPEF back. No fix
+  was tried in this release.
 - The spare register of the sequence bit has no scan input and joins no
   chain (Hoylake-ACQ integration notes, Scan).
 - The combinational `scan_en` to `scan_out` arcs of the shift models keep
