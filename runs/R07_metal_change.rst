@@ -172,6 +172,11 @@ The patch routes on M2 to M4. V4 and M5 change because the port pin of
 ``eq_handover_word[31]`` lies on M5, and the net's old via stack to it is
 replaced.
 
+Both guards on the start were seen to fail once on a bad input
+(``start_sum_check.txt``): the metal stage on a DEF cut short and altered
+stops with ``metal: STOP`` and exit code 1, and ``make start`` with one
+digit of the committed sum changed stops without writing the DEF.
+
 Repeat
 ------
 
