@@ -180,11 +180,13 @@ digit of the committed sum changed stops without writing the DEF.
 Repeat
 ------
 
-The stage was not run twice on ``e288a4b``. A trial on a dev build, from
-the same start with the table less its tie-cell line, gave a DEF that
-differs from R07's only in that one-pin net (one line and the net count),
-so the routing of the 12 nets repeated exactly. The views' checksums are in
-``checksums.txt`` (DEF ``54af1bd9...``).
+``make metal`` ran again from a second fresh clone of ``b34e735`` (whose
+flow files are ``e288a4b``'s) into a new build folder, 1,499 s, after R07
+had ended. Its DEF has R07's sum, ``54af1bd9...``, and its GDS R07's digest
+with the dates zeroed, ``ec0d3da0...``, so the metal stage repeats to the
+same DEF. An earlier trial on a dev build, with the table less its
+tie-cell line, also differed from R07 only in that one-pin net. The views'
+checksums are in ``checksums.txt``.
 
 Own checks
 ----------

@@ -77,7 +77,7 @@ and the layout is Release 1.1's routed block with a metal-only patch:
 | New paths, worst setup / hold | +134.3 ps (SS, func) / +40.0 ps (FF, both modes) |
 | Block, worst setup / hold (sign-off) | +78.9 ps at SS / +5.6 ps at FF, as R06 |
 | Scan | the new register joins no chain; 32 chains of 295 to 296 flops |
-| DEF sum of the changed block | `54af1bd9...` (`runs/R07/checksums.txt`) |
+| DEF sum of the changed block | `54af1bd9...` (`runs/R07/checksums.txt`); a second `make metal` from a fresh clone gave the same DEF sum and GDS digest |
 
 `make signoff` at `e288a4b` ran uninterrupted for 1 h 15 min and ended
 SIGNOFF FAIL with 29 checks passed and only `rebuilt` failed, since the
