@@ -4,7 +4,7 @@ export SHIFT_SDC ?= $(CURDIR)/constraints/hoylake_acq_shift.sdc
 SUBMAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 REPORT := flow/stage_report.tcl
 
-.PHONY: cts grt route final eco start start-gds metal metal-report views handoff checksums do-cts do-grt do-route do-final do-eco do-metal do-views
+.PHONY: cts grt route final eco start start-gds metal metal-report router-probe router-check views handoff checksums do-cts do-grt do-route do-final do-eco do-metal do-views
 
 # Clock tree and post-tree repair in both modes
 cts: place
@@ -89,7 +89,8 @@ start-gds: start
 # without access point ends with code 3 and runs again.
 metal: start
 	@$(STAGE) 8_metal $(BUILD)/8_metal.odb $(START) flow/setup.tcl flow/metal_eco.tcl flow/metal_patch.txt \
-		flow/stream.tcl flow/restore_nets.py flow/net_changes.py $(REPORT) $(FUNC_SDC) $(SHIFT_SDC) -- $(SUBMAKE) do-metal
+		flow/stream.tcl flow/restore_nets.py flow/net_changes.py flow/hierarchy.tcl \
+		start/hoylake_acq_1.1.hierarchy $(REPORT) $(FUNC_SDC) $(SHIFT_SDC) -- $(SUBMAKE) do-metal
 
 do-metal:
 	round=0; \
@@ -100,6 +101,28 @@ do-metal:
 	python3 flow/net_changes.py $(START) $(BUILD)/8_metal.def $(BUILD)/reports/8_metal_nets.txt
 	STAGE=8_metal MODE=func $(OPENROAD) $(REPORT)
 	STAGE=8_metal MODE=shift $(OPENROAD) $(REPORT)
+
+# The router alone on the start block, for the markers that it reports
+# there. It does not start without a global route (DRT-0626), so one spare
+# register's D moves from its island's tie-low net to the next island's.
+PROBE := build/probe
+router-probe: start
+	@mkdir -p $(PROBE)/flow $(PROBE)/backend
+	FLOW_BUILD=$(CURDIR)/$(PROBE)/flow METAL_SCRATCH=$(CURDIR)/$(PROBE)/backend \
+		METAL_PATCH=tests/cases/router_probe_patch.txt $(OPENROAD) flow/metal_eco.tcl
+	@cat $(PROBE)/flow/reports/8_metal_markers.txt
+
+# The router's rule checker alone, with no routing, in a window around each
+# marker of the metal stage: on the start, the routed and the written block
+router-check:
+	$(call require,$(START) build/backend/8_metal_routed.def $(BUILD)/8_metal.def $(BUILD)/reports/8_metal_drc.rpt)
+	@mkdir -p build/checks/router
+	for layout in $(START) build/backend/8_metal_routed.def $(BUILD)/8_metal.def; do \
+		name=$$(basename $$layout .def); \
+		CHECK_LAYOUT=$$layout CHECK_MARKERS=$(BUILD)/reports/8_metal_drc.rpt CHECK_REPORT=build/checks/router/$$name.rpt \
+			$(OPENROAD) flow/router_check.tcl > build/checks/router/$$name.log 2>&1 || exit 1; \
+		grep '^router check:' build/checks/router/$$name.log; \
+	done
 
 # Masks that the metal change may alter, for the mask comparison. The patch
 # routes on M2 to M4, and V4 and M5 reach the port pin of eq_handover_word[31].

@@ -4,8 +4,9 @@ source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
 set start [expr {[info exists ::env(METAL_START)] ? $::env(METAL_START) : "[file dirname $build_dir]/start/hoylake_acq.def"}]
 set patch_file [expr {[info exists ::env(METAL_PATCH)] ? $::env(METAL_PATCH) : "$flow_dir/metal_patch.txt"}]
+set hierarchy [expr {[info exists ::env(METAL_HIERARCHY)] ? $::env(METAL_HIERARCHY) : "$project_root/start/hoylake_acq_1.1.hierarchy"}]
 set target_stage 8_metal
-set scratch $project_root/build/backend
+set scratch [expr {[info exists ::env(METAL_SCRATCH)] ? $::env(METAL_SCRATCH) : "$project_root/build/backend"}]
 file mkdir $scratch $build_dir/reports
 
 # Keep the logic spares, tie cells and tie nets out of repair again, as the
@@ -28,7 +29,8 @@ proc keep_spares {block} {
 }
 
 # Write the change's database, DEF, netlist and GDS in a session of its own,
-# from the routed DEF with every untouched net's wiring as it started
+# from the routed DEF with every untouched net's wiring as it started, and
+# with Release 1.1's module instances
 if {[info exists ::env(METAL_WRITE)]} {
     exec python3 $flow_dir/restore_nets.py $start $scratch/${target_stage}_routed.def \
         $scratch/${target_stage}_touched.txt $build_dir/$target_stage.def >@ stdout 2>@ stderr
@@ -37,6 +39,8 @@ if {[info exists ::env(METAL_WRITE)]} {
     }
     read_def $build_dir/$target_stage.def
     set block [ord::get_db_block]
+    source $flow_dir/hierarchy.tcl
+    restore_hierarchy $block $hierarchy
     keep_spares $block
     write_stage $target_stage
 
