@@ -1,6 +1,7 @@
 # Timing ECO on the routed block
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/parasitics.tcl
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "$project_root/constraints/hoylake_acq_shift.sdc"}]
 set source_stage [dict get {func 6_final shift 7_eco_func} $mode]
@@ -68,7 +69,7 @@ proc extract {name} {
         openroad -no_init -exit -threads 4 $flow_dir/extract.tcl >@ stdout 2>@ stderr
     file delete $scratch/$name.odb
     foreach corner {slow fast} {
-        read_spef -corner $corner $scratch/$name.spef
+        read_parasitics $scratch/$name.spef -corner $corner
     }
 }
 proc misses {} {

@@ -1,6 +1,7 @@
 # Timing of the metal change's paths, one corner and mode
 
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/parasitics.tcl
 set project_root [file dirname $flow_dir]
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$project_root/build/flow"}]
 set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
@@ -26,7 +27,7 @@ set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-read_spef $build_dir/views/hoylake_acq_$corner.spef
+read_parasitics $build_dir/views/hoylake_acq_$corner.spef
 
 # Read the patch's instances from its table
 set file [open $flow_dir/metal_patch.txt]
@@ -45,7 +46,7 @@ proc line {text} {
     puts $text
     puts $::report $text
 }
-line "metal change paths, mode $mode, corner $corner, block $build_dir/8_metal.odb"
+line "metal change paths, mode $mode, corner $corner, block [string map [list $project_root/ {}] $build_dir/8_metal.odb]"
 
 # Compare the new register's clock arrival with the handover registers'
 proc clock_delay {pin} {

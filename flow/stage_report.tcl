@@ -1,6 +1,7 @@
 # Stage report for one mode
 
 source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/parasitics.tcl
 set stage $::env(STAGE)
 set mode $::env(MODE)
 set shift_sdc [expr {[info exists ::env(SHIFT_SDC)] ? $::env(SHIFT_SDC) : "$project_root/constraints/hoylake_acq_shift.sdc"}]
@@ -37,7 +38,7 @@ sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
 if {$routed} {
     foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+        read_parasitics $spef -corner $corner
     }
 } elseif {$stage eq "5_grt" && [grt::have_routes]} {
     estimate_parasitics -global_routing

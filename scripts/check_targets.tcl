@@ -1,6 +1,7 @@
 # Implementation target check
 
 source [file join [file dirname [file normalize [info script]]] check_common.tcl]
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow parasitics.tcl]
 
 set target_odb [setting TARGET_ODB $build_dir/6_final.odb]
 set floorplan_odb [setting FLOORPLAN_ODB $build_dir/2_macros.odb]
@@ -49,7 +50,7 @@ foreach net [$block getNets] {
 }
 if {$spef ne ""} {
     puts "check_targets: parasitics from $spef"
-    read_spef $spef
+    read_parasitics $spef
 } elseif {$routed} {
     # Extract with the kit's via resistances, as sign-off does, and read the
     # result back: the timer sees no wire until the SPEF is read
@@ -62,7 +63,7 @@ if {$spef ne ""} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     file mkdir $work_dir
     write_spef $work_dir/extracted_$process.spef
-    read_spef $work_dir/extracted_$process.spef
+    read_parasitics $work_dir/extracted_$process.spef
 } else {
     # Estimate clock wires on M5, as the flow's clock tree and routing stages do
     puts "check_targets: parasitics estimated from placement, since nothing is routed"

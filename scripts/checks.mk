@@ -15,7 +15,7 @@ CHECK_FINAL_NETLIST ?= $(if $(CHECK_FINAL_STAGE),$(CHECK_FLOW)/$(CHECK_FINAL_STA
 CHECK_SHIFT_NETLIST := $(or $(CHECK_FINAL_NETLIST),$(CHECK_BUILD)/scan_shift/real/netlist.v)
 
 .PHONY: check-floorplan check-targets check-scan-shift check-four-state check-pin-order check-handoff-sdc \
-	check-views check-abstract hold-report check-handoff formal-mutants check-spares
+	check-views check-abstract check-parasitics hold-report check-handoff formal-mutants check-spares
 
 check-floorplan:
 	PLACED_ODB=$(CHECK_PLACED_ODB) FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) CHECKS_DIR=$(CHECK_BUILD)/floorplan \
@@ -94,11 +94,29 @@ check-abstract:
 hold-report:
 	VIEWS_DIR=$(CHECK_VIEWS) HOLD_ODB=$(CHECK_FINAL_ODB) CHECKS_DIR=$(CHECK_BUILD)/hold scripts/hold_report.sh
 
+# Read each hand-off SPEF on the block under the guard, then the slow one on
+# the block read flat from its DEF, where the reader misses the pins and nets
+# inside modules and the guard must stop
+check-parasitics:
+	$(call require,$(CHECK_FINAL_ODB) $(CHECK_VIEWS)/hoylake_acq.def $(addprefix $(CHECK_VIEWS)/hoylake_acq_,SS.spef TT.spef FF.spef))
+	@mkdir -p $(CHECK_BUILD)/parasitics; status=0; \
+	for corner in SS TT FF; do \
+		PARASITICS_ODB=$(CHECK_FINAL_ODB) PARASITICS_SPEF=$(CHECK_VIEWS)/hoylake_acq_$$corner.spef \
+			openroad -no_init -exit -threads 4 scripts/check_parasitics.tcl > $(CHECK_BUILD)/parasitics/$$corner.log 2>&1 \
+		|| { status=1; echo "check_parasitics: FAIL, $$corner (log $(CHECK_BUILD)/parasitics/$$corner.log)"; }; \
+		grep -E '^(parasitics|check_parasitics):' $(CHECK_BUILD)/parasitics/$$corner.log; \
+	done; \
+	scripts/expect_failure.sh flat-block '^parasitics: STOP, .* [1-9][0-9]* pins and [1-9][0-9]* nets not found' \
+		$(CHECK_BUILD)/parasitics/flat_block.log env PARASITICS_DEF=$(CHECK_VIEWS)/hoylake_acq.def \
+		PARASITICS_SPEF=$(CHECK_VIEWS)/hoylake_acq_SS.spef openroad -no_init -exit -threads 4 scripts/check_parasitics.tcl \
+	|| status=1; \
+	exit $$status
+
 # Every check of the hand-off views
 check-handoff:
 	$(call require,$(CHECK_FINAL_ODB) $(CHECK_GDS) $(CHECK_FLOW)/klayout.lyt $(addprefix $(CHECK_VIEWS)/,$(HANDOFF_VIEWS) \
 		hoylake_acq_SS.spef hoylake_acq_TT.spef hoylake_acq_FF.spef))
-	$(MAKE) -k check-pin-order check-handoff-sdc check-abstract check-views hold-report
+	$(MAKE) -k check-pin-order check-handoff-sdc check-abstract check-parasitics check-views hold-report
 
 # Prove the surviving mutants equivalent, then two mutations that are not, which must fail
 formal-mutants:

@@ -1,6 +1,7 @@
 # Hold gap from global route to extraction
 
 set script_dir [file dirname [file normalize [info script]]]
+source [file join [file dirname $script_dir] flow parasitics.tcl]
 proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
@@ -117,7 +118,7 @@ if {$stage eq "grt"} {
     estimate_parasitics -global_routing
 } else {
     foreach corner {slow fast} {
-        read_spef -corner $corner $spef
+        read_parasitics $spef -corner $corner
     }
 }
 puts [format "hold_gap: %s %s read in %d s, setup WNS %s ps, hold WNS %s ps" $stage $mode \

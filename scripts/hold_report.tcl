@@ -1,6 +1,7 @@
 # Hold report by corner and mode
 
 set project_root [file dirname [file dirname [file normalize [info script]]]]
+source $project_root/flow/parasitics.tcl
 proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
@@ -164,7 +165,7 @@ set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-read_spef $spef
+read_parasitics $spef
 puts "hold_report: read"
 
 set output [open $result w]
