@@ -1,6 +1,7 @@
 # Hand-off timing views for one corner and mode
 
 set flow_dir [file dirname [file normalize [info script]]]
+source $flow_dir/parasitics.tcl
 set project_root [file dirname $flow_dir]
 set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "$project_root/build/flow"}]
 set platform_dir [expr {[info exists ::env(FLOW_HOME)] ? $::env(FLOW_HOME) : "/opt/orfs/flow"}]/platforms/asap7
@@ -102,7 +103,7 @@ read_sdc $model_sdc_path
 file delete $model_sdc_path
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
-read_spef $spef
+read_parasitics $spef
 
 # Time from the clock edge at the block's pins, with no source latency
 set_clock_latency -source 0 [all_clocks]
@@ -419,14 +420,14 @@ set load_arrivals {}
 set load_slews {}
 foreach load $loads {
     set_load -pin_load $load [all_outputs]
-    read_spef $port_spef
+    read_parasitics $port_spef
     lappend load_arrivals [output_arrivals]
     lappend load_slews [output_slews]
 }
 foreach port $output_ports {
     set_load -pin_load [dict get $port_loads $port] [get_ports $port]
 }
-read_spef $port_spef
+read_parasitics $port_spef
 set largest 0.0
 dict for {key figures} [output_arrivals] {
     foreach figure $figures other [dict get $derated_arrivals $key] {
@@ -560,6 +561,7 @@ set group {}
 set depth 0
 set copies 0
 set checks 0
+set combinational 0
 set largest_move 0.0
 set templates_written 0
 foreach line [split $raw_text "\n"] {
@@ -582,6 +584,7 @@ foreach line [split $raw_text "\n"] {
     }
     set text [join $group "\n"]
     set group {}
+    set timing_type combinational
     regexp {timing_type : (\w+);} $text -> timing_type
 
     # Constraints of an input, over the clock and data transitions
@@ -633,6 +636,44 @@ foreach line [split $raw_text "\n"] {
             lappend output $line
         }
         incr checks
+        continue
+    }
+
+    # Combinational arcs (scan_en to scan_out in shift) keep their delays.
+    # Their output transitions become the block's late port slews over the
+    # block's load axis, as the clock-to-output arcs' late copies have them,
+    # since write_timing_model's own were up to 12% under the block's.
+    if {$timing_type in {combinational combinational_rise combinational_fall} && $current_pin in $output_ports} {
+        if {![dict exists $port_loads $current_pin]} {
+            error "views: no load on the output $current_pin"
+        }
+        set arc_index [join [lmap each $loads {format %.5f [expr {$each + $pin_capacitance}]}] ", "]
+        set table ""
+        foreach line [split $text "\n"] {
+            if {[regexp {^\s*(\w+)\(.*\{$} $line -> word]} {
+                set table $word
+            }
+            if {$table in {rise_transition fall_transition} && [regexp {^(\s*)index_1\(} $line -> indent]} {
+                lappend output "${indent}index_1(\"$arc_index\");"
+                continue
+            }
+            if {$table in {rise_transition fall_transition} && [regexp {^(\s*)values\("([^"]*)"\);?$} $line -> indent values]} {
+                set key [list $current_pin [expr {$table eq "rise_transition" ? "rise" : "fall"}]]
+                set slews {}
+                foreach port_slews $load_slews {
+                    if {![dict exists $port_slews $key]} {
+                        error "views: the output $current_pin has no slew in the load sweep"
+                    }
+                    lappend slews [format %.5f [lindex [dict get $port_slews $key] 0]]
+                }
+                lappend output "${indent}values(\"[join $slews ,]\");"
+                incr combinational
+                continue
+            } elseif {$table in {rise_transition fall_transition} && [regexp {^\s*values\(} $line]} {
+                error "views: cannot read the table line '$line' of $current_pin in $raw_model"
+            }
+            lappend output $line
+        }
         continue
     }
     if {$timing_type ni {rising_edge falling_edge}} {
@@ -748,7 +789,8 @@ set file [open $views_dir/$name.lib w]
 puts -nonewline $file [join $output "\n"]
 close $file
 file delete -force $ocv_dir
-puts "views: wrote $views_dir/$name.lib, $checks input constraints moved and $copies clock-to-output arcs given an early copy"
+puts "views: wrote $views_dir/$name.lib, $checks input constraints moved, $copies clock-to-output arcs given an early copy\
+    and $combinational transition tables of combinational arcs given the block's port slews"
 puts [format "views: the late clock-to-output arcs moved by up to %+.2f ps" $largest_move]
 puts [format "views: the block's own load axis differs from write_timing_model's by up to %+.2f ps (%s at %s fF)" {*}$largest_load_change]
 puts "views: constraints and clock-to-output arcs take input transitions of [join $transitions {, }] ps as an axis"

@@ -135,11 +135,11 @@ fi
 # Time a bad model at one load and transition against the block timed above,
 # and expect the check to fail
 expect_bad_model() {
-    local test=$1 pattern=$2 directory=$3 load=$4 transition=$5
+    local test=$1 pattern=$2 directory=$3 load=$4 transition=$5 mode=${6:-$first_mode}
     local condition=${load}fF_${transition}ps
-    cp "$work/${first_mode}_${first_corner}_${condition}_block.txt" "$work/${first_mode}_${first_corner}_${condition}_ports.sdc" \
-        "$work/${first_mode}_${first_corner}_${condition}_slews.txt" "$work/hoylake_acq_wrapper.v" "$directory/"
-    VIEW_SIDE=model MODE=$first_mode CORNER=$first_corner CHECKS_DIR=$directory MODEL_DIR=$directory \
+    cp "$work/${mode}_${first_corner}_${condition}_block.txt" "$work/${mode}_${first_corner}_${condition}_ports.sdc" \
+        "$work/${mode}_${first_corner}_${condition}_slews.txt" "$work/hoylake_acq_wrapper.v" "$directory/"
+    VIEW_SIDE=model MODE=$mode CORNER=$first_corner CHECKS_DIR=$directory MODEL_DIR=$directory \
         VIEW_CONDITIONS="$load $transition" "$root/scripts/expect_failure.sh" "$test" "$pattern" "$directory/check.log" \
         sta -no_init -exit -threads "$threads" "$root/scripts/check_views.tcl"
 }
@@ -195,6 +195,26 @@ elif python3 "$root/tests/cases/views_scaled_transition.py" "$VIEWS_DIR/hoylake_
     expect_bad_model scaled-transition '^FAIL +transitions .* at irq rise ' "$scaled" "${pairs[0]}" "${pairs[1]}" || status=1
 else
     echo "negative test scaled-transition: FAIL, the model could not be written (log $scaled/write.log)"
+    status=1
+fi
+
+# Scale the rise transition of the combinational arc from scan_en to
+# scan_out[0] in the shift model by 1.2, which must fail at the hand-off point
+scaled=$work/scaled_combinational
+mkdir -p "$scaled"
+echo "check_views: negative test, shift model at $first_corner with the scan_en to scan_out[0] rise transition scaled by 1.2"
+if [[ " $modes " != *" shift "* ]]; then
+    echo "negative test scaled-combinational: FAIL, it needs the shift mode in VIEW_MODES"
+    status=1
+elif [ ! -f "$work/shift_${first_corner}_${pairs[0]}fF_${pairs[1]}ps_slews.txt" ]; then
+    echo "negative test scaled-combinational: FAIL, the block was not timed in shift at $first_corner"
+    status=1
+elif python3 "$root/tests/cases/views_scaled_transition.py" "$VIEWS_DIR/hoylake_acq_shift_$first_corner.lib" \
+        "$scaled/hoylake_acq_shift_$first_corner.lib" 'scan_out[0]' rise_transition 1.2 combinational > "$scaled/write.log" 2>&1; then
+    expect_bad_model scaled-combinational '^FAIL +transitions .* at scan_out\[0\] rise scan_en ' "$scaled" \
+        "${pairs[0]}" "${pairs[1]}" shift || status=1
+else
+    echo "negative test scaled-combinational: FAIL, the model could not be written (log $scaled/write.log)"
     status=1
 fi
 

@@ -1,6 +1,7 @@
 # Timing model against the routed block
 
 set project_root [file dirname [file dirname [file normalize [info script]]]]
+source $project_root/flow/parasitics.tcl
 proc setting {name default} {
     expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}
 }
@@ -205,7 +206,7 @@ if {$side eq "block"} {
     read_sdc $block_sdc
     set_propagated_clock [all_clocks]
     sta::set_analysis_type_cmd on_chip_variation
-    read_spef $spef
+    read_parasitics $spef
     set_clock_latency -source 0 [all_clocks]
     puts "check_views: block read"
 
@@ -790,18 +791,17 @@ if {[llength $lacking]} {
         [llength [lsort -unique $constant_outputs]] constant outputs and [llength $held] held by the $mode mode left out"]
 }
 
-# Compare each clock-to-output arc's output transitions with the block's
-# port slew, the late copy with the max slew and the early copy with the min
-# slew. The timer takes the largest and smallest slew over every arc of an
-# output, so check that it reads the tables as they are read here, and note
-# how far the other arcs (scan_en to scan_out in shift) take the port slews.
+# Compare the output transitions of every arc, combinational ones (scan_en
+# to scan_out in shift) included, with the block's port slew: a late copy
+# with the max slew and an early copy with the min slew. The timer takes the
+# largest and smallest slew over every arc of an output, so check that it
+# reads the tables as they are read here.
 set points {}
 set worst ""
 set outside 0
-set others ""
 dict for {port entry} $model_outputs {
     lassign $entry capacitance clocked arcs
-    if {![llength $clocked]} {
+    if {![llength $arcs] || $port in $held || $port in $constant_outputs} {
         continue
     }
     if {![dict exists $block_outputs $port]} {
@@ -809,12 +809,12 @@ dict for {port entry} $model_outputs {
     }
     set vertex [lindex [[sta::find_pin block/$port] vertices] 0]
     foreach edge {rise fall} table_index {3 4} slew_index {2 4} {
-        foreach arc $clocked {
+        foreach arc $arcs {
             lassign $arc related - copy
             set value [table_value [lindex $arc $table_index] $transition [expr {$load + $capacitance}]]
             set block_value [lindex [dict get $block_outputs $port] [expr {$copy eq "early" ? $slew_index + 1 : $slew_index}]]
             if {$block_value <= 0} {
-                fail "the block has no $edge slew at $port, which has a clock-to-output arc in the model"
+                fail "the block has no $edge slew at $port, which has an arc from $related in the model"
             }
             set percent [expr {100.0 * ($value - $block_value) / $block_value}]
             lappend points [format "%s %s %s %s %.4f %.4f" $port $edge $related $copy $block_value $value]
@@ -826,24 +826,17 @@ dict for {port entry} $model_outputs {
             }
         }
         set values [lmap arc $arcs {table_value [lindex $arc $table_index] $transition [expr {$load + $capacitance}]}]
-        foreach delay {max min} offset {0 1} {
+        foreach delay {max min} {
             set table [tcl::mathfunc::$delay {*}$values]
             set timer [sta::time_sta_ui [$vertex slew $edge $delay]]
             if {abs($table - $timer) > 0.01} {
                 fail [format "the timer gives %s a %s %s slew of %.3f ps, where its tables give %.3f ps" $port $delay $edge $timer $table]
             }
-            if {[llength $arcs] > [llength $clocked]} {
-                set block_value [lindex [dict get $block_outputs $port] [expr {$slew_index + $offset}]]
-                set percent [expr {100.0 * ($timer - $block_value) / $block_value}]
-                if {$others eq "" || abs($percent) > abs([lindex $others 0])} {
-                    set others [list $percent "$port $delay $edge" $block_value $timer]
-                }
-            }
         }
     }
 }
 if {$worst eq ""} {
-    fail "the model has no clock-to-output arc to compare"
+    fail "the model has no output arc to compare"
 }
 set file [open $work_dir/${name}_${condition}_transitions.txt w]
 puts $file [join $points "\n"]
@@ -855,10 +848,6 @@ if {$outside} {
     lappend problems "$outside output transition points lie outside $transition_bound% of the block's port slews"
 } else {
     puts [format "%-6s %-13s %s" PASS transitions "[llength $points] points within $transition_bound% of the block's port slew, $summary"]
-}
-if {$others ne ""} {
-    puts [format "%-6s %-13s %s" NOTE "other arcs" [format "with every arc, the timer's port slews lie up to %+.2f%% from the block's,\
-        at %s, block %.1f ps, model %.1f ps" {*}$others]]
 }
 puts ""
 if {[llength $problems]} {

@@ -5,9 +5,14 @@ import re
 import sys
 
 source, target, port, table, factor = sys.argv[1], sys.argv[2], sys.argv[3], sys.argv[4], float(sys.argv[5])
+kind = sys.argv[6] if len(sys.argv) > 6 else "clock-to-output"
+if kind not in ("clock-to-output", "combinational"):
+    sys.exit(f"views_scaled_transition: unknown arc kind {kind}")
+timing_type = r"(rising|falling)_edge" if kind == "clock-to-output" else r"combinational"
 lines = open(source).read().split("\n")
 
-# Scale the table in the first clock-to-output arc of the port, the late copy
+# Scale the table in the first arc of the kind at the port, the late copy of
+# a clock-to-output arc
 output = []
 pin = None
 arc = 0
@@ -19,7 +24,7 @@ while i < len(lines):
     if header:
         pin = header.group(1)
         arc = 0
-    if pin == port and re.match(r"\s*timing_type : (rising|falling)_edge;$", line):
+    if pin == port and re.match(rf"\s*timing_type : {timing_type};$", line):
         arc += 1
     if pin == port and arc == 1 and not scaled and re.match(rf"\s*{table}\(\w+\) \{{$", line):
         output.append(line)
@@ -41,6 +46,6 @@ while i < len(lines):
     output.append(line)
     i += 1
 if scaled != 1:
-    sys.exit(f"views_scaled_transition: no {table} in a clock-to-output arc of {port} in {source}")
+    sys.exit(f"views_scaled_transition: no {table} in a {kind} arc of {port} in {source}")
 open(target, "w").write("\n".join(output))
-print(f"views_scaled_transition: the {table} of {port}'s first clock-to-output arc scaled by {factor} in {target}")
+print(f"views_scaled_transition: the {table} of {port}'s first {kind} arc scaled by {factor} in {target}")
