@@ -2,8 +2,8 @@
 
 # Release 1.1's routed block, streamed from the committed start, against the
 # metal change
-MASK_START ?= $(CURDIR)/build/start/hoylake_acq.gds
-MASK_CHANGED ?= $(CURDIR)/build/flow/8_metal.gds
+MASK_START ?= build/start/hoylake_acq.gds
+MASK_CHANGED ?= build/flow/8_metal.gds
 MASK_ALLOWED ?= $(METAL_MASKS)
 MASK_REPORT ?= build/checks/masks/mask_diff.txt
 MASK_BUILD ?= build/checks/masks
