@@ -85,7 +85,7 @@
       "+test=failures",
       "+test=timeouts",
       "+test=abort",
-      "+test=review",
+      "+test=review,search",
       "+test=handover",
       "+test=reset_core",
       "+test=reset_fab",

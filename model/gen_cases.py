@@ -493,6 +493,52 @@ def case_shifts():
     write_case(name, writes, fft_beats, symbol_beats, result)
 
 
+def case_search_ties():
+    name = "search_ties"
+    print("case %s: every lag ties, every enabled profile ties, profile 0 disabled over the lags" % name)
+
+    # Repeat one band of 64 bins over the frame and step the lags by 64, so that every band
+    # sum, and so every lag metric, is the same
+    lag_first, lag_step, band_enable, band_shift = 21, 64, 0x7FFF, 4
+    rng = np.random.default_rng(1801)
+    base = complex_gaussian(rng, (2, model.BAND_BINS))
+    period = base + 0.8 * np.roll(base, lag_first % model.BAND_BINS, axis=1)
+    bins = np.tile(period, (1, model.BANDS))
+    fft_shift = 3
+    bins *= 20.0 / math.sqrt(np.mean(np.abs(bins) ** 2) / 2) * (1 << fft_shift)
+    bins_i = np.clip(np.round(bins.real), -2048, 2047).astype(np.int64)
+    bins_q = np.clip(np.round(bins.imag), -2048, 2047).astype(np.int64)
+
+    templates = [random_template(rng) for _ in range(model.PROFILES)]
+    symbols = symbol_frame(rng, templates[1], offset=1000, order=0, quadrants=(1, 2), phases_degrees=(8, -12))
+
+    # Profile 0 is disabled over a non-empty window. The last three profiles pass with
+    # threshold 0, which a peak of 0 also passes.
+    pilot_threshold = 6000000
+    windows = [(3, 9), (0, 15), (16, 40), (41, 60), (61, 80), (81, 99), (100, 110), (111, 127)]
+    thresholds = [0, 5500000, 5500000, 5500000, 5500000, 0, 0, 0]
+    profiles = [profile(lo, hi, threshold, pilot_threshold, enable=p > 0)
+                for p, ((lo, hi), threshold) in enumerate(zip(windows, thresholds))]
+    writes = config_writes(1, fft_shift, band_shift, lag_first, lag_step, band_enable, 0, profiles, templates)
+    fft_beats, symbol_beats, result = run_case(name, writes, (bins_i, bins_q), symbols)
+
+    # Set bit 3 of the metric, the highest bit that PEAK_METRIC leaves out, so that a peak that
+    # reads 8 low moves to a later tied lag
+    metric = result["spectrum"]["metric"]
+    print("  every lag reads M = %d (0x%X)" % (metric[0], metric[0]))
+    if len(set(metric)) != 1:
+        fail(name, "the lag metrics are not all equal")
+    if not metric[0] & 8:
+        fail(name, "bit 3 of the metric is clear")
+    for p in range(1, model.PROFILES):
+        if result["peak_lags"][p] != windows[p][0]:
+            fail(name, "profile %d peaks at k %s, not at the low end of its window" % (p, result["peak_lags"][p]))
+
+    expect_outcome(name, result, model.OUTCOME_LOCKED, candidates=[1, 2, 3, 4, 5, 6, 7], searched=[1],
+                   handover=(1, 1000, 0, 1, 2))
+    write_case(name, writes, fft_beats, symbol_beats, result)
+
+
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     workload_one = case_workload("workload_f1", 1)
@@ -505,6 +551,7 @@ def main():
     case_fail_no_candidate()
     case_fail_weak_pilot()
     case_shifts()
+    case_search_ties()
     if FAILURES:
         print("%d case errors:" % len(FAILURES))
         for message in FAILURES:

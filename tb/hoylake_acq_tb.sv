@@ -1464,7 +1464,10 @@ module hoylake_acq_tb;
     initial begin
         int seed;
         longint limit;
+        longint limit_total;
         bit known;
+        string tests [$];
+        int from;
 
         failures = 0;
         checks = 0;
@@ -1493,7 +1496,18 @@ module hoylake_acq_tb;
         spectrum.random_state = next_random() | 1;
         symbols.random_state = next_random() | 1;
 
-        case (test_name)
+        // A run may name several tests, separated by commas, which run in order.
+        from = 0;
+        for (int i = 0; i <= test_name.len(); i++) begin
+            if (i == test_name.len() || test_name.getc(i) == ",") begin
+                tests.push_back(test_name.substr(from, i - 1));
+                from = i + 1;
+            end
+        end
+
+        limit_total = 0;
+        foreach (tests[t]) begin
+        case (tests[t])
             "registers":     limit = 200000;
             "workload":      limit = 600000;
             "cases":         limit = 1000000;
@@ -1505,8 +1519,12 @@ module hoylake_acq_tb;
             "reset_core":    limit = 600000;
             "reset_fab":     limit = 600000;
             "reset_minimum": limit = 900000;
+            "search":        limit = 400000;
             default:         limit = 1000;
         endcase
+        limit_total += limit;
+        end
+        limit = limit_total;
         void'($value$plusargs("watchdog=%d", limit));
         note($sformatf("test %s, seed %0d, clk_core period %0.3f ns, watchdog %0d cycles", test_name, seed, period_ns, limit));
 
@@ -1538,7 +1556,8 @@ module hoylake_acq_tb;
             lanes = 8;
 
         known = 1;
-        case (test_name)
+        foreach (tests[t]) begin
+        case (tests[t])
             "registers":     test_registers();
             "workload":      test_workload();
             "cases":         test_cases();
@@ -1550,8 +1569,10 @@ module hoylake_acq_tb;
             "reset_core":    test_reset_core();
             "reset_fab":     test_reset_fab();
             "reset_minimum": test_reset_minimum(seed);
+            "search":        test_search();
             default:         known = 0;
         endcase
+        end
         if (!known)
             fail($sformatf("unknown test %s", test_name));
         finish_run();
