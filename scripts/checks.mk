@@ -112,6 +112,10 @@ formal-mutants:
 		scripts/prove_mutants.sh --only mutant_template_read_enable --mutant tests/cases/formal_template_read_level.json \
 		--work $(CHECK_BUILD)/formal_negative_template \
 	|| status=1; \
+	scripts/expect_failure.sh formal-abort 'task prove: FAIL' $(CHECK_BUILD)/formal_negative_abort/driver.log \
+		scripts/prove_mutants.sh --only mutant_abort_idle --mutant tests/cases/formal_abort_ignored.json \
+		--work $(CHECK_BUILD)/formal_negative_abort \
+	|| status=1; \
 	exit $$status
 
 # Check the spare islands of the block that sign-off reads against the metal
