@@ -90,7 +90,8 @@
       "+test=reset_core",
       "+test=reset_fab",
       "+test=reset_minimum +seed=7",
-      "+test=reset_minimum +seed=3"
+      "+test=reset_minimum +seed=3",
+      "+test=ranking_ties"
     ]
   },
   "spec": "doc/specification.rst",

@@ -493,6 +493,35 @@ def case_shifts():
     write_case(name, writes, fft_beats, symbol_beats, result)
 
 
+def case_ranking_ties():
+    name = "ranking_ties"
+    print("case %s: profiles 0 and 1 share a window below a stronger profile 2" % name)
+    check_lines(name, WORKLOAD_LAG_FIRST, WORKLOAD_LAG_STEP, [WORKLOAD_STRONG_K, WORKLOAD_WEAK_K])
+    rng = np.random.default_rng(1801)
+    bins = workload_spectrum(rng)
+    templates = [random_template(rng) for _ in range(model.PROFILES)]
+    symbols = symbol_frame(rng, templates[2], offset=555, order=0, quadrants=(3, 0), phases_degrees=(8, -12))
+
+    # Profiles 0 and 1 peak alike on the weak line, so the second round of the ranking
+    # meets a tie that only the profile number breaks
+    pilot_threshold = WORKLOAD_PILOT_THRESHOLD
+    profiles = [profile(30, 45, 500000, pilot_threshold),
+                profile(30, 45, 500000, pilot_threshold),
+                profile(80, 95, 900000, pilot_threshold),
+                profile(46, 60, 900000, pilot_threshold),
+                profile(61, 75, 800000, pilot_threshold),
+                profile(100, 115, 1000000, pilot_threshold),
+                profile(0, 14, 900000, pilot_threshold),
+                profile(116, 127, 900000, pilot_threshold)]
+    writes = config_writes(1, 3, 5, WORKLOAD_LAG_FIRST, WORKLOAD_LAG_STEP, 0xFFFF, 0, profiles, templates)
+    fft_beats, symbol_beats, result = run_case(name, writes, bins, symbols)
+    if result["peaks"][0] != result["peaks"][1] or result["peaks"][2] <= result["peaks"][0]:
+        fail(name, "profiles 0 and 1 do not tie below profile 2")
+    expect_outcome(name, result, model.OUTCOME_LOCKED, candidates=[2, 0, 1], searched=[2],
+                   handover=(2, 555, 0, 3, 0))
+    write_case(name, writes, fft_beats, symbol_beats, result)
+
+
 def main():
     os.makedirs(CASE_DIR, exist_ok=True)
     workload_one = case_workload("workload_f1", 1)
@@ -505,6 +534,7 @@ def main():
     case_fail_no_candidate()
     case_fail_weak_pilot()
     case_shifts()
+    case_ranking_ties()
     if FAILURES:
         print("%d case errors:" % len(FAILURES))
         for message in FAILURES:

@@ -1505,6 +1505,7 @@ module hoylake_acq_tb;
             "reset_core":    limit = 600000;
             "reset_fab":     limit = 600000;
             "reset_minimum": limit = 900000;
+            "ranking_ties":  limit = 200000;
             default:         limit = 1000;
         endcase
         void'($value$plusargs("watchdog=%d", limit));
@@ -1550,6 +1551,7 @@ module hoylake_acq_tb;
             "reset_core":    test_reset_core();
             "reset_fab":     test_reset_fab();
             "reset_minimum": test_reset_minimum(seed);
+            "ranking_ties":  test_ranking_ties();
             default:         known = 0;
         endcase
         if (!known)
