@@ -45,6 +45,7 @@ def main():
         files = [str(pathlib.Path(args.root) / source) for source in description["sources"]]
         parameters = description.get("parameters", [])
         apart = set(description.get("apart", []))
+        exact_names = bool(description.get("exact_names", False))
     except (OSError, ValueError, KeyError) as error:
         fail(f"cannot read {args.mutant}: {error}")
 
@@ -61,13 +62,28 @@ def main():
             if isinstance(bit, int):
                 names.setdefault(bit, []).append((name, index))
 
+    # With exact_names, name a register by a wire of exactly its bits where
+    # there is one. A shorter name can belong to an unpacked array that merely
+    # contains them, which a packed compare would not accept.
+    exact = {}
+    for name, net in module["netnames"].items():
+        if not exact_names or net.get("hide_name") or "$" in name:
+            continue
+        exact.setdefault(tuple(net["bits"]), []).append(name)
+
     # collect the register bits by wire
     registers = {}
     widths = {}
     for cell_name, cell in module["cells"].items():
         if not STATE_CELL.match(cell["type"]):
             continue
-        for bit in cell["connections"]["Q"]:
+        output = tuple(cell["connections"]["Q"])
+        if output in exact:
+            name = min(exact[output], key=lambda entry: (len(entry), entry))
+            registers.setdefault(name, set()).update(range(len(output)))
+            widths[name] = len(output)
+            continue
+        for bit in output:
             if not isinstance(bit, int) or bit not in names:
                 fail(f"register {cell_name} drives a bit with no public name")
             name, index = min(names[bit], key=lambda entry: (len(entry[0]), entry[0]))
