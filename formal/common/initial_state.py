@@ -41,7 +41,8 @@ def main():
 
     try:
         description = json.loads(pathlib.Path(args.mutant).read_text())
-        top = description["module"]
+        # the outermost enclosing module is the unit that the miter compares
+        top = description.get("enclosing", [description])[-1]["module"]
         files = [str(pathlib.Path(args.root) / source) for source in description["sources"]]
         parameters = description.get("parameters", [])
         apart = set(description.get("apart", []))
