@@ -155,10 +155,13 @@ module miter (
         assert (original_frame_cycles == mutant_frame_cycles);
     end
 
-    // compare the macro pins, the address and data where the macro takes them
+    // Compare the macro pins, the address and data where the macro takes them.
+    // A proof with COPY_B_STRAY compares copy B's enable in its protocol.
     always_comb begin
         assert (original.store.copy_a_enable == mutant.store.copy_a_enable);
+`ifndef COPY_B_STRAY
         assert (original.store.copy_b_enable == mutant.store.copy_b_enable);
+`endif
         if (original.store.copy_a_enable || original.store.copy_b_enable) begin
             assert (original.store.write_enable == mutant.store.write_enable);
         end
