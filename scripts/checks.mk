@@ -100,7 +100,7 @@ check-handoff:
 		hoylake_acq_SS.spef hoylake_acq_TT.spef hoylake_acq_FF.spef))
 	$(MAKE) -k check-pin-order check-handoff-sdc check-abstract check-views hold-report
 
-# Prove the surviving mutants equivalent, then two mutations that are not, which must fail
+# Prove the surviving mutants equivalent, then three mutations that are not, which must fail
 formal-mutants:
 	@status=0; \
 	scripts/prove_mutants.sh --work $(CHECK_BUILD)/formal || status=1; \
@@ -111,6 +111,10 @@ formal-mutants:
 	scripts/expect_failure.sh formal-template 'failed assertion' $(CHECK_BUILD)/formal_negative_template/driver.log \
 		scripts/prove_mutants.sh --only mutant_template_read_enable --mutant tests/cases/formal_template_read_level.json \
 		--work $(CHECK_BUILD)/formal_negative_template \
+	|| status=1; \
+	scripts/expect_failure.sh formal-spectrum 'failed assertion' $(CHECK_BUILD)/formal_negative_spectrum/driver.log \
+		scripts/prove_mutants.sh --only mutant_peak_accepted --mutant tests/cases/formal_peak_during_abort.json \
+		--work $(CHECK_BUILD)/formal_negative_spectrum \
 	|| status=1; \
 	exit $$status
 
