@@ -81,7 +81,7 @@
     "plusargs": [
       "+test=registers",
       "+test=workload",
-      "+test=cases",
+      "+test=cases,ranking_ties",
       "+test=failures",
       "+test=timeouts",
       "+test=abort",

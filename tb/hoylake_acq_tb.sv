@@ -1520,6 +1520,7 @@ module hoylake_acq_tb;
             "reset_fab":     limit = 600000;
             "reset_minimum": limit = 900000;
             "search":        limit = 400000;
+            "ranking_ties":  limit = 200000;
             default:         limit = 1000;
         endcase
         limit_total += limit;
@@ -1570,6 +1571,7 @@ module hoylake_acq_tb;
             "reset_fab":     test_reset_fab();
             "reset_minimum": test_reset_minimum(seed);
             "search":        test_search();
+            "ranking_ties":  test_ranking_ties();
             default:         known = 0;
         endcase
         end

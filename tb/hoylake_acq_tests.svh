@@ -2225,3 +2225,4 @@
     endtask
 
     `include "search_tests.svh"
+    `include "spectrum_tests.svh"
