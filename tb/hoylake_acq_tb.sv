@@ -1505,6 +1505,7 @@ module hoylake_acq_tb;
             "reset_core":    limit = 600000;
             "reset_fab":     limit = 600000;
             "reset_minimum": limit = 900000;
+            "pilot_lanes":   limit = 300000;
             default:         limit = 1000;
         endcase
         void'($value$plusargs("watchdog=%d", limit));
@@ -1541,7 +1542,10 @@ module hoylake_acq_tb;
         case (test_name)
             "registers":     test_registers();
             "workload":      test_workload();
-            "cases":         test_cases();
+            "cases": begin
+                test_cases();
+                test_pilot_lanes();
+            end
             "failures":      test_failures();
             "timeouts":      test_timeouts();
             "abort":         test_abort();
@@ -1550,6 +1554,7 @@ module hoylake_acq_tb;
             "reset_core":    test_reset_core();
             "reset_fab":     test_reset_fab();
             "reset_minimum": test_reset_minimum(seed);
+            "pilot_lanes":   test_pilot_lanes();
             default:         known = 0;
         endcase
         if (!known)

@@ -2223,3 +2223,5 @@
         run_case(seed % 3 == 0 ? "r2_same_rate" : seed % 3 == 1 ? "r3_quadrants" : "shifts", 0, 0, 1, 0);
         case_marker_beat = 0;
     endtask
+
+`include "pilot_tests.svh"
