@@ -118,3 +118,15 @@ reason = "the slave answers the unnamed fourth word of each profile (0x04C + 16p
 module = "band_accumulator"
 text = ["assign saturated = accumulated[32]"]
 reason = "a band power is at most 2**25 and an attempt accumulates at most 64 frames, so a sum never exceeds 2**31 and bit 32 is never set"
+
+# Planted faults of the handover sequence bit, whose reset and enable no
+# mutant draw has reached
+[[fault]]
+name = "sequence_bit_reset"
+patch = "tests/cases/fault_sequence_bit_reset.patch"
+fails = "bench"
+
+[[fault]]
+name = "sequence_bit_enable"
+patch = "tests/cases/fault_sequence_bit_enable.patch"
+fails = "bench"
