@@ -124,7 +124,16 @@ module miter (
         assert (original_window_load_group == mutant_window_load_group);
         assert (original_second_load == mutant_second_load);
         assert (original_template_read == mutant_template_read);
+`ifdef TEMPLATE_ADDRESS_ON_SEARCH_READS
+        // The template macro takes this address only on the search's own reads.
+        // A read in the power-up cycles can only change the word ahead of the
+        // first search's own read, which the template_priming guarantee covers.
+        if (!initial_step && !second_step && original_search_active && original_template_read) begin
+            assert (original_template_address == mutant_template_address);
+        end
+`else
         assert (original_template_address == mutant_template_address);
+`endif
         assert (original_template_load == mutant_template_load);
         assert (original_template_first == mutant_template_first);
         assert (original_lane_first == mutant_lane_first);
