@@ -41,7 +41,7 @@ def main():
 
     try:
         description = json.loads(pathlib.Path(args.mutant).read_text())
-        top = description["module"]
+        top = description.get("copies", description["module"])
         files = [str(pathlib.Path(args.root) / source) for source in description["sources"]]
         parameters = description.get("parameters", [])
         apart = set(description.get("apart", []))

@@ -123,7 +123,9 @@ module miter (
         assert (original_symbol_select == mutant_symbol_select);
         assert (original_window_load_group == mutant_window_load_group);
         assert (original_second_load == mutant_second_load);
+`ifndef OWN_TEMPLATE_READ
         assert (original_template_read == mutant_template_read);
+`endif
 `ifdef TEMPLATE_ADDRESS_ON_SEARCH_READS
         // The template macro takes this address only on the search's own reads.
         // A read in the power-up cycles can only change the word ahead of the
