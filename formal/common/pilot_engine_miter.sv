@@ -125,6 +125,9 @@ module miter (
         end
     end
 
+    `include "protocol.svh"
+
+`ifndef OWN_CAPTURE_EVENTS
     // Every macro's read data is free in every cycle, and one value for both
     // copies: their macro ports are compared below.
     always_comb begin
@@ -132,17 +135,20 @@ module miter (
         assume (original.read_data_y == mutant.read_data_y);
         assume (original.template_data == mutant.template_data);
     end
-
-    `include "protocol.svh"
+`endif
 
     // compare every output and every macro port
     always_comb begin
         assert (original_marker_seen == mutant_marker_seen);
 `ifndef OWN_ENGINE_IDLE
+`ifndef OWN_CAPTURE_EVENTS
         assert (original_engine_idle == mutant_engine_idle);
 `endif
+`endif
+`ifndef OWN_CAPTURE_EVENTS
         assert (original_capture_started == mutant_capture_started);
         assert (original_capture_done == mutant_capture_done);
+`endif
         assert (original_search_done == mutant_search_done);
         assert (original_pilot_peak == mutant_pilot_peak);
         assert (original_pilot_offset == mutant_pilot_offset);
@@ -151,9 +157,11 @@ module miter (
         assert (original_quadrant_y == mutant_quadrant_y);
         assert (original_search_cycles == mutant_search_cycles);
         assert (original_template_read_data == mutant_template_read_data);
+`ifndef OWN_CAPTURE_EVENTS
         assert (original.memory_enable == mutant.memory_enable);
         assert (original.memory_write == mutant.memory_write);
         assert (original.memory_address == mutant.memory_address);
+`endif
         assert (original.word_x == mutant.word_x);
         assert (original.word_y == mutant.word_y);
         assert (original.template_port_enable == mutant.template_port_enable);

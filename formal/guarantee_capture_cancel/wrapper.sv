@@ -1,0 +1,270 @@
+// Capture beats taken in a cancel cycle never reach the search
+
+module wrapper (
+    input logic         clk,
+    input logic         scan_en,
+    input logic         core_reset,
+    input logic         start_command,
+    input logic         start_toggle_value,
+    input logic         abort_command,
+    input logic         fabric_in_reset,
+    input logic [6:0]   frames,
+    input logic [3:0]   retries,
+    input logic [15:0]  frame_timeout,
+    input logic [15:0]  marker_timeout,
+    input logic [255:0] pilot_threshold,
+    input logic         spectrum_idle,
+    input logic         frame_started,
+    input logic         pass_done,
+    input logic         peak_done,
+    input logic [3:0]   candidate_count,
+    input logic [23:0]  candidate_list,
+    input logic         eq_symbol_valid,
+    input logic         eq_symbol_marker,
+    input logic         template_read_enable,
+    input logic [5:0]   template_read_address,
+    input logic [35:0]  pilot_peak,
+    input logic [10:0]  pilot_offset,
+    input logic         pilot_order,
+    input logic [1:0]   quadrant_x,
+    input logic [1:0]   quadrant_y,
+    input logic [7:0]   address
+);
+
+    logic        first_cycle = 1'b1;
+    logic        started = 1'b0;
+    logic        capture_start;
+    logic        search_start;
+    logic [2:0]  search_profile;
+    logic [2:0]  profile_before;
+    logic        cancel_before;
+    logic        cancel_earlier;
+    logic [7:0]  address_before;
+    logic        late_write;
+    logic        dirty = 1'b0;
+    logic        capture_busy;
+    logic [6:0]  term;
+    logic        cancel;
+    logic        pilot_idle;
+    logic        capture_started;
+    logic        capture_done;
+    logic        search_done;
+    logic        marker_seen;
+
+    // The spectrum engine, the crossing and the pilot results are free inputs,
+    // so the rules hold for any order of their events and any pilot peak.
+    acquisition_sequencer sequencer (
+        .clk_core          (clk),
+        .core_reset        (core_reset),
+        .start_command     (start_command),
+        .start_toggle_value(start_toggle_value),
+        .abort_command     (abort_command),
+        .fabric_in_reset   (fabric_in_reset),
+        .frames            (frames),
+        .retries           (retries),
+        .frame_timeout     (frame_timeout),
+        .marker_timeout    (marker_timeout),
+        .pilot_threshold   (pilot_threshold),
+        .pass_start        (),
+        .pass_first        (),
+        .peak_start        (),
+        .spectrum_idle     (spectrum_idle),
+        .frame_started     (frame_started),
+        .pass_done         (pass_done),
+        .peak_done         (peak_done),
+        .candidate_count   (candidate_count),
+        .candidate_list    (candidate_list),
+        .capture_start     (capture_start),
+        .search_start      (search_start),
+        .search_profile    (search_profile),
+        .pilot_idle        (pilot_idle),
+        .capture_started   (capture_started),
+        .capture_done      (capture_done),
+        .search_done       (search_done),
+        .marker_seen       (marker_seen),
+        .pilot_peak        (pilot_peak),
+        .pilot_offset      (pilot_offset),
+        .pilot_order       (pilot_order),
+        .quadrant_x        (quadrant_x),
+        .quadrant_y        (quadrant_y),
+        .cancel            (cancel),
+        .handover_decision (),
+        .handover_word_next(),
+        .acknowledge_toggle(),
+        .outcome           (),
+        .cause             (),
+        .attempts          (),
+        .acquisition_cycles()
+    );
+
+    // The template macro is a box here, so its write clock can be the core clock
+    pilot_engine engine (
+        .clk_core              (clk),
+        .clk_fab               (clk),
+        .scan_en               (scan_en),
+        .core_reset            (core_reset),
+        .eq_symbol_valid       (eq_symbol_valid),
+        .eq_symbol_marker      (eq_symbol_marker),
+        .eq_symbol_data        ('0),
+        .marker_seen           (marker_seen),
+        .capture_start         (capture_start),
+        .search_start          (search_start),
+        .search_profile        (search_profile),
+        .cancel                (cancel),
+        .engine_idle           (pilot_idle),
+        .capture_started       (capture_started),
+        .capture_done          (capture_done),
+        .search_done           (search_done),
+        .pilot_peak            (),
+        .pilot_offset          (),
+        .pilot_order           (),
+        .quadrant_x            (),
+        .quadrant_y            (),
+        .search_cycles         (),
+        .template_write_enable (1'b0),
+        .template_write_address('0),
+        .template_write_data   ('0),
+        .template_write_mask   ('0),
+        .template_read_enable  (template_read_enable),
+        .template_read_address (template_read_address),
+        .template_read_data    ()
+    );
+
+    // power-up reset, then both unit resets are loaded
+    always_ff @(posedge clk) begin
+        first_cycle <= 1'b0;
+        started <= ~first_cycle;
+        cancel_before <= cancel;
+        cancel_earlier <= cancel_before;
+        address_before <= address;
+    end
+
+    always_comb begin
+        if (first_cycle) begin
+            assume (core_reset);
+        end
+    end
+
+    // Follow one store address of free choice. A capture that ignores the
+    // cancel takes the beat of the cancel cycle, and writes it when the beat
+    // ends a pair. That word stays marked until the capture writes the
+    // address again.
+    always_comb begin
+        if (!first_cycle) begin
+            assume (address == address_before);
+        end
+    end
+
+    assign late_write = cancel & engine.capture.port_valid & engine.capture.beat_count[0]
+                        & (engine.capture.running | (engine.capture.waiting & engine.capture.port_marker));
+
+    always_ff @(posedge clk) begin
+        if (late_write && engine.capture.beat_count[8:1] == address) begin
+            dirty <= 1'b1;
+        end else if (engine.write_request && engine.write_address == address) begin
+            dirty <= 1'b0;
+        end
+    end
+
+    // The rules that the capture mutant proof assumes. The search never reads
+    // a marked word. In the two cycles after a cancel the sequencer gives no
+    // command and reads neither a capture event nor engine_idle.
+    always_comb begin
+        if (started) begin
+            assert (!(engine.read_request && engine.read_address == address && dirty));
+            if (cancel_before) begin
+                assert (!search_start && !capture_start);
+                assert (sequencer.state != 4'd6);
+                assert (!(sequencer.state == 4'd1 && sequencer.drain_cycles == 2'd3));
+            end
+            if (cancel_earlier) begin
+                assert (sequencer.state != 4'd7);
+            end
+        end
+    end
+
+    // Lemmas for the induction, from the cycle after both unit resets. A
+    // capture runs only in the sequencer's capture states, apart from its
+    // cancel cycle, and never beside a search. A marked word lies at or
+    // beyond the next pair that the running capture writes, and no search
+    // runs while one is marked.
+    assign capture_busy = engine.capture.waiting | engine.capture.running | engine.capture.finishing;
+    assign term = engine.control.step[6:0];
+
+    always_comb begin
+        if (!started) begin
+            assert (first_cycle || (engine.unit_reset && sequencer.unit_reset));
+        end
+        if (started) begin
+            assert (engine.unit_reset == sequencer.unit_reset);
+            if (engine.capture.waiting) begin
+                assert (engine.capture.beat_count == 9'd0 && !engine.capture.running);
+            end
+            if (engine.capture.finishing) begin
+                assert (!engine.capture.waiting && !engine.capture.running);
+            end
+            if (capture_done) begin
+                assert (!capture_busy);
+            end
+            if (capture_started) begin
+                assert (engine.capture.running && engine.capture.beat_count == 9'd1);
+            end
+            if (sequencer.state == 4'd6 && engine.capture.running) begin
+                assert (capture_started);
+            end
+            if (capture_busy) begin
+                assert (!engine.search_active);
+                assert (sequencer.state == 4'd6 || sequencer.state == 4'd7 || cancel || engine.unit_reset);
+            end
+            if (sequencer.state == 4'd6 && !engine.unit_reset) begin
+                assert (engine.capture.waiting || engine.capture.running || capture_start);
+            end
+            if (sequencer.state == 4'd7 && !engine.unit_reset) begin
+                assert (engine.capture.running || engine.capture.finishing || capture_done);
+            end
+            if (sequencer.state == 4'd0 || sequencer.state == 4'd2 || sequencer.state == 4'd3
+                || sequencer.state == 4'd4 || sequencer.state == 4'd5) begin
+                assert (!capture_busy && !engine.search_active && !capture_done);
+            end
+            if (engine.search_active) begin
+                assert (sequencer.state == 4'd8 || sequencer.state == 4'd1 || engine.unit_reset);
+            end
+            if (search_done) begin
+                assert (!engine.search_active);
+            end
+            if (engine.shadow_load) begin
+                assert (engine.search_active && term == 7'd2);
+            end
+            for (int stage = 0; stage < 6; stage++) begin
+                if (engine.metric_pipeline.stage_valid[stage]) begin
+                    assert (engine.search_active);
+                    assert (term >= 7'(3 + stage) && term <= 7'(66 + stage));
+                    assert (engine.metric_pipeline.stage_entry[stage] == 6'(term - 7'(3 + stage)));
+                end
+            end
+            if (engine.peak.held_valid) begin
+                assert (engine.search_active);
+            end
+            if (search_start) begin
+                assert (sequencer.state == 4'd8 && !search_done && !engine.search_active);
+            end
+            if (sequencer.state == 4'd9 || sequencer.state == 4'd10 || sequencer.state == 4'd11) begin
+                assert (!engine.search_active && !capture_busy);
+            end
+            if (dirty) begin
+                assert (!engine.search_active && !engine.capture.finishing && !capture_done);
+                assert (sequencer.state != 4'd8 && sequencer.state != 4'd9 && sequencer.state != 4'd10
+                        && sequencer.state != 4'd11);
+                if (engine.capture.running) begin
+                    assert (engine.capture.beat_count[8:1] <= address);
+                end
+            end
+        end
+    end
+
+    // reach a marked word
+    always_comb begin
+        cover (started && dirty);
+    end
+
+endmodule
