@@ -81,7 +81,7 @@
     "plusargs": [
       "+test=registers",
       "+test=workload",
-      "+test=cases,ranking_ties",
+      "+test=cases,pilot_lanes,ranking_ties",
       "+test=failures",
       "+test=timeouts",
       "+test=abort",

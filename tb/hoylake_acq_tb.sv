@@ -1521,6 +1521,7 @@ module hoylake_acq_tb;
             "reset_minimum": limit = 900000;
             "search":        limit = 400000;
             "ranking_ties":  limit = 200000;
+            "pilot_lanes":   limit = 300000;
             default:         limit = 1000;
         endcase
         limit_total += limit;
@@ -1572,6 +1573,7 @@ module hoylake_acq_tb;
             "reset_minimum": test_reset_minimum(seed);
             "search":        test_search();
             "ranking_ties":  test_ranking_ties();
+            "pilot_lanes":   test_pilot_lanes();
             default:         known = 0;
         endcase
         end

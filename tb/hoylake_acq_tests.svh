@@ -2226,3 +2226,4 @@
 
     `include "search_tests.svh"
     `include "spectrum_tests.svh"
+    `include "pilot_tests.svh"

@@ -41,8 +41,9 @@ def main():
 
     try:
         description = json.loads(pathlib.Path(args.mutant).read_text())
-        # the outermost enclosing module is the unit that the miter compares
-        top = description.get("enclosing", [description])[-1]["module"]
+        # the unit that the miter compares: the copies' module, else the
+        # outermost enclosing module, else the mutated one
+        top = description.get("copies", description.get("enclosing", [description])[-1]["module"])
         files = [str(pathlib.Path(args.root) / source) for source in description["sources"]]
         parameters = description.get("parameters", [])
         apart = set(description.get("apart", []))
