@@ -4,7 +4,7 @@ export SHIFT_SDC ?= $(CURDIR)/constraints/hoylake_acq_shift.sdc
 SUBMAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 REPORT := flow/stage_report.tcl
 
-.PHONY: cts grt route final eco start start-gds metal metal-report router-probe router-check views handoff checksums do-cts do-grt do-route do-final do-eco do-metal do-views
+.PHONY: cts grt route final eco start start-gds metal metal-report router-probe router-probe-db router-check views handoff checksums do-cts do-grt do-route do-final do-eco do-metal do-views
 
 # Clock tree and post-tree repair in both modes
 cts: place
@@ -111,6 +111,21 @@ router-probe: start
 	FLOW_BUILD=$(CURDIR)/$(PROBE)/flow METAL_SCRATCH=$(CURDIR)/$(PROBE)/backend \
 		METAL_PATCH=tests/cases/router_probe_patch.txt $(OPENROAD) flow/metal_eco.tcl
 	@cat $(PROBE)/flow/reports/8_metal_markers.txt
+
+# The same probe on Release 1.1's routed database (PROBE_DB, R06's
+# build/flow/7_eco.odb) read directly in place of its DEF, to compare the
+# router's markers on the two readings of one block
+PROBE_DB ?= $(BUILD)/7_eco.odb
+router-probe-db:
+	$(call require,$(PROBE_DB))
+	@mkdir -p build/probe_db/flow build/probe_db/backend build/probe_db/build
+	for file in flow/*; do ln -sfn $(CURDIR)/$$file build/probe_db/flow/; done
+	rm -f build/probe_db/flow/metal_eco.tcl
+	python3 scripts/router_probe_db.py flow/metal_eco.tcl build/probe_db/flow/metal_eco.tcl
+	FLOW_BUILD=$(CURDIR)/build/probe_db/build METAL_SCRATCH=$(CURDIR)/build/probe_db/backend METAL_START=$(abspath $(PROBE_DB)) \
+		METAL_PATCH=$(CURDIR)/tests/cases/router_probe_patch.txt METAL_HIERARCHY=$(CURDIR)/start/hoylake_acq_1.1.hierarchy \
+		$(OPENROAD) build/probe_db/flow/metal_eco.tcl
+	@cat build/probe_db/build/reports/8_metal_markers.txt
 
 # The router's rule checker alone, with no routing, in a window around each
 # marker of the metal stage: on the start, the routed and the written block
