@@ -18,7 +18,7 @@ constraints and the pin report) are also committed in ``handoff/``, which
 them with the ones that it built. The GDS, DEF, SPEF and netlists stay
 build products, and Hoylake-ACQ release notes give their checksums. The
 figures on this page come from run R06, the ``make signoff`` of Release
-1.1, except where a section names R05.
+1.1, except where a section names R05 or R08.
 
 .. list-table::
    :header-rows: 1
@@ -78,7 +78,9 @@ times the outputs at ten loads from 1.44 to 92.16 fF (beyond the pin's own
 capacitance), reading the output nets' parasitics again after each load,
 and writes every clock-to-output arc, late and early, and every output
 transition from those timings. The output transitions are the block's
-slews at the port; ``check-views`` compares slacks, not slews.
+slews at the port, for the combinational ``scan_en`` to ``scan_out`` arcs
+of the shift models too, and ``check-views`` holds every arc's to 5% of the
+block's port slew.
 
 ``check-views`` times every port group with the model and with the netlist
 and SPEF at each corner and mode, and requires agreement within 3 ps at
@@ -108,6 +110,10 @@ mode, load and transition points: every group within 1.0 ps, ``handover``
 within 0.2 ps, and the largest single port 1.1 ps (``ahb_hrdata[21]``,
 hold, SS, 40 fF). At R06, with ``write_timing_model``'s load axis, the
 ``handover`` outputs were 3.1 to 3.2 ps optimistic for setup at 40 fF.
+Release 1.2.1's models (run R08) agree at all 42 points: every group
+within 1.0 ps and the largest single port 1.3 ps (``scan_out[31]``, setup,
+FF, 40 fF), with the output transitions of every arc within 1.96% of the
+block's port slews.
 
 The hand-off SDC is written by ``write_sdc`` in the timed session. Each port
 delay is a plain number that includes the block's clock insertion at that
@@ -115,6 +121,18 @@ corner, because the block's own constraints count port budgets from the mean
 register arrival, which only the full netlist has. That is why there is one
 SDC a corner. The SPEF files of the three corners are equal, because the
 kit has one set of extraction rules.
+
+The netlist is flat, and its cell and net names keep the module path of
+the RTL (``registers/_06884_``, ``handover/word[5]$_SDFFE_PP0P_``). Release
+1.2.1 names every cell and net as Release 1.1 did; only the seven nets of
+the metal change are new (``handover_sequence`` and the six beside it). The
+SPEF uses the same names, with ``/`` as its divider. OpenSTA and OpenROAD
+read it whole on the netlist (``read_verilog``, ``link_design``). A block
+read into OpenROAD from the DEF alone has no module instances, and there
+the SPEF reader misses the pins and nets inside modules with only a
+warning (``STA-1648``, ``STA-1650``). Read the netlist before the SPEF, or
+give a DEF-read block its module instances as ``flow/hierarchy.tcl`` does,
+and treat any of those warnings as an error.
 
 A top that is timed with the models leaves out the paths inside the block,
 and its skew figures count only its own registers. Time the chip flat at
@@ -196,6 +214,22 @@ apart at SS, ``CLK_FAB`` the later. An offset between ``clk_core`` and
 included, keeps at least 72.5 ps of setup and 2.8 ps of hold in the flow's
 timing of R05, so an offset at the pins must stay well under the hold
 figure.
+
+Clock trunk spacing
+~~~~~~~~~~~~~~~~~~~
+
+The roots and trunks of the clock trees (32 nets, ``clknet_0_*``,
+``clock_match_clk_fab_*``, ``delaynet_*`` and the gated clocks' roots)
+carry the tree's non-default rule of double width and double spacing. At
+51 places on M1 and M2 such a net stands closer than that rule to a rail
+or to a signal net. The kit's rules are met there, and sign-off's ``drc``
+and ``routing`` pass (``routing`` holds these nets to the LEF's spacing).
+The detailed router reports the 51 on Release 1.1's routed block, read
+from its DEF or from its database, with no change near them, and on the
+changed block of Release 1.2. Release 1.1's own route and ECO reported
+none. ``runs/R08/router_markers.txt`` lists each with its layer, place
+and nets. A top that checks the block's wiring against its non-default
+rules will see them, and their coupling is in the block's SPEF.
 
 Port budgets
 ------------
@@ -335,8 +369,10 @@ verification, Sequence bit).
 Hold
 ----
 
-Hold was timed on the routed block of R06 with its extracted SPEF, one
-session a corner and mode (``make hold-report``). The flow repairs hold at
+Hold was timed on the changed block of R08 (Release 1.2.1) with its
+extracted SPEF read whole, one session a corner and mode (``make
+hold-report``). Every figure equals R06's (Release 1.1) but the worst
+``shift`` hold at SS, 12.8 ps for 12.7. The flow repairs hold at
 global route with the margin that extraction takes back, and the ECO
 repairs what is left under 5 ps at every corner, because the SRAM paths
 rest on typical-only views.
@@ -351,7 +387,7 @@ rest on typical-only views.
      - Endpoints under 5 ps
    * - SS
      - ``func`` / ``shift``
-     - 15.6 / 12.7
+     - 15.6 / 12.8
      - 0 / 0
      - 0 / 0
    * - TT
@@ -366,13 +402,19 @@ rest on typical-only views.
      - 0 / 0
 
 Sign-off, which extracts afresh, reads hold of +15.6, +9.4 and +5.6 ps in
-``func`` at SS, TT and FF (run R06). Hold inside a block can read a few
+``func`` at SS, TT and FF (runs R06 and R08). Hold inside a block can read a few
 picoseconds worse in flat timing of the chip than in the block alone, so
 time the chip flat before you rely on the FF figure. The hold buffers are
 3,656 ``BUFx2_ASAP7_75t_R`` cells named ``hold<N>``, 266.5 µm² or 2.74% of
 the standard-cell area (limit 8%). The worst paths are the pilot capture's
 symbol words into their scan inputs. The report with the three worst paths
-of each corner and mode is in ``runs/R06/hold_report.txt``.
+of each corner and mode is in ``runs/R08/hold_report.txt``. The report
+times 20,530 endpoints in ``func`` and 30,034 in ``shift``, one fewer than
+R06. The metal change adds two (the new register's D and
+``eq_handover_word[31]``, now driven) and takes three away: ``registers/_10553_``
+pins A2 and A3 and ``registers/_10554_`` pin B2 stop being endpoints,
+because the net ``eq_handover_word[31]`` no longer holds the A1 term of
+``registers/_10553_`` at a tied 0.
 
 Power
 -----
@@ -436,9 +478,9 @@ Open items
 
    * - Item
      - State
-   * - Output transitions of the models
-     - the block's port slews at each load; ``check-views`` compares
-       slacks only, so they are not checked against a top's timing
+   * - Clock trunk spacing
+     - 51 places where a trunk misses its own double-spacing rule (above);
+       why Release 1.1's route did not report them is not known
    * - Flat timing of a top with the block's netlist and SPEF
      - not run here
    * - Paths through the SRAMs

@@ -12,6 +12,45 @@ compare a build of your own with ``make checksums``, which sums the GDS
 without the dates in its header (``scripts/gds_digest.py``), because the GDS
 writer stamps the time of the run there.
 
+Release 1.2.1
+-------------
+
+Release 1.2.1 is commit ``7d92d30``. ``make signoff`` rebuilt it on a
+clean clone of ``4052ab2`` (run R08), and ``signoff run --release`` on that
+block with its views committed ended SIGNOFF PASS with 32 checks passed, ``rebuilt`` 14 of 14, ``record`` 19 of 19 and ``faults`` 2 of 2. The RTL and the layout
+are Release 1.2's. The hand-off is now true of that layout.
+
+Changes from 1.2:
+
+* **SPEF read whole.** The changed block was read from DEF, flat, and
+  OpenSTA in OpenROAD took the ``/`` inside its names as a hierarchy
+  divider, so every session that read the block's own SPEF missed at
+  least 1,000 pins and 1,000 nets of it. The metal stage now gives the
+  block Release 1.1's 116 module instances (``start/hoylake_acq_1.1.hierarchy``,
+  ``flow/hierarchy.tcl``), and the SPEF reads with every pin and net found
+  at SS, TT and FF. Every session that reads a SPEF stops when any pin or
+  net of it is not found, or on any other message of the reader that it
+  has not listed (``flow/parasitics.tcl``, ``make check-parasitics``).
+* **Views.** The models were written again on the SPEF read whole. The
+  hold report (worst +5.6 ps at FF in both modes) and the clock-tree
+  figures (CLK_CORE 290.1 ps insertion and 45.9 ps skew at SS) equal
+  Release 1.1's, and the models agree with the block at all 42 points.
+  The combinational ``scan_en`` to ``scan_out`` arcs of the shift models
+  carry the block's port slews, and ``check-views`` holds the output
+  transitions of every arc to 5%.
+* **Tests.** The ``pilot_lanes``, ``ranking_ties`` and ``search`` tests
+  join the ``cases`` and ``review`` runs, 28 proofs join ``make
+  formal-mutants``, and two faults of the sequence bit are planted by
+  sign-off's ``faults`` check (Verification, Mutant draws with seeds 1 to
+  5, and Faults of the sequence bit).
+* **Names.** The netlist, DEF and SPEF name every cell and net as Release
+  1.1's and 1.2's did. The DEF, netlists, LEF, SPEF and GDS equal Release
+  1.2's byte for byte (the GDS without its dates), and ``make mask-diff``
+  against Release 1.2's GDS finds no layer changed.
+
+The checksums of the 1.2.1 build products (run R08) equal those of 1.2
+below.
+
 Release 1.2
 -----------
 

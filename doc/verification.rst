@@ -14,7 +14,9 @@ Runs
 ----
 
 You run the bench through ``signoff run signoff/hoylake_acq.toml --only
-bench``. Each run is one ``+test=NAME`` entry of ``design.json``.
+bench``. Each run is one ``+test=NAME`` entry of ``design.json``. A run may
+name several tests separated by commas, which run in order after one reset
+and share one watchdog, because the bench rules allow twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -29,9 +31,15 @@ bench``. Each run is one ``+test=NAME`` entry of ``design.json``.
      - ``workload_f1`` and ``workload_f3`` back to back, the figures
        ``frame_cycles``, ``corr_lanes``, ``search_cycles`` and
        ``marker_to_strobe_cycles``, and the growth of ``ACQ_CYCLES`` per frame
-   * - ``cases``
+   * - ``cases,pilot_lanes,ranking_ties``
      - ``r1_power``, ``r2_same_rate``, ``r3_quadrants``, ``shifts``, and an
-       acquisition after a reset with every clock gate closed
+       acquisition after a reset with every clock gate closed. Then
+       ``shifts`` and ``workload_f1`` with the marker on beat 1, which moves
+       their pilot peaks onto the lanes of offsets 3 and 5 (``pilot_lanes``),
+       and ``ranking_ties``: two profiles with equal peaks in the second
+       round of the ranking, and beat 0 of every frame after the captured
+       one changed, so that a capture taking a beat of the wrong frame is
+       seen
    * - ``failures``
      - ``fail_no_candidate`` with a retry and ``fail_weak_pilot``
    * - ``timeouts``
@@ -40,11 +48,14 @@ bench``. Each run is one ``+test=NAME`` entry of ``design.json``.
    * - ``abort``
      - ABORT in every phase, and a ranking trial with thresholds set at the
        measured peaks
-   * - ``review``
+   * - ``review,search``
      - every RW register read directly after its write, STATUS directly
        after START, template reads and writes while busy, a second
        acquisition started while the first one's result is unread, and a
-       core reset alone while busy
+       core reset alone while busy. Then ``search_ties``, where every lag
+       and every enabled profile tie and profile 0 is disabled over its
+       window, a marker on the last edge of a 64-cycle marker wait, and a
+       core reset after a search with every result register read back as 0
    * - ``handover``
      - the sequence bit (below), then ABORT swept across the cycles around
        the handover marker, with bit 31 inverted by each strobe that the
@@ -110,6 +121,16 @@ local build of the bench: no inversion, bit 31 stuck at 1, bit 19 set, bit
 31 left out of the reset, and bit 31 reset to 1. Each fails the
 ``handover`` and ``cases`` runs, and from three to all twelve runs in all.
 
+Faults of the sequence bit
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Two faults of bit 31 are planted by sign-off's ``faults`` check as
+``[[fault]]`` entries of ``signoff/hoylake_acq.toml``, with patches in
+``tests/cases/``. With the bit's reset left out, the ``cases``,
+``handover`` and ``reset_core`` runs fail ("word changed to 80000000 during
+a core reset"). With its enable stuck at 1, so that the bit inverts in
+every cycle, all twelve runs fail. ``--only faults`` passes 2 of 2.
+
 Measured figures
 ----------------
 
@@ -165,6 +186,25 @@ These are not covered, or are covered only in part:
   just before a compare (``+scan_en_glitch=320``) must fail, and does.
 * The abort-against-strobe sweep narrows the meeting point to within two
   cycles, not to the exact cycle.
+* The ``failures`` run sets a frame start 7 cycles after the START write as
+  one "as the capture begins to wait". The RTL does not take it, because
+  the engine enters its wait on that edge, and captures the frame 256
+  cycles later. The run passes because its frames are all the same (see
+  seed 4, draw 107 below).
+* Every case but ``ranking_ties`` plays one frame over and over, so a
+  capture that takes a beat of the wrong frame is seen only there.
+* The locked cases put the pilot peak on the lanes of offsets 3 and 5 only
+  through ``pilot_lanes``, and never on offsets 3 and 7 for order 0 or 0,
+  1, 4 and 5 for order 1, so a mutant in one of those lanes may survive.
+* The timeouts are checked within 48 cycles, except the marker wait after
+  the peak search, which ``search`` pins to its last edge.
+* The lost reset of bit 31 shows only where a core reset meets the bit at
+  1, since the bench starts every register at 0.
+* Several new proofs rest on hand-written k-induction lemmas tied to the
+  step constants of ``pilot_control``, and ``mutant_engine_idle`` and
+  ``mutant_capture_cancel`` assume no command and no cancel in their first
+  cycle, which holds from the start of zeros of the mutants check but not
+  from every power-up state.
 
 .. list-table:: Mutants the testbench does not kill
    :header-rows: 1
@@ -216,9 +256,105 @@ These are not covered, or are covered only in part:
        not in a miter. Without the rule the miter fails, and the rule fails
        on the RTL of Release 1.0 (run F01).
 
+Mutant draws with seeds 1 to 5
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The draws of ``--only mutants --seed N`` for seeds 1 to 5 left 28
+survivors on the Release 1.2 bench. Each is answered below: 8 by a test, 18
+by a proof under ``formal/``, and 2 are open. ``runs/F03/`` gives every
+proof's assumptions and the proof or rule that covers each. Sign-off's
+mutants check uses its own prover and does not read these proofs, so a
+proved mutant still counts as a survivor there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - Draw
+     - Module and change
+     - Answer
+   * - 1
+     - 2, 95, 107
+     - ``spectrum_engine`` ``~pass_start`` stuck at 1; ``pilot_control``
+       ``term_cycles[10]`` held at 0; ``pilot_engine`` host arm of the
+       template port enable stuck at 1
+     - proofs ``mutant_peak_accepted``, ``mutant_term_cycles``,
+       ``mutant_template_port_enable``
+   * - 1
+     - 6, 27
+     - ``candidate_ranking`` ``~step[3]`` stuck at 1; ``spectrum_capture``
+       ``waiting`` stuck at 1
+     - killed by ``ranking_ties``
+   * - 2
+     - 10, 11, 14, 21, 97
+     - ``pilot_control`` template read in every reading cycle;
+       ``pilot_metric`` ``next_part[1]`` stuck at 0; ``replay_control``
+       ``running`` stuck at 1; ``accumulator_store`` read enable bit;
+       ``pilot_engine`` ``~search_active`` stuck at 1
+     - proofs ``mutant_template_read_addresses`` and
+       ``mutant_template_read_every_term``, ``mutant_next_part``,
+       ``mutant_replay_beat_end``, ``mutant_accumulator_returned``,
+       ``mutant_engine_idle``
+   * - 2
+     - 18
+     - ``pilot_lane`` ``real_carry`` inverted (offset 3)
+     - killed by ``pilot_lanes``
+   * - 3
+     - 18, 90, 103, 105, 109
+     - ``pilot_control`` reading past the last term and profile loaded in
+       every cycle; ``command_crossing`` ``template_sampled`` inverted;
+       ``pilot_peak`` enable of ``greater`` stuck at 1; ``spectrum_store``
+       ``abort`` stuck at 0 for copy B
+     - proofs ``mutant_tail_reading``, ``mutant_search_profile``,
+       ``mutant_template_sampled``, ``mutant_greater_enable``,
+       ``mutant_copy_b_enable``
+   * - 4
+     - 8, 93
+     - ``peak_search`` ``window_valid[0]`` stuck at 1; constant bit of
+       ``compare_last`` on abort inverted
+     - killed by ``search``
+   * - 4
+     - 22
+     - ``pilot_lane`` ``swap[0]`` inverted (offset 5)
+     - killed by ``pilot_lanes``
+   * - 4
+     - 94, 97, 98, 106
+     - ``pilot_control`` load enable of ``shadow_group`` inverted;
+       ``symbol_capture`` ``take_beat`` ignores cancel;
+       ``correlation_array`` ``counting`` stuck at 1;
+       ``fabric_registers`` ``busy`` term of ``abort_commit`` stuck at 1
+     - proofs ``mutant_shadow_group``, ``mutant_capture_cancel``,
+       ``mutant_frame_cycles``, ``mutant_abort_idle``
+   * - 4
+     - 107
+     - ``spectrum_engine`` functional enable of ``capture_clock_on`` stuck
+       at 1
+     - open: the mutant also takes a frame start on the beat sampled at the
+       edge on which the engine enters its wait, which the RTL ignores.
+       Hoylake-ACQ interface, Spectrum tap, does not settle which beat is
+       the first that a capture may take, so no test can be written from
+       it
+   * - 5
+     - 23, 106
+     - ``peak_search`` ``peak_value[255]`` inverted;
+       ``acquisition_sequencer`` ``state == STATE_PEAK_CHECK`` inverted in
+       ``capture_start``
+     - killed by ``search``
+   * - 5
+     - 90
+     - ``correlation_array`` ``beat_valid`` stuck at 1 for ``sum_real``
+     - proof ``mutant_band_sum``
+   * - 5
+     - 92
+     - ``acquisition_sequencer`` reset follow of ``acquisition_toggle``
+       stuck at 0
+     - open: ``formal/open_acquisition_toggle`` passes only under a rule
+       that each engine is idle from the cycle after a cancel, reset or done
+       until its next command, and proving that rule timed out
+
 Every proof starts from the core reset that a power-up reset on
 ``rst_core_n`` applies. You can rerun all proofs with
-``scripts/prove_mutants.sh`` (about 9 minutes), which reports PASS or FAIL for
+``scripts/prove_mutants.sh`` (about 30 minutes), which reports PASS or FAIL for
 each and fails when any proof fails or is undecided. Two mutations that are
 not equivalent (``tests/cases/formal_finish_on_cancel.json``, and
 ``tests/cases/formal_template_read_level.json``, which reads the template on

@@ -114,14 +114,16 @@ router-probe: start
 
 # The same probe on Release 1.1's routed database (PROBE_DB, R06's
 # build/flow/7_eco.odb) read directly in place of its DEF, to compare the
-# router's markers on the two readings of one block
+# router's markers on the two readings of one block. PROBE_OPTIONS=--remove-fillers
+# routes without the fillers, as Release 1.1's route and ECO did.
 PROBE_DB ?= $(BUILD)/7_eco.odb
+PROBE_OPTIONS ?=
 router-probe-db:
 	$(call require,$(PROBE_DB))
 	@mkdir -p build/probe_db/flow build/probe_db/backend build/probe_db/build
 	for file in flow/*; do ln -sfn $(CURDIR)/$$file build/probe_db/flow/; done
 	rm -f build/probe_db/flow/metal_eco.tcl
-	python3 scripts/router_probe_db.py flow/metal_eco.tcl build/probe_db/flow/metal_eco.tcl
+	python3 scripts/router_probe_db.py flow/metal_eco.tcl build/probe_db/flow/metal_eco.tcl $(PROBE_OPTIONS)
 	FLOW_BUILD=$(CURDIR)/build/probe_db/build METAL_SCRATCH=$(CURDIR)/build/probe_db/backend METAL_START=$(abspath $(PROBE_DB)) \
 		METAL_PATCH=$(CURDIR)/tests/cases/router_probe_patch.txt METAL_HIERARCHY=$(CURDIR)/start/hoylake_acq_1.1.hierarchy \
 		$(OPENROAD) build/probe_db/flow/metal_eco.tcl

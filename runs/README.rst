@@ -250,3 +250,27 @@ run that decided something is in this folder.
      - 0 (sign-off ``routing``), 51 router markers off the patch
      - 9,710
      - ``R07_metal_change.rst``
+   * - F03
+     - ``70b700e``
+     - answers to the 28 survivors of the mutant draws with seeds 1 to 5:
+       tests ``pilot_lanes``, ``ranking_ties`` and ``search``, 28 proofs,
+       2 open; two planted faults of the sequence bit
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - ``F03/``
+   * - R08
+     - ``4052ab2``
+     - Release 1.2.1: the metal change with Release 1.1's module
+       instances, views on the SPEF read whole, sign-off (``rebuilt``
+       failed on the 1.2 views), then ``--release`` at ``7d92d30``
+     - +78.9 (sign-off)
+     - 0
+     - +5.6 (sign-off and hold report, FF)
+     - not run
+     - 0 (sign-off ``routing``), 51 router markers on Release 1.1's block
+     - 9,710
+     - ``R08_release_121.rst``
