@@ -5,7 +5,9 @@ Each row is one run of the flow at full size. Slack is in ps, at SS for setup
 and FF for hold, with ideal clocks before the tree and the parasitics of the
 stage (placement, global route or extraction). Area is standard-cell area
 without taps. DRC counts the detailed router's violations. A record of each
-run that decided something is in this folder.
+run that decided something is in this folder. Paths in the report
+excerpts are relative to the clone that ran, with ``build/`` for its build
+link; a scratch folder outside the clone is shown as ``<scratch>``.
 
 .. list-table::
    :header-rows: 1
