@@ -225,9 +225,10 @@ carry the tree's non-default rule of double width and double spacing. At
 or to a signal net. The kit's rules are met there, and sign-off's ``drc``
 and ``routing`` pass (``routing`` holds these nets to the LEF's spacing).
 The detailed router reports the 51 on Release 1.1's routed block, read
-from its DEF or from its database, with no change near them, and on the
-changed block of Release 1.2. Release 1.1's own route and ECO reported
-none. ``runs/R08/router_markers.txt`` lists each with its layer, place
+from its DEF or from its database, with no change near them and with or
+without the fillers, and on the changed block of Release 1.2. Release 1.1's
+own ECO router ended at 0 violations on the same wiring, and why it did
+was not found. ``runs/R08/router_markers.txt`` lists each with its layer, place
 and nets. A top that checks the block's wiring against its non-default
 rules will see them, and their coupling is in the block's SPEF.
 
@@ -480,7 +481,7 @@ Open items
      - State
    * - Clock trunk spacing
      - 51 places where a trunk misses its own double-spacing rule (above);
-       why Release 1.1's route did not report them is not known
+       why Release 1.1's router ended without them is not known
    * - Flat timing of a top with the block's netlist and SPEF
      - not run here
    * - Paths through the SRAMs

@@ -352,13 +352,47 @@ proved mutant still counts as a survivor there.
        that each engine is idle from the cycle after a cancel, reset or done
        until its next command, and proving that rule timed out
 
+With the new tests, every draw of seeds 1 to 5 passes both bars of the
+mutants check on Release 1.2.1's bench (``runs/F03/seed_draws.txt``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Seed
+     - All (at least 85%)
+     - Control (at least 70%)
+     - Before, all / control
+   * - 1
+     - 29 of 30, 96.7%
+     - 18 of 20, 90.0%
+     - 27 / 18
+   * - 2
+     - 26 of 30, 86.7%
+     - 19 of 20, 95.0%
+     - 25 / 19
+   * - 3
+     - 29 of 30, 96.7%
+     - 16 of 20, 80.0%
+     - 29 / 16
+   * - 4
+     - 30 of 30, 100%
+     - 15 of 20, 75.0%
+     - 28 / 14
+   * - 5
+     - 30 of 30, 100%
+     - 18 of 20, 90.0%
+     - 29 / 17
+
 Every proof starts from the core reset that a power-up reset on
 ``rst_core_n`` applies. You can rerun all proofs with
-``scripts/prove_mutants.sh`` (about 30 minutes), which reports PASS or FAIL for
-each and fails when any proof fails or is undecided. Two mutations that are
-not equivalent (``tests/cases/formal_finish_on_cancel.json``, and
+``scripts/prove_mutants.sh`` (50 minutes on a shared machine), which reports PASS or FAIL for
+each and fails when any proof fails or is undecided. Four mutations that
+are not equivalent must fail it, and do: ``tests/cases/formal_finish_on_cancel.json``,
 ``tests/cases/formal_template_read_level.json``, which reads the template on
-the toggle's level instead of its edge) must fail it, and do.
+the toggle's level instead of its edge, ``tests/cases/formal_abort_ignored.json``,
+an ABORT that never commits, and ``tests/cases/formal_peak_during_abort.json``,
+a peak search started during an abort. On Release 1.2.1 all 37 proofs
+passed (``runs/F03/formal_mutants.txt``).
 
 Two more mutants of the draw are killed only by ``reset_fab``:
 

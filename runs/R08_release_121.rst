@@ -182,16 +182,18 @@ and found, with each marker's place. With no patch the router does not
 start (DRT-0626, no global route). With one spare register's D moved from
 its island's tie-low net to the next island's, so that two far nets get
 global routes, the router marks the same 51 on the start DEF and on
-Release 1.1's routed database read directly. So the markers are there on
+Release 1.1's routed database read directly, with or without the fillers
+in place. So the markers are there on
 Release 1.1's block: at 51 places on M1 and M2 a clock net with the tree's
 double-spacing rule stands closer than that rule to a rail or a signal net.
 Sign-off's ``drc`` passes, and its ``routing`` check notes that it holds
 such nets to the LEF's spacing. The router's rule checker alone
 (``drt::check_drc``) applies no such rule and finds none of the 51. R06's
-route and ECO reported 0 violations. Those runs kept global routes on every
-net and ran all iterations; the probes keep them on the changed nets only
-and stop after four iterations. Which setting hid the markers at R06 was
-not isolated by a run. The integration notes list the places (Hoylake-ACQ
+ECO router began at 89 violations, with global routes on every net, and
+ended at 0. The probes on the database that it wrote begin at 70 to 79 and
+end at 51, with global routes on two nets only and four iterations. Why
+the block that R06's router left clean carries 51 markers for the next
+router run was not found. The integration notes list the places (Hoylake-ACQ
 integration notes, Clock trunk spacing).
 
 Stages
@@ -221,7 +223,8 @@ the same time. The sign-off and the own checks ran side by side.
 Not done
 --------
 
-* The setting that hid the 51 markers from R06's router was not found.
+* Why R06's router ended clean on a block that later router runs mark at
+  51 places was not found.
 * The sign-off run's mutants check counts the 18 survivors that
   ``make formal-mutants`` proves as survivors, because it does not read
   those proofs.

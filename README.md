@@ -19,48 +19,79 @@ islands in yellow.
 
 ## Status
 
-Release 1.2 adds a sequence bit to the handover word (bit 31, inverted at
-each strobe and read by `HANDOVER`), a specification change after the RTL
-freeze. It is made in the metal layers only, from spare cells on Release
-1.1's taped-out base layers, and sign-off's `frozen` check holds it to that
-against Release 1.1's routed block. The block is **signed off** at Release 1.2: `make signoff` on a clean
-clone of commit `e288a4b` rebuilt it (run R07), and `signoff run
---release` on that block at commit `b34e735`, which adds the views that R07
-built, ended SIGNOFF PASS with 31 checks passed, `rebuilt` 14 of 14 and
-`record` 19 of 19 (`runs/R07/release.txt`). `signoff/pending` is empty.
+Release 1.2.1 makes the hand-off true of the signed-off layout of Release
+1.2 and changes no geometry. The changed block is written with Release
+1.1's 116 module instances again (`start/hoylake_acq_1.1.hierarchy`,
+`flow/hierarchy.tcl`), so every session that reads its SPEF finds every pin
+and net, as on Release 1.1. Every such session now stops when a pin or net
+of its SPEF is not found (`flow/parasitics.tcl`). The models, the hold
+report and the clock-tree figures were built again on the SPEF read whole
+and agree with Release 1.1's (run R08). The block is **signed off** at
+Release 1.2.1: `make signoff` on a clean clone of commit `4052ab2` rebuilt
+it (run R08), and `signoff run --release` on that block at commit
+`7d92d30`, which adds the views that R08 built, ended SIGNOFF PASS with 32
+checks passed, `rebuilt` 14 of 14, `record` 19 of 19 and `faults` 2 of 2
+(`runs/R08/release.txt`). `signoff/pending` is empty.
 
 ![Metal change](runs/R07/8_metal_change.png)
 
-The picture shows the changed block with the twelve rerouted nets (M2 blue,
-M3 magenta, M4 yellow, M5 green) and the seven used spares in red, over the
-macro outlines. `runs/R07/8_metal_change_zoom.png` shows the north-east
-corner with the handover registers, islands `north_r0c11` and
-`north_r0c13`, and the port pin. `runs/R06/wiring.png` shows Release 1.1's
-routed wiring on M4 to M7, which Release 1.2 keeps.
+The picture shows the changed block of Release 1.2 with the twelve rerouted
+nets (M2 blue, M3 magenta, M4 yellow, M5 green) and the seven used spares
+in red, over the macro outlines. Release 1.2.1 writes the same layout (DEF
+sum `54af1bd9...`, no mask changed against R07). `runs/R07/8_metal_change_zoom.png`
+shows the north-east corner with the handover registers, islands
+`north_r0c11` and `north_r0c13`, and the port pin.
 
 Open:
 
-- The views sessions read their own extracted SPEF with over 1,000
-  instance pins and 1,000 nets of it not found (OpenSTA `STA-1648` and
-  `STA-1650`), where Release 1.1's had none. Sign-off extracts for itself
-  and is not affected, but the hand-off models and the project's own timing
-  rest on that SPEF: the hold report reads -24.2 ps at FF where sign-off
-  reads +5.6 ps, and `check-targets` reads a tree match of 18.9 ps
-  (run R07). A probe after R07 found the likely cause: Release 1.1's
-  database held the netlist's 116 module instances, while the block read
-  from DEF is flat with `/` inside its names (`registers/_06884_`), which
-  OpenSTA takes as a hierarchy divider when it reads the SPEF back. No fix
-  was tried in this release.
+- The detailed router marks 51 spacing markers on Release 1.1's routed
+  block itself, each between a clock net with the tree's double-spacing
+  rule and a rail or a signal net on M1 or M2. It marks the same 51 on the
+  DEF and on Release 1.1's database with no change near them, with or
+  without the fillers, while signoff's `drc` passes there, since the rule
+  is the clock tree's own. Release 1.1's ECO router ended at 0 violations
+  on the same wiring, and why was not found (`runs/R08/router_markers.txt`, Hoylake-ACQ
+  integration notes, Clock trunk spacing).
+- Of the 28 survivors of the mutant draws with seeds 1 to 5, 8 are now
+  killed by tests and 18 are proved equivalent in `make formal-mutants`,
+  which sign-off's mutants check does not read, so they still count as
+  survivors there. Two are open: seed 4 draw 107 turns on a cycle that the
+  specification does not settle (the first frame start that a capture may
+  take), and seed 5 draw 92 is proved only under engine rules that are not
+  proved themselves (Hoylake-ACQ verification, Mutant draws).
 - The spare register of the sequence bit has no scan input and joins no
   chain (Hoylake-ACQ integration notes, Scan).
-- The combinational `scan_en` to `scan_out` arcs of the shift models keep
-  write_timing_model's transitions, up to 12.3% under the block's port
-  slews at FF; `check-views` notes them but does not hold them to 5%.
 - No top has been timed flat with the block, and the SRAM paths rest on
   typical-only views.
-- Mutant draws with seeds 1 and 5 hit the new bit and were caught; no draw
-  reached its reset or its enable, and the draw of seed 2 falls under the
-  bar on other modules (`runs/F02/mutant_draws.txt`).
+
+## Release 1.2.1
+
+Release 1.2.1 is commit `7d92d30`. The RTL and the layout are
+Release 1.2's; the views, the project's timing sessions and the tests
+changed:
+
+| Item | Result (run R08) |
+| --- | --- |
+| Cause | the changed block was read from DEF, flat, with module paths inside its names; OpenSTA in OpenROAD took `/` as a divider and missed at least 1,000 pins and 1,000 nets of the SPEF (`runs/R08/spef_probe.txt`) |
+| Fix | the metal stage gives the block Release 1.1's 116 module instances, each cell in the instance of its longest path prefix (67,629 cells, as Release 1.1's database had them) |
+| SPEF pins and nets not found | R07: at least 1,000 and 1,000 (the reader stops printing there); R08: 0 and 0 at SS, TT and FF (`make check-parasitics`) |
+| Geometry | DEF sum `54af1bd9...` as R07, GDS digest `ec0d3da0...` as R07, `make mask-diff` against R07's GDS: no layer changed |
+| Names | netlist, DEF and SPEF name every cell and net as Release 1.1's hand-off did, with the seven new nets of the metal change |
+| Hold report, worst (func / shift) | SS +15.6 / +12.8, TT +9.4 / +9.4, FF +5.6 / +5.6 ps (R06: +15.6 / +12.7, +9.4 / +9.4, +5.6 / +5.6) |
+| Clock tree (SS) | CLK_CORE 290.1 ps insertion, 45.9 ps skew, CLK_FAB 10.6 ps skew, match 8.3 ps, all as R06 |
+| New paths, worst setup / hold | +151.4 ps (SS) / +49.8 ps (FF), on the SPEF read whole (R07: +134.3 / +40.0) |
+| Models | 42 of 42 points within 3 ps, output transitions of every arc within 5% (combinational ones included) |
+| Tests | the `pilot_lanes`, `ranking_ties` and `search` tests, 28 more proofs (37 in all), two planted faults of the sequence bit |
+| Mutant draws, seeds 1 to 5 | every seed passes both bars (seed 2: 26 of 30 and 19 of 20, was 25 of 30), `runs/F03/seed_draws.txt` |
+
+`make signoff SIGNOFF_FLAGS=--record` at `4052ab2` ran uninterrupted for
+1 h 52 min and ended SIGNOFF FAIL with 29 checks passed and only `rebuilt` failed, since
+the committed views were Release 1.2's. Commits `e5fd845` to `70b700e` add
+the tests and proofs, which no stage reads, `b5a4fb9` the router probe on a
+database, and `7d92d30` the views that R08 built; the release run at
+`7d92d30` ran the new tests and faults. Later commits add records,
+documents and a probe option. What changed is listed in Hoylake-ACQ
+release notes.
 
 ## Release 1.2
 
@@ -146,38 +177,38 @@ freeze fixed it, held by a locked goal on the die area.
 
 ## Targets
 
-Every figure is from run R07, `make signoff` at commit `e288a4b` on Release
+Every figure is from run R08, `make signoff` at commit `4052ab2` on Release
 1.1's routed block with the metal change, except where a row names another
-run. The clock-tree rows keep R06's figures, because R07's own
-`check-targets` times the tree on the partly read SPEF (see Status).
+run. The clock-tree rows are R08's own `check-targets`, on the SPEF read
+whole.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Correlation products per frame (frame cycles x lanes) | 262,144 | 65,536 x 4 = 262,144 | bench, R07 |
-| Pilot search cycles | 32,768 | 32,768 | bench, R07 |
-| Frame marker to handover strobe | at most 4 cycles | 1 | bench, R07 |
-| Setup, func, SS / TT / FF (sign-off) | WNS >= 0 | +78.9 / +169.9 / +204.5 ps | R07 |
-| Hold, func, SS / TT / FF (sign-off) | >= 0, project 5 ps | +15.6 / +9.4 / +5.6 ps | R07 |
-| Hold, shift, SS / TT / FF (sign-off) | >= 0, project 5 ps | +15.2 / +9.4 / +5.6 ps | R07 |
-| New paths of the metal change, setup / hold | >= 0, project 5 ps | +134.3 ps / +40.0 ps | R07 (`make metal-report`) |
-| CLK_CORE insertion (latest register, SS) | at most 350 ps | 290.1 ps (R07 reads 283.1) | R06 |
-| CLK_CORE skew (SS) | at most 80 ps | 45.9 ps (R07 reads 46.6) | R06 |
-| CLK_FAB skew (SS) | at most 80 ps | 10.6 ps (R07 reads 7.9) | R06 |
-| Insertion match of the two trees (means, SS) | within 20 ps | 8.3 ps (R07 reads 18.9) | R06 |
-| Port registers from the mean arrival | sign-off's clocks check | 27.0 ps, passed | R07 |
-| Detailed-route violations | 0 | 0 by sign-off's `routing` check; 51 router markers between untouched clock trunks and rails, none on a patched net | R07 |
-| Die area (locked goal) | 35,795 to 35,805 um2 | 35,799.4 um2 | R07 |
-| Utilization at the floorplan | 53% | 52.6% | R07 |
+| Correlation products per frame (frame cycles x lanes) | 262,144 | 65,536 x 4 = 262,144 | bench, R08 |
+| Pilot search cycles | 32,768 | 32,768 | bench, R08 |
+| Frame marker to handover strobe | at most 4 cycles | 1 | bench, R08 |
+| Setup, func, SS / TT / FF (sign-off) | WNS >= 0 | +78.9 / +169.9 / +204.5 ps | R08 |
+| Hold, func, SS / TT / FF (sign-off) | >= 0, project 5 ps | +15.6 / +9.4 / +5.6 ps | R08 |
+| Hold, shift, SS / TT / FF (sign-off) | >= 0, project 5 ps | +15.2 / +9.4 / +5.6 ps | R08 |
+| New paths of the metal change, setup / hold | >= 0, project 5 ps | +151.4 ps / +49.8 ps (R07, on the partly read SPEF: +134.3 / +40.0) | R08 (`make metal-report`) |
+| CLK_CORE insertion (latest register, SS) | at most 350 ps | 290.1 ps, as R06 | R08 |
+| CLK_CORE skew (SS) | at most 80 ps | 45.9 ps, as R06 | R08 |
+| CLK_FAB skew (SS) | at most 80 ps | 10.6 ps, as R06 | R08 |
+| Insertion match of the two trees (means, SS) | within 20 ps | 8.3 ps, as R06 | R08 |
+| Port registers from the mean arrival | sign-off's clocks check | passed | R08 |
+| Detailed-route violations | 0 | 0 by sign-off's `routing` and `drc` checks; the router marks 51 places where Release 1.1's clock trunks miss their own double-spacing rule, none on a patched net | R08 (`runs/R08/router_markers.txt`) |
+| Die area (locked goal) | 35,795 to 35,805 um2 | 35,799.4 um2 | R08 |
+| Utilization at the floorplan | 53% | 52.6% | R08 |
 | Lane region density | at most 65% | 38.8%, 60.7% (placement unchanged since) | R06 |
-| Scan chains balanced | within 5% | 295 to 296 flops in 32 chains, the new register in none | R07 |
-| SLVT share of cells | at most 28% | 22.3% | R07 |
-| Hold buffers, share of standard-cell area | under 8% | 3,656, 2.74% | R07 |
-| Static IR drop per rail (sign-off, 72 bump points a rail) | 3% | VDD 2.55%, VSS 2.71% | R07 |
-| Spare islands | every functional register within 25 um | 70 islands, worst register 19.4 um | R07 |
-| Spare cells, share of standard-cell area | about 2% | 1,400 spares and 70 ties, 200.0 um2, 2.06%; 7 used | R07 |
-| Cells changed by the metal change (`frozen`) | 0 | 0 added, removed, resized, moved; 12 nets rerouted | R07 |
-| Timing models against the block, every port group | within 3 ps at 1, 10 and 40 fF and 10 and 90 ps | 42 of 42 points (on the views' own SPEF) | R07 |
-| Model output transitions against the block's port slews | within 5% | worst +1.96% | R07 |
+| Scan chains balanced | within 5% | 295 to 296 flops in 32 chains, the new register in none | R08 |
+| SLVT share of cells | at most 28% | 22.3% | R08 |
+| Hold buffers, share of standard-cell area | under 8% | 3,656, 2.74% | R08 |
+| Static IR drop per rail (sign-off, 72 bump points a rail) | 3% | VDD 2.55%, VSS 2.71% | R08 |
+| Spare islands | every functional register within 25 um | 70 islands, worst register 19.4 um | R08 |
+| Spare cells, share of standard-cell area | about 2% | 1,400 spares and 70 ties, 200.0 um2, 2.06%; 7 used | R08 |
+| Cells changed by the metal change (`frozen`) | 0 | 0 added, removed, resized, moved; 12 nets rerouted | R08 |
+| Timing models against the block, every port group | within 3 ps at 1, 10 and 40 fF and 10 and 90 ps | 42 of 42 points, every group within 1.0 ps, the largest port 1.3 ps | R08 |
+| Model output transitions against the block's port slews, every arc | within 5% | worst +1.96% | R08 |
 
 The SRAMs have a typical timing view only, so sign-off counts the paths
 that touch them as estimates.
@@ -189,22 +220,24 @@ densities, it does not trace scan chains, and it does not check the
 hand-off views. These project scripts do, and each is seen to fail on a
 planted bad input:
 
-| Command | What it checks | Result at R07 unless named |
+| Command | What it checks | Result at R08 unless named |
 | --- | --- | --- |
-| `make check-targets` | CLK_CORE insertion and skew, CLK_FAB skew, the match of the trees, hold-buffer and SLVT shares, scan balance, utilization and region density | all 8 items pass at SS, the 4 at TT and FF too, and the planted fault fails; the tree figures rest on the partly read SPEF |
+| `make check-targets` | CLK_CORE insertion and skew, CLK_FAB skew, the match of the trees, hold-buffer and SLVT shares, scan balance, utilization and region density | all 8 items pass at SS, the 4 at TT and FF too, and the planted fault fails |
 | `make check-scan-shift` | a random pattern through every chain of the final netlist in Icarus, with the `scan_en` assertion behind the shift false path | all 32 chains shift, and the cut chain and the `scan_en` glitch both fail as they should |
 | `make check-four-state` | no control output unknown after reset, on the synthesized and the final netlist | passes on both, and the netlist with `rst_fab_n` cut fails |
 | `make check-floorplan` | aspect, utilization, keep-outs, macro pin clearance, halo, pins, layers, scan and density on the placement (runs in CI) | all items pass, and all 13 planted faults fail (CI) |
-| `make check-handoff` | pin order, hand-off SDC read alone, LEF against GDS, each Liberty model against the netlist and SPEF within 3 ps at 10 fF and 0 ps, at 1, 10 and 40 fF and at 10 and 90 ps, each model's output transitions against the block's port slews within 5% at the same points, a clock-to-output arc for every output that the block drives, and the hold report | pin order, SDCs and abstract pass; the models agree at all 42 points and their output transitions within 1.96%, on the views' own SPEF; the hold report's figures disagree with sign-off (see Status); the swapped pins, the block's own SDC, a moved pin, a cut obstruction, a model with `set_driving_cell`, a model without its transition axes, a model with one output transition scaled by 1.2 and a model without one output's arcs fail |
-| `make check-spares` | every island of the plan with its cells, tie connections and open outputs, the worst distance from a functional register to an island, and each line of the metal patch table (`flow/metal_patch.txt`) against the block | all 11 items pass: 7 spares used in 2 islands, 30 of 30 table lines hold, 1,393 unused spares as before; a missing island, a driven spare output, a floating spare input and a used spare's pin on a net other than the table's each fail |
-| `make mask-diff` | the GDS of the metal change against Release 1.1's, layer by layer (flattened XOR), every changed layer within the masks that the change may alter | 9 layers changed, M1 to M5 and V1 to V4, all allowed; `make mask-diff-fault` plants an M3 bar and takes a V2 cut out, and the comparison fails on exactly those two layers |
-| `make formal-mutants` | equivalence of the four mutants that the testbench does not kill (sby) | four proofs and five guarantees pass, and two non-equivalent mutations fail (Release 1.1, not run again) |
+| `make check-parasitics` | each hand-off SPEF read on the block under the guard of `flow/parasitics.tcl`, which stops on any pin or net not found | SS, TT and FF read with every pin and net found; on the block read flat from its DEF the guard stops |
+| `make check-handoff` | pin order, hand-off SDC read alone, LEF against GDS, the SPEF check above, each Liberty model against the netlist and SPEF within 3 ps at 10 fF and 0 ps, at 1, 10 and 40 fF and at 10 and 90 ps, the output transitions of every arc against the block's port slews within 5% at the same points, a clock-to-output arc for every output that the block drives, and the hold report | all pass: the models agree at all 42 points (every group within 1.0 ps) and their output transitions within 1.96%, and the hold report's worst slacks equal R06's; the swapped pins, the block's own SDC, a moved pin, a cut obstruction, the flat block, a model with `set_driving_cell`, a model without its transition axes, a model with one clock-to-output transition scaled by 1.2, a shift model with the `scan_en` to `scan_out[0]` transition scaled by 1.2 and a model without one output's arcs fail |
+| `make check-spares` | every island of the plan with its cells, tie connections and open outputs, the worst distance from a functional register to an island, and each line of the metal patch table (`flow/metal_patch.txt`) against the block | all 11 items pass: 7 spares used in 2 islands, 31 of 31 table lines hold, 1,393 unused spares as before; a missing island, a driven spare output, a floating spare input and a used spare's pin on a net other than the table's each fail |
+| `make mask-diff` | the GDS of the metal change against Release 1.1's, layer by layer (flattened XOR), every changed layer within the masks that the change may alter | 9 layers changed, M1 to M5 and V1 to V4, all allowed; against R07's GDS with none allowed, no layer changed; `make mask-diff-fault` plants an M3 bar and takes a V2 cut out, and the comparison fails on exactly those two layers |
+| `make formal-mutants` | equivalence of the mutants that the testbench does not kill, and the guarantees they rest on (sby) | 37 proofs pass, among them 28 added in Release 1.2.1 for the survivors of the draws with seeds 1 to 5, and four non-equivalent mutations fail (`runs/F03/formal_mutants.txt`) |
 
 `make signoff` runs `check-targets`, `check-scan-shift`, `check-four-state`,
 `check-spares`, `check-handoff`, `mask-diff` and the metal change's path
 report beside sign-off. `check-floorplan` runs in CI on the placement of the
 RTL, since the metal change places nothing, and `make formal-mutants` runs
-on its own.
+on its own. `make router-probe`, `make router-probe-db` and `make
+router-check` look for the router's markers on the start block (run R08).
 
 ## Tools
 
@@ -226,8 +259,8 @@ design, bench, coverage and mutants beside the flow through global
 placement (which stops on a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database, and
 the floorplan and scan check of `scripts/check_floorplan.sh` with its planted
-faults. CI calls it from `.ci/run`, and took 11 minutes with an empty HOME on a
-clean clone of `b34e735`. The goals, whose die-area bound needs the layout, are
+faults. CI calls it from `.ci/run`, and took 10 minutes with an empty HOME on a
+clean clone of `cb4a825`. The goals, whose die-area bound needs the layout, are
 judged by the whole run.
 
 ## Building
@@ -240,10 +273,13 @@ judged by the whole run.
 | `make cts`, `make route`, `make final` | clock tree, routing, fill and GDS |
 | `make eco` | the scripted ECO stage of Release 1.1 (timing repair, hold to 5 ps, routed) |
 | `make start` | unpacks Release 1.1's routed block from `start/` into `build/start/` and stops unless its sum is Release 1.1's |
-| `make metal` | the metal-only change of `flow/metal_patch.txt` on that block, `build/flow/8_metal.odb`, with its DEF, netlist and GDS |
+| `make metal` | the metal-only change of `flow/metal_patch.txt` on that block, `build/flow/8_metal.odb` with Release 1.1's module instances, with its DEF, netlist and GDS |
 | `make views` | the hand-off views of the changed block, with models over input transitions and loads |
 | `make signoff` | synthesis of the RTL, the metal change and its views, then `signoff` and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make metal-report` | the metal change's paths at SS, TT and FF in both modes, on the views' SPEF |
+| `make router-probe` | the metal stage's router on the start block with one spare input moved between two tie nets, for its markers |
+| `make router-probe-db` | the same probe on a routed database (`PROBE_DB`) read directly |
+| `make router-check` | the router's rule checker alone in a window around each marker of the metal stage |
 | `make metal-picture` | a picture of the changed nets and used spares over the changed block |
 | `make spare-plan` | writes the spare-island plan `flow/spare_islands.txt` again from the floorplan |
 | `make picture` | a picture of the placement, spares in yellow |
@@ -269,7 +305,7 @@ content of its inputs changes. Make `build` a link to a folder under
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `handoff/` | the committed hand-off views: LEF, Liberty and SDC by corner and mode, pin report |
 | `formal/` | equivalence proofs of the surviving mutants and the guarantees they rest on |
-| `start/` | Release 1.1's routed block as a compressed DEF with its sum, the start of the metal change |
+| `start/` | Release 1.1's routed block as a compressed DEF with its sum and its module instances, the start of the metal change |
 | `runs/` | the run table and a record of each run that decided something |
 
 The design is one level, so flat timing across a hierarchy does not apply.
