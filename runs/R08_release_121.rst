@@ -74,7 +74,9 @@ Geometry
 
 R08's DEF, netlists, LEF, SPEFs and GDS have the sums of R07's
 (``R08/checksums.txt``; the GDS without its dates). The DEF sum is
-``54af1bd9...``. ``make mask-diff`` with R07's GDS as the start and no
+``54af1bd9...``. ``make metal-picture`` on R08's block drew
+``R08/8_metal_change.png`` and its zoom, byte for byte R07's pictures.
+``make mask-diff`` with R07's GDS as the start and no
 layer allowed (``R08/mask_diff_r07.txt``):
 
 ::
