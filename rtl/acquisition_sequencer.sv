@@ -32,6 +32,9 @@ module acquisition_sequencer (
     output logic         capture_start,
     output logic         search_start,
     output logic [2:0]   search_profile,
+    output logic         search_follow,
+    output logic [2:0]   search_follow_profile,
+    output logic         search_stop,
     input  logic         pilot_idle,
     input  logic         capture_started,
     input  logic         capture_done,
@@ -284,6 +287,7 @@ module acquisition_sequencer (
         peak_start <= 1'b0;
         capture_start <= 1'b0;
         search_start <= 1'b0;
+        search_stop <= 1'b0;
         cancel <= 1'b0;
 
         if (unit_reset) begin
@@ -355,10 +359,16 @@ module acquisition_sequencer (
             end
 
             // move to the next candidate after a weak pilot
+            // Its search already runs, since the engine goes on from the last
+            // term of a search to the next listed profile.
             if (next_search) begin
                 candidate_index <= candidate_index + 3'd1;
                 search_profile <= following_profile;
-                search_start <= 1'b1;
+            end
+
+            // stop the following search after a pass
+            if (state == STATE_SEARCH_CHECK && state_next == STATE_HANDOVER_WAIT) begin
+                search_stop <= 1'b1;
             end
 
             // retry or end after a failed attempt
@@ -433,8 +443,11 @@ module acquisition_sequencer (
     always_ff @(posedge clk_core) begin
         threshold_selected <= pilot_threshold[32 * search_profile +: 32];
         following_profile <= candidate_list[3 * following_index +: 3];
+        search_follow <= ({1'b0, candidate_index} + 4'd1) < candidate_count;
         pilot_passes <= (pilot_peak >= {threshold_selected, 4'd0});
     end
+
+    assign search_follow_profile = following_profile;
 
     // count acquisition cycles in two halves with a registered carry
     always_ff @(posedge clk_core) begin

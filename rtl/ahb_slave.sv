@@ -210,10 +210,19 @@ module ahb_slave (
                     phase <= PHASE_TEMPLATE_SECOND;
                 end
 
+                // refuse a template read whose round trip met a core reset
+                // The core drops the read and clears its word in reset, and a
+                // core reset lasts longer than the round trip, so the fabric
+                // still sees it here.
                 PHASE_TEMPLATE_SECOND: begin
-                    phase <= PHASE_NONE;
-                    ahb_hreadyout <= 1'b1;
-                    ahb_hrdata <= template_read_word;
+                    if (core_in_reset) begin
+                        phase <= PHASE_ERROR_FIRST;
+                        ahb_hresp <= 1'b1;
+                    end else begin
+                        phase <= PHASE_NONE;
+                        ahb_hreadyout <= 1'b1;
+                        ahb_hrdata <= template_read_word;
+                    end
                 end
 
                 PHASE_CONTROL_WAIT: begin

@@ -18,6 +18,7 @@ module fabric_registers #(
     output logic         core_in_reset,
 
     // core state, sampled here
+    input  logic         core_port_reset,
     input  logic         core_unit_reset,
     input  logic         acknowledge_toggle,
     input  logic [1:0]   outcome,
@@ -92,12 +93,15 @@ module fabric_registers #(
         outcome_seen <= outcome;
     end
 
-    // sample the core's distributed reset
-    // This copy has no reset, so it shows the core's reset level from the
-    // first cycle after a fabric reset. A START or a core-side access in that
-    // cycle then gets ERROR while the core logic is still in reset.
+    // sample the core's port and distributed resets
+    // The port register is taken too, so the fabric sees the core in reset
+    // one core edge before the core logic resets, and a transfer whose address
+    // phase meets the core logic in reset is refused. The distributed reset
+    // holds the level until the core logic is out of reset. This copy has no
+    // reset, so it shows the core's reset level from the first cycle after a
+    // fabric reset.
     always_ff @(posedge clk_fab) begin
-        core_in_reset <= core_unit_reset;
+        core_in_reset <= core_port_reset | core_unit_reset;
     end
 
     // decode control writes

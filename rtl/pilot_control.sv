@@ -5,6 +5,8 @@ module pilot_control (
     input  logic        unit_reset,
     input  logic        search_command,
     input  logic [2:0]  search_profile,
+    input  logic        follow,
+    input  logic [2:0]  follow_profile,
     input  logic        cancel,
     input  logic        search_finished,
     output logic        search_active,
@@ -28,6 +30,8 @@ module pilot_control (
     // decode of step, so it is valid in the cycle whose term index equals that step. Terms run from step 0
     // to 32767. The 136 steps before them run the tail of group 254 and all of group 255 with the lanes
     // discarding their sums, which primes the window and its second register with no special case.
+    // A search that follows another needs no priming, because the last 136 terms of the one before leave
+    // the window in the same state, so it starts at term 0 directly after the last term.
     localparam logic [16:0] STEP_FIRST = 17'h1ff78;
     localparam logic [16:0] STEP_TERM_LAST = 17'd32767;
     localparam logic [16:0] STEP_SHADOW_LAST = 17'd32769;
@@ -43,21 +47,32 @@ module pilot_control (
     logic        term_last;
     logic        measuring;
     logic [16:0] term_cycles;
+    logic [16:0] last_cycles;
+    logic        wrap;
+    logic        following;
+    logic        follow_read;
 
     assign term = step[6:0];
     assign group = step[14:7];
     assign running = search_active & ~cancel;
     assign reading = running & (step[16] | ~step[15]);
-    assign shadow_step = (step == STEP_SHADOW_LAST) | ((step[16:15] == 2'b00) & (group != 8'd0) & (term == 7'd1));
+    assign wrap = running & follow & (step == STEP_TERM_LAST);
+    assign follow_read = follow & (step[16:15] == 2'b00) & (group == 8'd255) & (term[6:4] == 3'd7);
+    assign shadow_step = (step == STEP_SHADOW_LAST)
+                       | ((step[16:15] == 2'b00) & ((group != 8'd0) | following) & (term == 7'd1));
 
     // search state
+    // While a following search runs, the finish that arrives belongs to the search before it, whose last
+    // group is still in the metric, so the engine stays active.
     always_ff @(posedge clock) begin
         if (unit_reset) begin
             search_active <= 1'b0;
             search_done <= 1'b0;
+            following <= 1'b0;
         end else begin
-            search_active <= (search_active | search_command) & ~cancel & ~search_finished;
+            search_active <= (search_active | search_command) & ~cancel & ~(search_finished & ~following);
             search_done <= search_finished;
+            following <= ((following & ~search_finished) | wrap) & ~cancel;
         end
     end
 
@@ -66,6 +81,9 @@ module pilot_control (
         if (search_command) begin
             step <= STEP_FIRST;
             profile <= search_profile;
+        end else if (wrap) begin
+            step <= 17'd0;
+            profile <= follow_profile;
         end else if (search_active) begin
             step <= step + 17'd1;
         end
@@ -109,7 +127,7 @@ module pilot_control (
         template_first <= term == 7'd0;
         lane_first <= term == 7'd1;
         symbol_select <= term[2:0];
-        template_address <= {profile, term[6:4] + 3'd1};
+        template_address <= {follow_read ? follow_profile : profile, term[6:4] + 3'd1};
     end
 
     // label the group that the shadow holds
@@ -120,14 +138,24 @@ module pilot_control (
     end
 
     // Count the cycles from the first term to the last. The count is 32768 by construction, so 17 bits
-    // cover it with room for a longer search.
+    // cover it with room for a longer search. It is kept at the last term, because a following search
+    // starts counting before the search that it follows has finished.
     always_ff @(posedge clock) begin
         if (unit_reset | search_command | cancel) begin
             measuring <= 1'b0;
             term_cycles <= 17'd0;
-        end else if (term_first | measuring) begin
+        end else if (term_first) begin
+            measuring <= ~term_last;
+            term_cycles <= 17'd1;
+        end else if (measuring) begin
             measuring <= ~term_last;
             term_cycles <= term_cycles + 17'd1;
+        end
+    end
+
+    always_ff @(posedge clock) begin
+        if (measuring & term_last) begin
+            last_cycles <= term_cycles + 17'd1;
         end
     end
 
@@ -135,7 +163,7 @@ module pilot_control (
         if (unit_reset) begin
             search_cycles <= 32'd0;
         end else if (search_finished) begin
-            search_cycles <= {15'd0, term_cycles};
+            search_cycles <= {15'd0, last_cycles};
         end
     end
 

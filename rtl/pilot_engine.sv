@@ -12,6 +12,9 @@ module pilot_engine (
     input  logic         capture_start,
     input  logic         search_start,
     input  logic [2:0]   search_profile,
+    input  logic         search_follow,
+    input  logic [2:0]   search_follow_profile,
+    input  logic         search_stop,
     input  logic         cancel,
     output logic         engine_idle,
     output logic         capture_started,
@@ -82,6 +85,7 @@ module pilot_engine (
     logic [1:0]                 candidate_quadrant_x;
     logic [1:0]                 candidate_quadrant_y;
     logic                       search_finished;
+    logic                       search_cancel;
 
     // unit reset
     always_ff @(posedge clk_core) begin
@@ -122,13 +126,18 @@ module pilot_engine (
         .gated_clk  (capture_clock)
     );
 
+    // stop a following search once the one before it has passed
+    assign search_cancel = cancel | search_stop;
+
     // search control
     pilot_control control (
         .clock            (clk_core),
         .unit_reset       (unit_reset),
         .search_command   (search_command),
         .search_profile   (search_profile),
-        .cancel           (cancel),
+        .follow           (search_follow),
+        .follow_profile   (search_follow_profile),
+        .cancel           (search_cancel),
         .search_finished  (search_finished),
         .search_active    (search_active),
         .read_request     (read_request),
@@ -269,7 +278,7 @@ module pilot_engine (
         .clock               (lane_clock),
         .control_clock       (clk_core),
         .unit_reset          (unit_reset),
-        .cancel              (cancel),
+        .cancel              (search_cancel),
         .shadow_load         (shadow_load),
         .shadow_group        (shadow_group),
         .first_negate_real   (first_negate_real),
@@ -290,7 +299,7 @@ module pilot_engine (
         .control_clock       (clk_core),
         .unit_reset          (unit_reset),
         .search_command      (search_command),
-        .cancel              (cancel),
+        .cancel              (search_cancel),
         .candidate_valid     (candidate_valid),
         .candidate_last      (candidate_last),
         .candidate_metric    (candidate_metric),

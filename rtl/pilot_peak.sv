@@ -73,7 +73,7 @@ module pilot_peak (
     end
 
     always_ff @(posedge control_clock) begin
-        if (unit_reset | search_command) begin
+        if (unit_reset | search_command | search_finished) begin
             best_valid <= 1'b0;
         end else if (held_valid) begin
             best_valid <= 1'b1;

@@ -13,6 +13,8 @@ module pilot_template (
 );
 
     logic [63:0] symbols;
+    logic [1:0]  symbol_negate_real;
+    logic [1:0]  symbol_negate_imag;
 
     // one template word, four sign bits a term
     always_ff @(posedge clock) begin
@@ -36,10 +38,14 @@ module pilot_template (
     end
 
     // keep the negations of symbol 0 for the metric
+    // The metric of a group runs during the next group, which can belong to the
+    // next profile's search, so it takes the negations of the group before.
     always_ff @(posedge clock) begin
         if (first_symbol) begin
-            first_negate_real <= negate_real;
-            first_negate_imag <= negate_imag;
+            symbol_negate_real <= negate_real;
+            symbol_negate_imag <= negate_imag;
+            first_negate_real <= symbol_negate_real;
+            first_negate_imag <= symbol_negate_imag;
         end
     end
 
