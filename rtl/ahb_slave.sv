@@ -64,6 +64,7 @@ module ahb_slave (
     logic        start_in_flight;
     logic        busy_effective;
     logic        address_is_template;
+    logic        address_is_core_side;
 
     logic        fabric_read_only;
     logic        control;
@@ -104,6 +105,7 @@ module ahb_slave (
 
     // find a START that commits at this edge, so it counts as busy
     assign address_is_template = (address[11:9] == 3'b100);
+    assign address_is_core_side = (address[11:8] == 4'd1) & (address[7:5] <= 3'd2) & (address != 10'h047);
     assign start_in_flight = (phase == PHASE_WRITE) & (address == 10'h002) & ahb_hwdata[0] & ~ahb_hwdata[1];
     assign busy_effective = busy | start_in_flight;
 
@@ -195,10 +197,16 @@ module ahb_slave (
                     ahb_hreadyout <= 1'b1;
                 end
 
+                // refuse a core-side read whose wait state met a core reset
+                // Its data is taken at this edge, when the core logic may
+                // already be in reset.
                 PHASE_READ_WAIT: begin
                     if (address_is_template) begin
                         phase <= PHASE_TEMPLATE_FIRST;
                         template_read_toggle <= ~template_read_toggle;
+                    end else if (address_is_core_side & core_in_reset) begin
+                        phase <= PHASE_ERROR_FIRST;
+                        ahb_hresp <= 1'b1;
                     end else begin
                         phase <= PHASE_NONE;
                         ahb_hreadyout <= 1'b1;
