@@ -83,11 +83,10 @@ clean:
 # Back end and the project's own checks
 include flow/backend.mk
 include scripts/checks.mk
-include scripts/masks.mk
 
 SIGNOFF := signoff run signoff/hoylake_acq.toml -j 8
 
-.PHONY: ci model-test signoff routed-picture metal-picture
+.PHONY: ci model-test signoff routed-picture
 
 # Reference model self-test
 model-test:
@@ -107,14 +106,11 @@ ci: model-test
 	$(SIGNOFF) --early $(BUILD)/3_gpl.odb --out build/signoff/early
 	$(MAKE) check-floorplan
 
-# The metal change from the committed start, its views and the synthesis of
-# the RTL, then sign-off with the own checks beside it; both run to the end
-# (SIGNOFF_FLAGS=--record renews runs/signoff.csv). The floorplan of the
-# synthesis serves the utilization target. The placement checks of
-# check-floorplan run in CI, since the metal change places nothing.
+# Every level from a clean checkout to GDS, then sign-off with the own checks
+# beside it; both run to the end (SIGNOFF_FLAGS=--record renews runs/signoff.csv)
 SIGNOFF_FLAGS ?=
-OWN_CHECKS := check-targets check-scan-shift check-four-state check-spares check-handoff mask-diff metal-report
-signoff: views synth macros start-gds
+OWN_CHECKS := check-floorplan check-targets check-scan-shift check-four-state check-spares check-handoff
+signoff: views
 	@mkdir -p build/checks; status=0; \
 	echo "== own checks: $(OWN_CHECKS), log in build/checks/own_checks.log"; \
 	$(MAKE) -k $(OWN_CHECKS) > build/checks/own_checks.log 2>&1 & checks=$$!; \
@@ -123,14 +119,7 @@ signoff: views synth macros start-gds
 	grep -E 'PASS|FAIL' build/checks/own_checks.log; \
 	exit $$status
 
-# Picture of the metal change's nets and spares over the changed block
-metal-picture:
-	$(call require,$(FLOW_BUILD)/8_metal.gds $(FLOW_BUILD)/8_metal.def $(FLOW_BUILD)/reports/8_metal_nets.txt)
-	klayout -zz -rd gds=$(FLOW_BUILD)/8_metal.gds -rd def_file=$(FLOW_BUILD)/8_metal.def \
-		-rd report=$(FLOW_BUILD)/reports/8_metal_nets.txt -rd patch=flow/metal_patch.txt \
-		-rd picture=$(FLOW_BUILD)/8_metal_change.png -r flow/metal_picture.py
-
 # Picture of the routed wiring on M4 to M7, for the run records
 routed-picture:
-	$(call require,$(FLOW_BUILD)/8_metal.gds)
-	klayout -zz -rd gds=$(FLOW_BUILD)/8_metal.gds -rd picture=$(FLOW_BUILD)/8_metal_wiring.png -r flow/routed_picture.py
+	$(call require,$(FLOW_BUILD)/7_eco.gds)
+	klayout -zz -rd gds=$(FLOW_BUILD)/7_eco.gds -rd picture=$(FLOW_BUILD)/7_eco_wiring.png -r flow/routed_picture.py

@@ -4,7 +4,7 @@ export SHIFT_SDC ?= $(CURDIR)/constraints/hoylake_acq_shift.sdc
 SUBMAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 REPORT := flow/stage_report.tcl
 
-.PHONY: cts grt route final eco start start-gds metal metal-report router-probe router-probe-db router-check views handoff checksums do-cts do-grt do-route do-final do-eco do-metal do-views
+.PHONY: cts grt route final eco views handoff checksums do-cts do-grt do-route do-final do-eco do-views
 
 # Clock tree and post-tree repair in both modes
 cts: place
@@ -67,96 +67,9 @@ do-eco:
 	STAGE=7_eco MODE=func $(OPENROAD) $(REPORT)
 	STAGE=7_eco MODE=shift $(OPENROAD) $(REPORT)
 
-# Release 1.2 starts from Release 1.1's routed block, committed as a compressed
-# DEF, and changes only metal on it. The stages above rebuild Release 1.1's
-# layout from its RTL; the metal change never reads them.
-START := build/start/hoylake_acq.def
-
-start:
-	@mkdir -p $(dir $(START))
-	xz -dc start/hoylake_acq_1.1.def.xz > $(START).part
-	@cd $(dir $(START)) && sed 's/hoylake_acq.def$$/hoylake_acq.def.part/' $(CURDIR)/start/hoylake_acq_1.1.def.sha256 | sha256sum -c --quiet - \
-		|| { echo "start: the unpacked DEF is not Release 1.1's routed block" >&2; exit 1; }
-	mv $(START).part $(START)
-	@echo "start: $(START) is Release 1.1's routed block"
-
-# Stream the start as Release 1.1 streamed it, for the mask comparison
-start-gds: start
-	@$(STAGE) start_gds $(basename $(START)).gds $(START) flow/setup.tcl flow/stream.tcl flow/start_gds.tcl \
-		-- $(OPENROAD) flow/start_gds.tcl
-
-# Metal-only change from the patch table. A round whose router stops on a pin
-# without access point ends with code 3 and runs again.
-metal: start
-	@$(STAGE) 8_metal $(BUILD)/8_metal.odb $(START) flow/setup.tcl flow/metal_eco.tcl flow/metal_patch.txt \
-		flow/stream.tcl flow/restore_nets.py flow/net_changes.py flow/hierarchy.tcl \
-		start/hoylake_acq_1.1.hierarchy $(REPORT) $(FUNC_SDC) $(SHIFT_SDC) -- $(SUBMAKE) do-metal
-
-do-metal:
-	round=0; \
-	until ECO_ROUND=$$round $(OPENROAD) flow/metal_eco.tcl; do \
-		[ $$? -eq 3 ] && [ $$round -lt 3 ] || exit 1; \
-		round=$$((round + 1)); \
-	done
-	python3 flow/net_changes.py $(START) $(BUILD)/8_metal.def $(BUILD)/reports/8_metal_nets.txt
-	STAGE=8_metal MODE=func $(OPENROAD) $(REPORT)
-	STAGE=8_metal MODE=shift $(OPENROAD) $(REPORT)
-
-# The router alone on the start block, for the markers that it reports
-# there. It does not start without a global route (DRT-0626), so one spare
-# register's D moves from its island's tie-low net to the next island's.
-PROBE := build/probe
-router-probe: start
-	@mkdir -p $(PROBE)/flow $(PROBE)/backend
-	FLOW_BUILD=$(CURDIR)/$(PROBE)/flow METAL_SCRATCH=$(CURDIR)/$(PROBE)/backend \
-		METAL_PATCH=tests/cases/router_probe_patch.txt $(OPENROAD) flow/metal_eco.tcl
-	@cat $(PROBE)/flow/reports/8_metal_markers.txt
-
-# The same probe on Release 1.1's routed database (PROBE_DB, R06's
-# build/flow/7_eco.odb) read directly in place of its DEF, to compare the
-# router's markers on the two readings of one block. PROBE_OPTIONS=--remove-fillers
-# routes without the fillers, as Release 1.1's route and ECO did.
-PROBE_DB ?= $(BUILD)/7_eco.odb
-PROBE_OPTIONS ?=
-router-probe-db:
-	$(call require,$(PROBE_DB))
-	@mkdir -p build/probe_db/flow build/probe_db/backend build/probe_db/build
-	for file in flow/*; do ln -sfn $(CURDIR)/$$file build/probe_db/flow/; done
-	rm -f build/probe_db/flow/metal_eco.tcl
-	python3 scripts/router_probe_db.py flow/metal_eco.tcl build/probe_db/flow/metal_eco.tcl $(PROBE_OPTIONS)
-	FLOW_BUILD=$(CURDIR)/build/probe_db/build METAL_SCRATCH=$(CURDIR)/build/probe_db/backend METAL_START=$(abspath $(PROBE_DB)) \
-		METAL_PATCH=$(CURDIR)/tests/cases/router_probe_patch.txt METAL_HIERARCHY=$(CURDIR)/start/hoylake_acq_1.1.hierarchy \
-		$(OPENROAD) build/probe_db/flow/metal_eco.tcl
-	@cat build/probe_db/build/reports/8_metal_markers.txt
-
-# The router's rule checker alone, with no routing, in a window around each
-# marker of the metal stage: on the start, the routed and the written block
-router-check:
-	$(call require,$(START) build/backend/8_metal_routed.def $(BUILD)/8_metal.def $(BUILD)/reports/8_metal_drc.rpt)
-	@mkdir -p build/checks/router
-	for layout in $(START) build/backend/8_metal_routed.def $(BUILD)/8_metal.def; do \
-		name=$$(basename $$layout .def); \
-		CHECK_LAYOUT=$$layout CHECK_MARKERS=$(BUILD)/reports/8_metal_drc.rpt CHECK_REPORT=build/checks/router/$$name.rpt \
-			$(OPENROAD) flow/router_check.tcl > build/checks/router/$$name.log 2>&1 || exit 1; \
-		grep '^router check:' build/checks/router/$$name.log; \
-	done
-
-# Masks that the metal change may alter, for the mask comparison. The patch
-# routes on M2 to M4, and V4 and M5 reach the port pin of eq_handover_word[31].
-METAL_MASKS := M1 V1 M2 V2 M3 V3 M4 V4 M5
-
-# Timing of the metal change's paths at each corner and mode, on the views' SPEF
-metal-report:
-	$(call require,$(BUILD)/8_metal.odb $(addprefix $(BUILD)/views/hoylake_acq_,SS.spef TT.spef FF.spef))
-	for corner in SS TT FF; do for mode in func shift; do \
-		CORNER=$$corner MODE=$$mode $(OPENROAD) flow/metal_report.tcl || exit 1; \
-	done; done
-
-# Hand-off views of the changed block: layout views and the pin report, then
-# one session a corner and mode
-export VIEWS_SOURCE := 8_metal
-views: metal
-	@$(STAGE) views $(BUILD)/views/hoylake_acq_shift_FF.lib $(STAMPS)/8_metal.sum flow/views.tcl flow/views_layout.tcl \
+# Hand-off views: layout views and the pin report, then one session a corner and mode
+views: eco
+	@$(STAGE) views $(BUILD)/views/hoylake_acq_shift_FF.lib $(STAMPS)/7_eco.sum flow/views.tcl flow/views_layout.tcl \
 		flow/pin_report.tcl flow/pin_order.txt $(FUNC_SDC) $(SHIFT_SDC) -- $(SUBMAKE) do-views
 
 do-views:

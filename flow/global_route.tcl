@@ -40,7 +40,12 @@ if {$overflow > 0} {
 estimate_parasitics -global_routing
 puts "global route: setup WNS [sta::format_time [sta::worst_slack_cmd max] 1] ps, hold WNS [sta::format_time [sta::worst_slack_cmd min] 1] ps"
 global_route -start_incremental
-repair_design
+
+# Repair slew and capacitance 10% inside the limits, because extraction
+# reads more. At R06 the net into scan_out_gate_3/A read 310 ps here and
+# 332 ps extracted at SS, against the 320 ps limit, which left the repair to
+# the ECO.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100 -max_passes 4
 unset_dont_use $hold_cells
 

@@ -9,7 +9,7 @@ CHECK_SYNTH_NETLIST ?= $(CHECK_FLOW)/1_synth.v
 
 # The ECO's database and netlist once routed (the block that sign-off reads),
 # else the final one, else the placed database
-CHECK_FINAL_STAGE ?= $(firstword $(patsubst %.odb,%,$(notdir $(wildcard $(CHECK_FLOW)/8_metal.odb $(CHECK_FLOW)/7_eco.odb $(CHECK_FLOW)/6_final.odb))))
+CHECK_FINAL_STAGE ?= $(firstword $(patsubst %.odb,%,$(notdir $(wildcard $(CHECK_FLOW)/7_eco.odb $(CHECK_FLOW)/6_final.odb))))
 CHECK_FINAL_ODB ?= $(if $(CHECK_FINAL_STAGE),$(CHECK_FLOW)/$(CHECK_FINAL_STAGE).odb,$(CHECK_PLACED_ODB))
 CHECK_FINAL_NETLIST ?= $(if $(CHECK_FINAL_STAGE),$(CHECK_FLOW)/$(CHECK_FINAL_STAGE).v)
 CHECK_SHIFT_NETLIST := $(or $(CHECK_FINAL_NETLIST),$(CHECK_BUILD)/scan_shift/real/netlist.v)
@@ -140,14 +140,13 @@ formal-mutants:
 	|| status=1; \
 	exit $$status
 
-# Check the spare islands of the block that sign-off reads against the metal
-# patch table, then a copy with each planted fault, which must fail: an island
-# removed, a spare output driving a functional pin, a spare input cut off its
-# tie net and a used spare's pin on a net of its own. An empty PATCH_TABLE
-# stands for a block without a patch, and leaves out the last fault. The
-# metal change's block is taken where it is built, since the table describes it.
-SPARES_ODB ?= $(firstword $(wildcard $(CHECK_FLOW)/8_metal.odb) $(CHECK_FINAL_ODB))
-PATCH_TABLE ?= $(CURDIR)/flow/metal_patch.txt
+# Check the spare islands of the block that sign-off reads, then a copy with
+# each planted fault, which must fail: an island removed, a spare output
+# driving a functional pin, a spare input cut off its tie net and, with a
+# metal patch table, a used spare's pin on a net of its own. The block has no
+# patch, so PATCH_TABLE is empty and the last fault is left out.
+SPARES_ODB ?= $(CHECK_FINAL_ODB)
+PATCH_TABLE ?=
 
 check-spares:
 	@mkdir -p $(CHECK_BUILD)/spares/faults; status=0; \

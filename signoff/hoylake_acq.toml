@@ -7,26 +7,15 @@ patience = 4
 # CLK_FAB is CLK_CORE divided by two outside the block, with rising edges aligned
 related_clocks = [["CLK_CORE", "CLK_FAB"]]
 
-# The flow's build folder and its last stage: the metal-only change on
-# Release 1.1's routed block
+# The flow's build folder and its last stage: the ECO on the routed block
 [vars]
 flow = "build/flow"
-stage = "8_metal"
+stage = "7_eco"
 
 [files]
 synth = "$flow/1_synth.v"
 odb = "$flow/$stage.odb"
 gds = "$flow/$stage.gds"
-
-# Release 1.2 changes only metal on Release 1.1's routed block. The layers
-# listed are held as they were: the patch routes on M2 to M4, and V4 and M5
-# reach the pin of eq_handover_word[31], which lies on M5, so M1 to M5 and V1
-# to V4 may change and the layers above may not.
-[frozen]
-start = "build/start/hoylake_acq.def"
-keep = ["base_layers", "pins", "pin_order", "outline", "ports"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-reason = "Release 1.1's base layers are taped out, so the handover sequence bit is made from spares with new metal only"
 
 # Committed hand-off views against the ones that the run built
 [[rebuilt]]
