@@ -80,14 +80,14 @@
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=registers",
-      "+test=workload",
+      "+test=workload,search_length",
       "+test=cases,pilot_lanes,ranking_ties",
       "+test=failures",
       "+test=timeouts",
       "+test=abort",
       "+test=review,search",
       "+test=handover",
-      "+test=reset_core",
+      "+test=reset_core,core_reset_edges",
       "+test=reset_fab",
       "+test=reset_minimum +seed=7",
       "+test=reset_minimum +seed=3"

@@ -1517,11 +1517,13 @@ module hoylake_acq_tb;
             "review":        limit = 400000;
             "handover":      limit = 1600000;
             "reset_core":    limit = 600000;
+            "core_reset_edges": limit = 100000;
             "reset_fab":     limit = 600000;
             "reset_minimum": limit = 900000;
             "search":        limit = 400000;
             "ranking_ties":  limit = 200000;
             "pilot_lanes":   limit = 300000;
+            "search_length": limit = 700000;
             default:         limit = 1000;
         endcase
         limit_total += limit;
@@ -1569,11 +1571,13 @@ module hoylake_acq_tb;
             "review":        test_review();
             "handover":      test_handover();
             "reset_core":    test_reset_core();
+            "core_reset_edges": test_core_reset_edges();
             "reset_fab":     test_reset_fab();
             "reset_minimum": test_reset_minimum(seed);
             "search":        test_search();
             "ranking_ties":  test_ranking_ties();
             "pilot_lanes":   test_pilot_lanes();
+            "search_length": test_search_length();
             default:         known = 0;
         endcase
         end

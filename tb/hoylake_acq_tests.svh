@@ -458,7 +458,6 @@
 
         $display("FIGURE frame_cycles %0d", last_frame_cycles);
         $display("FIGURE corr_lanes %0d", hwcfg_value[7:0]);
-        $display("FIGURE search_cycles %0d", last_search_cycles);
         $display("FIGURE marker_to_strobe_cycles %0d", delay);
 
         check(frames_three > frames_one, $sformatf("workload cases have %0d and %0d frames", frames_one, frames_three));
@@ -2039,6 +2038,217 @@
         probe("the first accesses");
 
         reset_sweep(0, -10, 3, 1);
+    endtask
+
+    // ------------------------------------------------------------------
+    // transfers at the edges of a core reset
+
+    localparam int EDGE_STATUS          = 0;
+    localparam int EDGE_RESULT          = 1;
+    localparam int EDGE_RESULT_AFTER    = 2;
+    localparam int EDGE_TEMPLATE        = 3;
+    localparam int EDGE_TEMPLATE_AFTER  = 4;
+    localparam int EDGE_START           = 5;
+    localparam logic [11:0] EDGE_TEMPLATE_ADDRESS = REG_TEMPLATE + 12'h180;
+
+    function automatic string edge_kind_name(input int kind);
+        case (kind)
+            EDGE_STATUS:         return "STATUS read";
+            EDGE_RESULT:         return "RESULT read";
+            EDGE_RESULT_AFTER:   return "RESULT read after a write";
+            EDGE_TEMPLATE:       return "template read";
+            EDGE_TEMPLATE_AFTER: return "template read after a write";
+            default:             return "START";
+        endcase
+    endfunction
+
+    function automatic string edge_name(input int offset);
+        if (offset < 0)
+            return $sformatf("P-%0d", -offset);
+        return $sformatf("P+%0d", offset);
+    endfunction
+
+    // Response and wait states of a transfer taken `offset` core edges after P, the edge at which
+    // the core reset port first samples the reset. The fabric sees the core in reset from its first
+    // edge after P, so every transfer from P+3 is refused in its address phase. A core-side read
+    // that waits for a write, and a template read, take their data one or two fabric cycles later
+    // and are refused then if the core logic may already be in reset.
+    task automatic edge_expectation(input int kind, input int offset, output bit error, output int waits);
+        error = kind != EDGE_STATUS && offset >= 3;
+        waits = 0;
+        case (kind)
+            EDGE_RESULT_AFTER: begin
+                error = offset >= 1;
+                waits = offset <= 2 ? 1 : 0;
+            end
+            EDGE_TEMPLATE: begin
+                error = offset >= -1;
+                waits = offset <= 2 ? 2 : 0;
+            end
+            EDGE_TEMPLATE_AFTER: begin
+                error = offset >= -3;
+                waits = offset <= 2 ? 3 : 0;
+            end
+            EDGE_START:
+                waits = offset >= 3 ? 1 : 0;
+            default: ;
+        endcase
+    endtask
+
+    // One core reset with one transfer taken at P + offset, then STATUS reads back to back until
+    // the fabric sees the core out of reset. An odd offset puts a fabric edge at P+1, an even one
+    // at P+2. The reset lasts 8 or 9 cycles, so its release falls at both fabric phases too.
+    task automatic core_reset_edge(input int kind, input int offset, output string outcome);
+        longint base;
+        longint reset_edge;
+        longint release_edge;
+        longint clear_edge;
+        longint planned;
+        longint taken;
+        int length;
+        int last;
+        int want_waits;
+        bit want_error;
+        bit error;
+        bit accepted;
+        int waits;
+        logic [31:0] data;
+        logic [31:0] word;
+        string where;
+
+        where = $sformatf("%s at %s", edge_kind_name(kind), edge_name(offset));
+        phase = $sformatf("core reset edges, %s", where);
+        word = template_shadow[(EDGE_TEMPLATE_ADDRESS - REG_TEMPLATE) >> 2];
+
+        // plan the edges
+        fab_tick();
+        base = core_cycle + 16;
+        reset_edge = base + longint'(offset & 1);
+        length = CORE_RESET_MINIMUM + ((offset + 6) / 2) % 2;
+        release_edge = reset_edge + length;
+        clear_edge = release_edge + 2 + ((release_edge - base) & 1);
+        planned = reset_edge + offset;
+
+        // reset and transfers together
+        fork
+            begin
+                wait_until(reset_edge - 1);
+                rst_core_n = 0;
+                core_ticks(length);
+                rst_core_n = 1;
+            end
+            begin
+                int n;
+                wait_fab_until(planned - 6);
+                if (kind == EDGE_RESULT_AFTER || kind == EDGE_TEMPLATE_AFTER)
+                    void'(bus_write(REG_IRQ_ENABLE, 32'hF));
+                else
+                    void'(bus_idle());
+                case (kind)
+                    EDGE_STATUS:                       n = bus_read_any(REG_STATUS);
+                    EDGE_RESULT, EDGE_RESULT_AFTER:    n = bus_read_any(REG_RESULT);
+                    EDGE_TEMPLATE, EDGE_TEMPLATE_AFTER: n = bus_read_any(EDGE_TEMPLATE_ADDRESS);
+                    default:                           n = bus_write(REG_CONTROL, CONTROL_START);
+                endcase
+                want_response[n] = EITHER;
+                want_min_wait[n] = 0;
+                want_max_wait[n] = 8;
+                for (int i = 0; i < 12; i++)
+                    void'(bus_read_any(REG_STATUS));
+                bus_go();
+            end
+        join
+
+        // the transfer under test
+        taken = master.result_taken[1];
+        error = master.result_error[1];
+        waits = master.result_waits[1];
+        data = master.result_rdata[1];
+        check(taken == planned, $sformatf("bench: %s taken at %0d, planned %0d", edge_kind_name(kind), taken, planned));
+        edge_expectation(kind, offset, want_error, want_waits);
+        check(error == want_error && waits == want_waits,
+              $sformatf("%s: %s after %0d wait states, expected %s after %0d", where, response_name(int'(error)),
+                        waits, response_name(int'(want_error)), want_waits));
+        if (!error && (kind == EDGE_RESULT || kind == EDGE_RESULT_AFTER))
+            check_value($sformatf("%s with OKAY", where), data, PROBE_RESULT);
+        if (!error && (kind == EDGE_TEMPLATE || kind == EDGE_TEMPLATE_AFTER))
+            check_value($sformatf("%s with OKAY", where), data, word);
+        accepted = kind == EDGE_START && !error;
+        if (accepted)
+            start_commands++;
+        if (kind == EDGE_STATUS)
+            outcome = $sformatf("%0d", data[1]);
+        else
+            outcome = $sformatf("%s/%0d", response_name(int'(error)), waits);
+
+        // CORE_RESET from P+3 until two fabric edges after the one that first sees the core out of reset
+        // A STATUS read that waits for a write takes its data at the end of the wait state, so the
+        // rule is applied at that edge.
+        last = -1;
+        for (int i = 1; i < queued; i++) begin
+            longint data_edge;
+            bit in_reset;
+            if (master.queue_addr[i] != REG_STATUS || master.queue_write[i])
+                continue;
+            data_edge = master.result_taken[i] + 2 * master.result_waits[i];
+            in_reset = data_edge >= reset_edge + 3 && data_edge < clear_edge + 2;
+            check(master.result_rdata[i][1] == in_reset,
+                  $sformatf("%s: STATUS read at %s, data taken at %s, has CORE_RESET %0d, expected %0d", where,
+                            edge_name(int'(master.result_taken[i] - reset_edge)), edge_name(int'(data_edge - reset_edge)),
+                            master.result_rdata[i][1], in_reset));
+            if (!accepted)
+                check(master.result_rdata[i][0] == 1'b0,
+                      $sformatf("%s: STATUS read at %s has BUSY 1", where, edge_name(int'(data_edge - reset_edge))));
+            last = i;
+        end
+        check(last > 0 && master.result_taken[last] + 2 * master.result_waits[last] >= clear_edge + 2,
+              $sformatf("bench: %s, the STATUS reads end before the core is seen out of reset", where));
+
+        // after the reset
+        core_ticks(4);
+        if (kind == EDGE_STATUS)
+            return;
+        case (kind)
+            EDGE_RESULT, EDGE_RESULT_AFTER:
+                void'(bus_read_expect(REG_RESULT, 32'h0, 32'hFFFF_FFFF));
+            EDGE_TEMPLATE, EDGE_TEMPLATE_AFTER:
+                void'(bus_read_expect(EDGE_TEMPLATE_ADDRESS, word, 32'hFFFF_FFFF));
+            default: begin
+                void'(bus_read_expect(REG_STATUS, 32'h0, 32'hFFFF_FFFF));
+                void'(bus_read_expect(REG_IRQ_STATUS, accepted ? IRQ_CORE_RESET : 32'h0, 32'hFFFF_FFFF));
+            end
+        endcase
+        bus_go();
+        if (accepted)
+            clear_interrupts();
+    endtask
+
+    task automatic test_core_reset_edges();
+        string outcome;
+        string line;
+
+        phase = "core reset edges setup";
+        probe_setup();
+        note("core reset edges: 64 known template words");
+        for (int i = 0; i < 128; i++)
+            void'(bus_write(REG_TEMPLATE + 12'(4 * i), next_random()));
+        bus_go();
+        clear_interrupts();
+
+        for (int kind = EDGE_STATUS; kind <= EDGE_START; kind++) begin
+            note($sformatf("core reset edges: %s taken at every fabric edge from P-6 to P+6", edge_kind_name(kind)));
+            line = "";
+            for (int offset = -6; offset <= 6; offset++) begin
+                // leave RESULT non-zero for the reads
+                if (kind == EDGE_RESULT || kind == EDGE_RESULT_AFTER)
+                    probe($sformatf("a core reset at %s", edge_name(offset)));
+                core_reset_edge(kind, offset, outcome);
+                line = {line, " ", edge_name(offset), " ", outcome};
+            end
+            note($sformatf("core reset edges: %s, %s:%s", edge_kind_name(kind),
+                           kind == EDGE_STATUS ? "CORE_RESET" : "response/wait states", line));
+        end
+        probe("the core reset edges");
     endtask
 
     // ------------------------------------------------------------------
