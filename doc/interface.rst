@@ -27,10 +27,12 @@ sees the reset until the second edge after the port sees the release.
      - Derivation
    * - ``rst_core_n``
      - 8 ``clk_core`` cycles
-     - 2 edges to reach the units, then one ``clk_fab`` edge (2 core cycles)
-       must sample the core's reset level so that the fabric side sees the
-       core in reset, plus 2 cycles for the fabric's command toggles to be
-       copied into the core and 2 cycles of margin for the replay and
+     - Because the fabric samples the port register, a ``START`` or
+       ``ABORT`` flips its fabric toggle no later than the fourth edge after
+       the port first samples the reset. The core copies the toggle at the
+       next two edges, and the units, one edge behind the port, must still
+       be in reset then. The port must therefore sample the reset for 5
+       cycles, and 3 cycles of margin are added for the replay and
        accumulator pipelines, whose valid flags clear in the first reset
        cycle.
    * - ``rst_fab_n``
@@ -55,16 +57,53 @@ What a reset of one domain does
 * Both taps are ignored while the core logic is in reset.
 * While the core logic is in reset, each core copy of a fabric command
   toggle follows the fabric toggle, so no command fires when the reset ends.
-* The fabric side sees the core in reset (``STATUS.CORE_RESET`` = 1). While
-  it does, accesses to core-side registers and template reads get an ERROR
-  response, and a ``START`` write gets ERROR. If ``STATUS.BUSY`` was 1, it is
-  cleared and ``IRQ_STATUS.CORE_RESET`` is set, so the lost acquisition is
-  reported.
+* The fabric side sees the core in reset through ``STATUS.CORE_RESET``, as
+  described below. If ``STATUS.BUSY`` was 1, it is cleared and
+  ``IRQ_STATUS.CORE_RESET`` is set, so the lost acquisition is reported.
 * While the core logic is in reset, the core's returned start toggle
   (see Acquisition sequence) follows the fabric's start toggle, so an old
   completion never clears a later ``BUSY``.
 * Configuration, profiles, the template and interrupt registers keep their
   values.
+
+Let P be the ``clk_core`` edge at which the core reset port first samples
+``rst_core_n`` low, and R the edge at which it first samples it high again.
+A transfer is taken at E when its address phase is sampled at ``clk_fab``
+edge E. ``STATUS.CORE_RESET`` is set at the first ``clk_fab`` edge after P
+and cleared at the first ``clk_fab`` edge at or after R+2. A transfer sees
+the value set at the ``clk_fab`` edge before its address phase, so a
+transfer taken at E sees 1 from E = P+3 on.
+
+While a transfer sees ``STATUS.CORE_RESET`` at 1, a read of a core-side
+register and a template read get ERROR at once, and a ``START`` write gets
+ERROR after the ``CONTROL`` wait state. Transfers taken shortly before
+that meet the reset as follows.
+
+.. list-table:: Transfers taken as a core reset begins
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Transfer
+     - Taken at
+     - Response
+   * - Core-side read
+     - E <= P+2 (E <= P directly after a write)
+     - OKAY, with the value from before the reset
+   * - Core-side read directly after a write
+     - P+1 <= E <= P+2
+     - ERROR after its wait state, because it takes its data at the end of
+       that wait state
+   * - Template read
+     - P-1 <= E <= P+2
+     - ERROR after its wait states, because its round trip meets the reset
+   * - Template read directly after a write
+     - P-3 <= E <= P+2
+     - ERROR after its wait states
+   * - ``START``
+     - E <= P+2
+     - OKAY, and the acquisition is lost to the reset like a running one
+
+A template read taken before its window returns the word.
 
 ``rst_fab_n`` alone:
 
@@ -81,10 +120,16 @@ What a reset of one domain does
 * A command written after the reset ends is acted on. If an engine is
   still finishing the cancel, the sequencer holds the command until the
   engine is idle, so no command is lost.
-* ``ahb_hreadyout`` is 0 while the fabric logic is in reset, so a bus
-  whose ``ahb_hready`` follows it starts no transfer then. A transfer whose
-  address phase is sampled in the first cycle after the reset ends is
-  performed normally.
+* ``ahb_hreadyout`` falls at the first ``clk_fab`` edge after the port
+  samples ``rst_fab_n`` low, or at the second edge when a transfer's data
+  phase ends there, and it stays 0 while the fabric logic is in reset. A
+  bus whose ``ahb_hready`` follows it therefore starts no transfer then. A
+  transfer whose address phase is sampled in the first cycle after the
+  reset ends is performed normally.
+* A transfer whose data phase ends at that second edge completes as usual,
+  except that a register write has no effect. A template write taken at
+  the first edge completes with OKAY and is written to the macro, so its
+  word holds the written value after the reset.
 * ``STATUS.CORE_RESET`` is not reset by ``rst_fab_n``. It follows the
   core's reset level through the fabric reset, so from the first cycle after
   the fabric reset it shows a core that is still in reset. A ``START``
@@ -94,9 +139,11 @@ What a reset of one domain does
   possible when ``ahb_hready`` comes from another slave) is held with
   ``ahb_hreadyout`` low and performed once the logic is out of reset.
 * A transfer taken at an earlier edge of the reset, or still in its data
-  phase when the reset begins, is lost. It completes with OKAY after the
-  reset, has no effect, and a read returns 0. The slave keeps no state
-  across its own reset, so it cannot answer such a transfer.
+  phase after the second edge, is lost. It completes with OKAY after the
+  reset, has no effect, and a read returns 0. Note that when its ERROR
+  response has begun, the first ERROR cycle is followed by wait states
+  before that OKAY. The slave keeps no state across its own reset, so it
+  cannot answer such a transfer.
 
 Both together behave as each alone, and the block ends idle with every
 register at its reset value.
@@ -244,9 +291,11 @@ bits ``[23:12]``, each signed.
 ``fft_frame_start`` marks beat 0 of a frame and is read only when
 ``fft_valid`` is 1. A capture starts at the first beat with both set after
 the sequencer begins to wait, and takes the next 256 valid beats (the start
-beat included). ``fft_frame_start`` on a later beat of the capture is
-ignored. Gaps in ``fft_valid`` only delay the capture. Outside a capture the
-tap is ignored.
+beat included). After ``START``, the first frame start that can be taken is
+the one sampled at the port at the eighth ``clk_core`` edge after the
+``clk_fab`` edge that ends the ``START`` write's data phase.
+``fft_frame_start`` on a later beat of the capture is ignored. Gaps in
+``fft_valid`` only delay the capture. Outside a capture the tap is ignored.
 
 Rounding
 ~~~~~~~~
@@ -275,6 +324,10 @@ fit 24 bits signed. Each part is rounded with r = ``SHIFTS.BAND_SHIFT``::
     c = sat13((p + (r > 0 ? 2**(r-1) : 0)) >> r)     (arithmetic shift, -4096 .. 4095)
 
 and the band power is P(k, b) = cI*cI + cQ*cQ (at most 2**25).
+
+Lag 0 is computed like any other lag. Its band sums are the band powers,
+which are far above any cyclic line, so you must program ``LAGS`` and the
+windows so that no enabled window holds a k with L(k) = 0.
 
 Accumulators
 ~~~~~~~~~~~~
@@ -406,41 +459,46 @@ A ``CONTROL.START`` write sets ``STATUS.BUSY`` at the fabric edge that ends
 the write's data phase and starts an acquisition of at most
 ``RETRIES.RETRIES`` + 1 attempts. Each attempt runs as follows.
 
-1. For each of F frames: wait for a frame start (timeout
-   ``TIMEOUTS.FRAME`` * 64 ``clk_core`` cycles from the start of the wait),
-   capture 256 beats, and correlate for 32,768 cycles (65,536 with four
-   lanes) while the tap is ignored.
+1. For each of F frames: wait for a frame start, capture 256 beats, and
+   correlate for 32,768 cycles (65,536 with four lanes) while the tap is
+   ignored.
 2. Run the peak search and build the candidate list. An empty list fails
    the attempt.
-3. Wait for a marker (timeout ``TIMEOUTS.MARKER`` * 64 cycles) and capture
-   512 beats.
-4. Search the pilot of each listed profile in turn, 32,768 cycles each. The
-   first profile whose pilot passes wins. If none passes, the attempt fails.
-5. Wait for the next marker (same timeout). The sequencer drives
-   ``eq_handover_strobe`` with the handover word between 1 and 4
-   ``clk_core`` cycles after the rising edge at which the marker beat is
-   taken at the port. The acquisition ends as locked.
+3. Wait for a marker and capture 512 beats.
+4. Search the pilot of each listed profile in list order. The first profile
+   whose pilot passes wins, and if none passes, the attempt fails. A search
+   runs 32,768 cycles from its first term to its last. The next listed
+   profile's search starts directly after the last term of the one before
+   and runs while the sequencer checks that one's result. It is stopped if
+   that result passes. For a given candidate list, each further profile that
+   is searched therefore adds exactly 32,768 cycles to ``ACQ_CYCLES``.
+5. Wait for the next marker. The strobe register, which drives
+   ``eq_handover_strobe``, is set with the handover word at the first
+   ``clk_core`` edge after the edge at which the marker beat is taken at the
+   port. The acquisition ends as locked.
 
-A timeout covers a wait for a frame start or a marker only. Once a capture
-has started it waits for its remaining valid beats without a limit, and a
-tap that stops mid-capture holds the sequencer until ``ABORT`` or a reset.
-
-Lag 0 is computed like any other lag. Because its band sums are the band
-powers, software must program ``LAG_FIRST`` and ``LAG_STEP`` so that no
-L(k) is 0.
+A timeout covers a wait for a frame start or a marker only. A wait for a
+frame start takes one in ``TIMEOUTS.FRAME`` * 64 - 1 consecutive
+``clk_core`` cycles, counted from the first cycle at which it can take one,
+or else it times out. The marker wait of step 3 allows
+``TIMEOUTS.MARKER`` * 64 such cycles, and that of step 5
+``TIMEOUTS.MARKER`` * 64 + 2. A timeout value of 0 acts as 1. Once a
+capture has started it waits for its remaining valid beats without a limit,
+and a tap that stops mid-capture holds the sequencer until ``ABORT`` or a
+reset.
 
 A failed attempt starts the next attempt at step 1, with the first frame
 writing its powers again. After the last attempt fails the acquisition
-ends as failed, with the cause of the last failed attempt. A timeout value
-of 0 acts as 1.
+ends as failed, with the cause of the last failed attempt.
 
 An ``ABORT`` write while busy returns the sequencer to idle within 16
-``clk_core`` cycles and ends the acquisition as aborted, unless the
-sequencer has already decided to issue the strobe: a strobe decision is the
-commit point, and an abort that reaches the sequencer after it is ignored
-and the acquisition ends as locked. An abort that reaches it earlier
-suppresses the strobe. ``ABORT`` while idle is accepted and has no effect. The 16 cycles count
-from the ``clk_fab`` edge that ends the ``ABORT`` write's data phase.
+``clk_core`` cycles, counted from the ``clk_fab`` edge that ends the write's
+data phase, and ends the acquisition as aborted. The strobe decision is the
+commit point. A handover marker taken at the port at most one ``clk_core``
+edge after that ``clk_fab`` edge still locks the acquisition, and a later
+one issues no strobe. An ``ABORT`` that reaches the sequencer after the
+acquisition has ended has no effect, whatever the outcome, and ``ABORT``
+while idle is accepted and has no effect.
 
 When an acquisition ends, the core posts ``RESULT`` and returns the start
 command's toggle value to the fabric. ``STATUS.BUSY`` clears only when the
@@ -453,9 +511,11 @@ The measured figures are:
 * ``FRAME_CYCLES``: for the last correlated frame, the cycle of its last
   product minus the cycle of its first product, plus 1 (32,768 with eight
   lanes, 65,536 with four).
-* ``SEARCH_CYCLES``: the same for the last pilot search (32,768).
+* ``SEARCH_CYCLES``: the same count from the first to the last term of the
+  last pilot search that ran to its end (32,768). A following search that is
+  stopped after a pass does not count.
 * ``ACQ_CYCLES``: ``clk_core`` cycles from the core's receipt of ``START``
-  to the end of the acquisition.
+  to the end of the acquisition. It wraps at 2^32.
 
 AHB-Lite slave
 --------------
@@ -477,23 +537,35 @@ The slave answers with an ERROR response (one cycle with
 * a template read while ``STATUS.BUSY`` is 1, because the pilot correlator
   then owns the template read port;
 * a read of a core-side register (``0x100`` to ``0x17C``), a template read,
-  or a ``START`` write while ``STATUS.CORE_RESET`` is 1;
+  or a ``START`` write that a core reset refuses (see What a reset of one
+  domain does);
 * a ``START`` write while ``STATUS.BUSY`` is 1.
 
-A transfer that gets ERROR has no effect.
+A transfer that gets ERROR has no effect. A transfer whose address phase is
+taken at the edge that ends a ``START`` write's data phase already sees
+``STATUS.BUSY`` at 1.
 
 Wait states
 ~~~~~~~~~~~
 
-* A read whose address phase overlaps the data phase of a write gets one
-  wait state, and returns the value after the write. If the read also gets
-  ERROR, the two-cycle ERROR response follows the wait state.
-* A template read gets between 1 and 4 wait states.
-* A ``CONTROL`` write while ``STATUS.BUSY`` or ``STATUS.CORE_RESET`` is 1
-  gets one wait state, because whether it holds START is known only from
-  ``ahb_hwdata`` in the data phase. It then completes with OKAY (ABORT) or
-  the two-cycle ERROR (START).
+* A read whose address phase overlaps the data phase of a write to this
+  slave gets one wait state, also when the write gets ERROR, and returns
+  the value after the write. A write to another slave, or one lost in a
+  fabric reset, adds none.
+* A template read gets 1 to 4 wait states in all.
+* A ``CONTROL`` write while the transfer sees ``STATUS.BUSY`` or
+  ``STATUS.CORE_RESET`` at 1 gets one wait state, because whether it holds
+  START is known only from ``ahb_hwdata`` in the data phase. It then
+  completes with OKAY (ABORT) or the two-cycle ERROR (START).
 * Every other transfer completes with no wait state.
+
+A transfer that gets ERROR gets it at once, without the wait states above,
+except for these, which get it after their wait states:
+
+* a ``START`` that is refused after the ``CONTROL`` wait state;
+* a template read whose round trip meets a core reset;
+* a core-side read directly after a write whose wait state meets a core
+  reset.
 
 Same-cycle outcomes
 ~~~~~~~~~~~~~~~~~~~
@@ -611,7 +683,9 @@ registers from ``0x100`` are on the core side and reset with the core.
      - 0
      - ``[1:0]`` OUTCOME (0 none, 1 locked, 2 failed, 3 aborted),
        ``[6:4]`` CAUSE (0 none, 1 no candidate, 2 weak pilot, 3 frame
-       timeout, 4 marker timeout), ``[12:8]`` attempts started (0 to 16, 0 when an abort comes before the first attempt starts)
+       timeout, 4 marker timeout, 0 unless OUTCOME is failed), ``[12:8]``
+       attempts started (0 to 16, 0 when an abort comes before the first
+       attempt starts)
    * - ``0x104``
      - ``HANDOVER``
      - RO
@@ -659,6 +733,9 @@ registers from ``0x100`` are on the core side and reset with the core.
      - undefined
      - word w (0 to 63), half h: ``[31:0]`` (h = 0) or ``[63:32]`` (h = 1)
 
-Unused ``CANDIDATES`` entries read 0. Core-side registers hold the values of the current acquisition as they are
-found. Read them once ``STATUS.BUSY`` is 0. A ``START`` clears ``RESULT`` to
-0 at the core's receipt of the command.
+Unused ``CANDIDATES`` entries read 0. Core-side registers hold the values
+of the current acquisition as they are found. Read them once
+``STATUS.BUSY`` is 0. A ``START`` clears ``RESULT`` to 0 at the core's
+receipt of the command, and ``ACQ_CYCLES`` counts from 0 from then on. The
+other core-side registers keep their values until the acquisition writes
+them again.

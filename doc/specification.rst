@@ -256,6 +256,13 @@ pilot_engine
    * - ``search_start``, ``search_profile[2:0]``
      - in
      - search the pilot of one profile over every offset and both orders
+   * - ``search_follow``, ``search_follow_profile[2:0]``
+     - in
+     - sampled at the last term of a search. When ``search_follow`` is 1 the
+       engine goes on to term 0 of this profile's search
+   * - ``search_stop``
+     - in
+     - stop the following search once the search before it has passed
    * - ``cancel``
      - in
      - drop whatever runs and go idle
@@ -273,6 +280,7 @@ pilot_engine
    * - ``search_cycles[31:0]``
      - out
      - last term cycle minus first term cycle plus 1, of the last search
+       that ran to its end
    * - ``template_write_enable``, ``template_write_address[5:0]``,
        ``template_write_data[63:0]``, ``template_write_mask[63:0]``
      - in
@@ -337,8 +345,8 @@ take exactly 65,536 cycles.
 
 The candidate lags are ``LAG_FIRST`` plus k times ``LAG_STEP`` (k = 0 to
 127), modulo 1,024. A lag of 0 gives only the band's power, which is far
-above any cyclic line. You must program the lags and windows so that no
-enabled window contains a lag of 0.
+above any cyclic line, and Hoylake-ACQ interface, Correlation, gives the
+rule that keeps it out of the peak search.
 
 Accumulators and peak search
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -377,6 +385,16 @@ register in a free read slot. Groups also follow each other with no idle
 cycle, and the 2,048 cyclic offsets make 256 groups, which take 32,768
 cycles.
 
+The first search of an attempt primes the windows in 136 steps, which run
+the tail of group 254 and all of group 255 with the lanes discarding their
+sums. A search that follows another in the candidate list needs no priming,
+because the last terms of the search before leave the windows in the same
+state, so the engine goes on from that search's last term directly to
+term 0 of the next profile. The result of a search follows its last term
+through the metric pipeline, and the sequencer checks it while the next
+search runs. If it passes, the sequencer stops the following search, and if
+not, that search is already under way.
+
 The two template polarizations are combined without phase, as the sum of
 both lanes' squared magnitudes, because each polarization keeps its own
 carrier phase. For the same reason the handover word carries one quadrant
@@ -386,11 +404,10 @@ Marker to strobe
 ~~~~~~~~~~~~~~~~
 
 The port flop takes the marker beat at edge n, and ``marker_seen`` is 1 in
-the following cycle. The sequencer's output registers set at edge n+1, and
-the equalizer samples the strobe at edge n+2. Marker to strobe is
-2 cycles against the limit of 4. The pilot has passed before the wait for
-that marker begins, so little logic sits between ``marker_seen`` and the
-output registers.
+the following cycle. The sequencer's output registers, strobe and word, are
+set at edge n+1, so marker to strobe is 1 cycle against the limit of 4.
+The pilot has passed before the wait for that marker begins, so little
+logic sits between ``marker_seen`` and the output registers.
 
 Derived sizes
 ~~~~~~~~~~~~~
@@ -450,6 +467,10 @@ Derived sizes
    * - Pilot search
      - 2,048 offsets / 8 = 256 groups x 128 cycles
      - 32,768 cycles
+   * - Each further listed profile searched
+     - its search starts after the last term of the one before, without
+       priming
+     - 32,768 cycles
    * - Lane sum
      - 128 symbols x 2 x 128 = 2^15
      - 17 bits signed, I and Q
@@ -458,7 +479,7 @@ Derived sizes
      - 36 bits
    * - Marker to strobe
      - port flop, then output register
-     - 2 cycles (limit 4)
+     - 1 cycle (limit 4)
 
 Clocks
 ------
@@ -525,6 +546,15 @@ the AHB slave in reset for two cycles after the port releases, and a
 transfer in that first cycle would be taken while the logic is still in
 reset. Datapath registers without a reset are allowed where a valid bit or a
 state machine qualifies them.
+
+``STATUS.CORE_RESET`` is a fabric register that samples the core's port
+reset register as well as the core's unit reset. The fabric therefore sees
+the core in reset from no later than the edge at which the core logic
+resets until the core logic is out of reset, and it refuses a transfer
+whose address phase meets the core logic in reset. A core-side read whose
+read-after-write wait state, or a template read whose round trip, meets a
+core reset ends with ERROR, because the core clears the value that it would
+return.
 
 Each array clock gate is also enabled while its unit is in reset (enable =
 unit reset or a registered functional enable). A gate that was closed at
@@ -1030,6 +1060,9 @@ signoff`` made at commit ``998cdef`` (Release 1.1). The records are in
    * - ``search_cycles``
      - 32,768
      - 32,768 (bench)
+   * - Growth of ``ACQ_CYCLES`` per further listed profile searched
+     - 32,768
+     - 32,768 (bench, workload run)
    * - Marker to strobe
      - 1 to 4 cycles
      - 1 cycle (bench)
