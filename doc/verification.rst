@@ -27,10 +27,14 @@ and share one watchdog, because the bench rules allow twelve runs.
      - reset values, RW fields, read-only and unmapped addresses, sizes,
        alignment, IDLE and BUSY transfers, back-to-back transfers, the
        read-after-write wait state, template write and read back
-   * - ``workload``
+   * - ``workload,search_length``
      - ``workload_f1`` and ``workload_f3`` back to back, the figures
-       ``frame_cycles``, ``corr_lanes``, ``search_cycles`` and
-       ``marker_to_strobe_cycles``, and the growth of ``ACQ_CYCLES`` per frame
+       ``frame_cycles``, ``corr_lanes`` and ``marker_to_strobe_cycles``, and
+       the growth of ``ACQ_CYCLES`` per frame. Then three acquisitions with
+       profiles 1, 4 and 5 listed and the first, second and third passing,
+       each ended by its marker timeout. Each further search must add
+       exactly 32,768 cycles to ``ACQ_CYCLES``, and that growth is the
+       figure ``search_cycles``
    * - ``cases,pilot_lanes,ranking_ties``
      - ``r1_power``, ``r2_same_rate``, ``r3_quadrants``, ``shifts``, and an
        acquisition after a reset with every clock gate closed. Then
@@ -60,9 +64,15 @@ and share one watchdog, because the bench rules allow twelve runs.
      - the sequence bit (below), then ABORT swept across the cycles around
        the handover marker, with bit 31 inverted by each strobe that the
        abort does not stop and HANDOVER unchanged where it does
-   * - ``reset_core``
+   * - ``reset_core,core_reset_edges``
      - a core reset alone in mid-traffic and an access in the first cycle
-       after it ends
+       after it ends. Then a ``STATUS`` read, a ``RESULT`` read alone and
+       directly after a write, a template read alone and directly after a
+       write, and a ``START``, each taken at every fabric edge from P-6 to
+       P+6 around the edge P at which the core port samples the reset, with
+       both phases of P against ``clk_fab``. Each response, its wait states
+       and its data are checked against Hoylake-ACQ interface, What a reset
+       of one domain does
    * - ``reset_fab``
      - a fabric reset alone in mid-traffic and an access in the first cycle
        after it ends, a fabric reset of 32 cycles while busy (``ACQ_CYCLES``

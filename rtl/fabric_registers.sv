@@ -94,12 +94,12 @@ module fabric_registers #(
     end
 
     // sample the core's port and distributed resets
-    // The port register is taken too, so the fabric sees the core in reset
-    // one core edge before the core logic resets, and a transfer whose address
-    // phase meets the core logic in reset is refused. The distributed reset
-    // holds the level until the core logic is out of reset. This copy has no
-    // reset, so it shows the core's reset level from the first cycle after a
-    // fabric reset.
+    // The port register is taken too, so the fabric sees the core in reset no
+    // later than the edge at which the core logic resets, and a transfer
+    // whose address phase meets the core logic in reset is refused. The
+    // distributed reset holds the level until the core logic is out of reset.
+    // This copy has no reset, so it shows the core's reset level from the
+    // first cycle after a fabric reset.
     always_ff @(posedge clk_fab) begin
         core_in_reset <= core_port_reset | core_unit_reset;
     end
