@@ -276,3 +276,15 @@ link; a scratch folder outside the clone is shown as ``<scratch>``.
      - 0 (sign-off ``routing``), 51 router markers on Release 1.1's block
      - 9,710
      - ``R08_release_121.rst``
+   * - F04
+     - ``1220b89``
+     - tests ``core_reset_edges`` and ``search_length`` on Release 1.2.1's
+       RTL (both fail) and on the mended RTL of ``61d72e4`` (all twelve
+       runs pass)
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - ``F04_reset_edges_search_length.rst``

@@ -271,25 +271,26 @@ judged by the whole run.
 | `make floorplan` | floorplan, macros, pins and power grid |
 | `make place` | placement with scan and timing repair, `build/flow/3_place.odb` |
 | `make cts`, `make route`, `make final` | clock tree, routing, fill and GDS |
-| `make eco` | the scripted ECO stage of Release 1.1 (timing repair, hold to 5 ps, routed) |
-| `make start` | unpacks Release 1.1's routed block from `start/` into `build/start/` and stops unless its sum is Release 1.1's |
-| `make metal` | the metal-only change of `flow/metal_patch.txt` on that block, `build/flow/8_metal.odb` with Release 1.1's module instances, with its DEF, netlist and GDS |
-| `make views` | the hand-off views of the changed block, with models over input transitions and loads |
-| `make signoff` | synthesis of the RTL, the metal change and its views, then `signoff` and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make metal-report` | the metal change's paths at SS, TT and FF in both modes, on the views' SPEF |
-| `make router-probe` | the metal stage's router on the start block with one spare input moved between two tie nets, for its markers |
-| `make router-probe-db` | the same probe on a routed database (`PROBE_DB`) read directly |
-| `make router-check` | the router's rule checker alone in a window around each marker of the metal stage |
-| `make metal-picture` | a picture of the changed nets and used spares over the changed block |
+| `make eco` | the scripted ECO stage on the routed block (timing repair, hold to 5 ps, routed), `build/flow/7_eco.odb` |
+| `make views` | the hand-off views, with models over input transitions and loads |
+| `make signoff` | every level from the RTL to the views, then `signoff` and the own checks; `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
 | `make spare-plan` | writes the spare-island plan `flow/spare_islands.txt` again from the floorplan |
 | `make picture` | a picture of the placement, spares in yellow |
-| `make routed-picture` | a picture of the changed block's GDS on M4 to M7 for the run records |
+| `make routed-picture` | a picture of the routed block's GDS on M4 to M7 for the run records |
 | `make handoff` | copies the views that a top reads from `build/flow/views/` into `handoff/` |
 | `make checksums` | SHA-256 of the DEF, netlists, LEF and SPEF, and of the GDS without its header dates |
 
 Each stage saves its database in `build/flow/` and reruns only when the
 content of its inputs changes. Make `build` a link to a folder under
 `/var/cache` before a long run.
+
+The metal change of Releases 1.2 and 1.2.1 (`flow/metal_eco.tcl` with
+`flow/metal_patch.txt`, `flow/hierarchy.tcl`, `flow/restore_nets.py`,
+`flow/net_changes.py`, `flow/metal_report.tcl`, `flow/metal_picture.py`,
+`flow/start_gds.tcl`, `flow/router_check.tcl`, `scripts/masks.mk`,
+`scripts/router_probe_db.py` and the start block in `start/`) is not part of
+this build. Those files run at commit `7d92d30`, where `make signoff`,
+`make metal`, `make mask-diff` and the router probes call them.
 
 ## Contents
 
@@ -305,7 +306,7 @@ content of its inputs changes. Make `build` a link to a folder under
 | `signoff/` | sign-off configuration, locked limits and the pending list |
 | `handoff/` | the committed hand-off views: LEF, Liberty and SDC by corner and mode, pin report |
 | `formal/` | equivalence proofs of the surviving mutants and the guarantees they rest on |
-| `start/` | Release 1.1's routed block as a compressed DEF with its sum and its module instances, the start of the metal change |
+| `start/` | Release 1.1's routed block as a compressed DEF with its sum and its module instances, the start of the metal change of Releases 1.2 and 1.2.1 (run at `7d92d30`) |
 | `runs/` | the run table and a record of each run that decided something |
 
 The design is one level, so flat timing across a hierarchy does not apply.
