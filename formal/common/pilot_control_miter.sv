@@ -5,6 +5,8 @@ module miter (
     input logic       unit_reset,
     input logic       search_command,
     input logic [2:0] search_profile,
+    input logic       follow,
+    input logic [2:0] follow_profile,
     input logic       cancel,
     input logic       search_finished
 );
@@ -47,6 +49,8 @@ module miter (
         .unit_reset       (unit_reset),
         .search_command   (search_command),
         .search_profile   (search_profile),
+        .follow           (follow),
+        .follow_profile   (follow_profile),
         .cancel           (cancel),
         .search_finished  (search_finished),
         .search_active    (original_search_active),
@@ -71,6 +75,8 @@ module miter (
         .unit_reset       (unit_reset),
         .search_command   (search_command),
         .search_profile   (search_profile),
+        .follow           (follow),
+        .follow_profile   (follow_profile),
         .cancel           (cancel),
         .search_finished  (search_finished),
         .search_active    (mutant_search_active),

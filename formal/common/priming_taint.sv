@@ -13,6 +13,7 @@ module priming_taint (
     input  logic       candidate_valid,
     output logic       symbols = 1'b0,
     output logic       decode = 1'b0,
+    output logic       held = 1'b0,
     output logic       first = 1'b0,
     output logic       operand = 1'b0,
     output logic       sum = 1'b0,
@@ -39,7 +40,8 @@ module priming_taint (
             end
             decode <= symbols;
             if (template_first) begin
-                first <= decode;
+                held <= decode;
+                first <= held;
             end
             operand <= decode;
             sum <= lane_first ? operand : (sum | operand);

@@ -26,6 +26,7 @@ module tail_taint (
     output logic [7:0] second = '0,
     output logic       symbols = 1'b0,
     output logic       decode = 1'b0,
+    output logic       held = 1'b0,
     output logic       first = 1'b0,
     output logic       operand = 1'b0,
     output logic       sum = 1'b0,
@@ -80,7 +81,8 @@ module tail_taint (
             end
             decode <= symbols;
             if (template_first) begin
-                first <= decode;
+                held <= decode;
+                first <= held;
             end
             operand <= decode | (|window);
             sum <= lane_first ? operand : (sum | operand);

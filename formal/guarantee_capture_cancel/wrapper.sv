@@ -36,7 +36,14 @@ module wrapper (
     logic        capture_start;
     logic        search_start;
     logic [2:0]  search_profile;
-    logic [2:0]  profile_before;
+    logic        search_follow;
+    logic [2:0]  search_follow_profile;
+    logic        search_stop;
+    logic [3:0]  count_before;
+    logic [23:0] list_before;
+    logic        listed_after;
+    logic [16:0] step;
+    logic        last_group;
     logic        cancel_before;
     logic        cancel_earlier;
     logic [7:0]  address_before;
@@ -77,6 +84,9 @@ module wrapper (
         .capture_start     (capture_start),
         .search_start      (search_start),
         .search_profile    (search_profile),
+        .search_follow     (search_follow),
+        .search_follow_profile (search_follow_profile),
+        .search_stop       (search_stop),
         .pilot_idle        (pilot_idle),
         .capture_started   (capture_started),
         .capture_done      (capture_done),
@@ -110,6 +120,9 @@ module wrapper (
         .capture_start         (capture_start),
         .search_start          (search_start),
         .search_profile        (search_profile),
+        .search_follow         (search_follow),
+        .search_follow_profile (search_follow_profile),
+        .search_stop           (search_stop),
         .cancel                (cancel),
         .engine_idle           (pilot_idle),
         .capture_started       (capture_started),
@@ -142,6 +155,20 @@ module wrapper (
     always_comb begin
         if (first_cycle) begin
             assume (core_reset);
+        end
+    end
+
+    // The spectrum engine holds its list from the peak check to the end of
+    // the attempt, which the candidate_hold guarantee shows.
+    always_ff @(posedge clk) begin
+        count_before <= candidate_count;
+        list_before <= candidate_list;
+    end
+
+    always_comb begin
+        if (started && sequencer.state >= 4'd6 && sequencer.state <= 4'd11) begin
+            assume (candidate_count == count_before);
+            assume (candidate_list == list_before);
         end
     end
 
@@ -189,7 +216,10 @@ module wrapper (
     // beyond the next pair that the running capture writes, and no search
     // runs while one is marked.
     assign capture_busy = engine.capture.waiting | engine.capture.running | engine.capture.finishing;
-    assign term = engine.control.step[6:0];
+    assign step = engine.control.step;
+    assign term = step[6:0];
+    assign last_group = engine.control.following | (engine.search_active & (step[16:15] == 2'b01));
+    assign listed_after = ({1'b0, sequencer.candidate_index} + 4'd1) < candidate_count;
 
     always_comb begin
         if (!started) begin
@@ -227,10 +257,71 @@ module wrapper (
                 assert (!capture_busy && !engine.search_active && !capture_done);
             end
             if (engine.search_active) begin
-                assert (sequencer.state == 4'd8 || sequencer.state == 4'd1 || engine.unit_reset);
+                assert (sequencer.state == 4'd8 || (sequencer.state == 4'd1 && cancel) || engine.unit_reset
+                        || (sequencer.state == 4'd9 && step == 17'd74)
+                        || (sequencer.state == 4'd10 && step == 17'd75)
+                        || (sequencer.state == 4'd11 && step == 17'd76 && search_stop));
             end
             if (search_done) begin
-                assert (!engine.search_active);
+                assert (!engine.search_active || (step == 17'd73 && !engine.control.following));
+            end
+
+            // a following search runs the next listed profile
+            if (engine.control.following) begin
+                assert (engine.search_active && step[16:7] == 10'd0 && term <= 7'd72);
+                assert (sequencer.state == 4'd8 || (sequencer.state == 4'd1 && cancel) || engine.unit_reset);
+                assert (listed_after || sequencer.state == 4'd1 || engine.unit_reset);
+            end
+            for (int stage = 0; stage < 6; stage++) begin
+                if (last_group && term >= 7'(3 + stage) && term <= 7'(66 + stage)) begin
+                    assert (engine.metric_pipeline.stage_valid[stage]);
+                end
+            end
+            if (last_group && term >= 7'd2) begin
+                assert (engine.shadow_group == 8'd255);
+            end
+            if (last_group && term == 7'd2) begin
+                assert (engine.shadow_load);
+            end
+            if (last_group && term == 7'd72) begin
+                assert (engine.peak.held_valid && engine.peak.held_last);
+            end
+            for (int stage = 0; stage < 6; stage++) begin
+                if (engine.metric_pipeline.stage_valid[stage]) begin
+                    assert ((step[16:15] == 2'b00 && (step[14:7] != 8'd0 || engine.control.following))
+                            || step[16:15] == 2'b01);
+                end
+            end
+            if (engine.search_active && step[16:15] == 2'b00 && step[14:7] != 8'd0 && term >= 7'd2) begin
+                assert (engine.shadow_group == step[14:7] - 8'd1);
+            end
+            if (engine.search_active && step[16:15] == 2'b01) begin
+                assert (step[14:7] == 8'd0 && term <= 7'd72);
+            end
+            if (engine.search_active && step[16:15] == 2'b01 && term >= 7'd2) begin
+                assert (engine.shadow_group == 8'd255);
+            end
+            if (engine.peak.held_valid && engine.peak.held_last) begin
+                assert (term == 7'd72 && (step[16:15] == 2'b01 || engine.control.following));
+            end
+            if (engine.search_active && (search_done || sequencer.state == 4'd9 || sequencer.state == 4'd10)) begin
+                assert (listed_after || sequencer.state == 4'd1 || engine.unit_reset);
+            end
+            if (sequencer.state >= 4'd6 && sequencer.state <= 4'd11) begin
+                assert ({1'b0, sequencer.candidate_index} < candidate_count);
+            end
+            if (sequencer.state == 4'd7 || (sequencer.state == 4'd8 && (!engine.search_active || step != 17'd76))) begin
+                assert (search_follow == listed_after);
+            end
+            if (!engine.unit_reset && (sequencer.state == 4'd9 || sequencer.state == 4'd10
+                                       || (sequencer.state == 4'd8 && search_done))) begin
+                assert (engine.search_active == listed_after);
+            end
+            if (sequencer.state == 4'd8 && !engine.search_active) begin
+                assert (search_start || search_done || engine.unit_reset);
+            end
+            if (sequencer.state == 4'd8 && engine.search_active && step[16:15] == 2'b01) begin
+                assert (!listed_after);
             end
             if (engine.shadow_load) begin
                 assert (engine.search_active && term == 7'd2);
@@ -249,7 +340,7 @@ module wrapper (
                 assert (sequencer.state == 4'd8 && !search_done && !engine.search_active);
             end
             if (sequencer.state == 4'd9 || sequencer.state == 4'd10 || sequencer.state == 4'd11) begin
-                assert (!engine.search_active && !capture_busy);
+                assert (!capture_busy);
             end
             if (dirty) begin
                 assert (!engine.search_active && !engine.capture.finishing && !capture_done);

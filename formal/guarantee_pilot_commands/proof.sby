@@ -4,24 +4,18 @@ cover
 
 [options]
 prove: mode prove
+prove: depth 2
 cover: mode cover
-cover: depth 16
+cover: depth 24
 
 [engines]
-prove: abc pdr
-cover: smtbmc yices
+smtbmc yices
 
 [script]
 read_verilog -lib macro_stubs.v
 read_slang --top wrapper icg_model.sv clock_gate.sv sram_256x128.sv template_regfile.sv symbol_capture.sv pilot_control.sv symbol_window.sv pilot_template.sv pilot_lane.sv pilot_square.sv pilot_metric.sv pilot_peak.sv pilot_engine.sv acquisition_sequencer.sv wrapper.sv
 prep -top wrapper
 formalff -declockgate
-# The sequencer selects the next candidate and the threshold by index, which
-# reads undefined bits past the end of the list. Make them free values.
-flatten
-techmap
-opt -fast
-setundef -anyseq
 opt_clean
 check -assert
 

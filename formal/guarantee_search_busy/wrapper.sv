@@ -53,6 +53,9 @@ module wrapper (
     logic         capture_start;
     logic         search_start;
     logic [2:0]   search_profile;
+    logic         search_follow;
+    logic [2:0]   search_follow_profile;
+    logic         search_stop;
     logic         pilot_idle;
     logic         capture_started;
     logic         capture_done;
@@ -137,6 +140,7 @@ module wrapper (
         .write_data        (ahb_hwdata),
         .busy              (busy),
         .core_in_reset     (core_in_reset),
+        .core_port_reset   (core_reset),
         .core_unit_reset   (core_unit_reset),
         .acknowledge_toggle(acknowledge_toggle),
         .outcome           (outcome),
@@ -215,6 +219,9 @@ module wrapper (
         .capture_start     (capture_start),
         .search_start      (search_start),
         .search_profile    (search_profile),
+        .search_follow     (search_follow),
+        .search_follow_profile (search_follow_profile),
+        .search_stop       (search_stop),
         .pilot_idle        (pilot_idle),
         .capture_started   (capture_started),
         .capture_done      (capture_done),
@@ -247,6 +254,9 @@ module wrapper (
         .capture_start         (capture_start),
         .search_start          (search_start),
         .search_profile        (search_profile),
+        .search_follow         (search_follow),
+        .search_follow_profile (search_follow_profile),
+        .search_stop           (search_stop),
         .cancel                (cancel),
         .engine_idle           (pilot_idle),
         .capture_started       (capture_started),

@@ -10,6 +10,9 @@ module wrapper (
     input logic         capture_start,
     input logic         search_start,
     input logic [2:0]   search_profile,
+    input logic         search_follow,
+    input logic [2:0]   search_follow_profile,
+    input logic         search_stop,
     input logic         cancel,
     input logic         template_write_enable,
     input logic [5:0]   template_write_address,
@@ -34,6 +37,9 @@ module wrapper (
         .capture_start         (capture_start),
         .search_start          (search_start),
         .search_profile        (search_profile),
+        .search_follow         (search_follow),
+        .search_follow_profile (search_follow_profile),
+        .search_stop           (search_stop),
         .cancel                (cancel),
         .engine_idle           (),
         .capture_started       (),
@@ -69,9 +75,13 @@ module wrapper (
     // load falls on term 2 of a group and the candidate pipeline carries its
     // entries through terms 3 to 71. After the last term the step counter
     // runs through the tail of group 256, whose pipeline posts the last
-    // candidate at term 71, and the search ends at term 73.
+    // candidate at term 71, and the search ends at term 73. A following
+    // search runs group 0 of its own in place of that tail, so the same
+    // lemmas hold there while following is set.
     logic [6:0] term;
     logic       tail;
+    logic       following;
+    logic       last_group;
     logic       started = 1'b0;
 
     always_ff @(posedge clk) begin
@@ -80,6 +90,8 @@ module wrapper (
 
     assign term = engine.control.step[6:0];
     assign tail = engine.search_active & (engine.control.step[16:15] == 2'b01);
+    assign following = engine.control.following;
+    assign last_group = tail | following;
 
     always_comb begin
         if (!started) begin
@@ -95,26 +107,29 @@ module wrapper (
                     assert (term >= 7'(3 + stage) && term <= 7'(66 + stage));
                     assert (engine.metric_pipeline.stage_entry[stage] == 6'(term - 7'(3 + stage)));
                 end
-                if (tail && term >= 7'(3 + stage) && term <= 7'(66 + stage)) begin
+                if (last_group && term >= 7'(3 + stage) && term <= 7'(66 + stage)) begin
                     assert (engine.metric_pipeline.stage_valid[stage]);
                 end
             end
             if (engine.peak.held_valid) begin
                 assert (engine.search_active);
             end
-            if (tail && term >= 7'd2) begin
+            if (last_group && term >= 7'd2) begin
                 assert (engine.shadow_group == 8'd255);
             end
-            if (tail && term == 7'd2) begin
+            if (last_group && term == 7'd2) begin
                 assert (engine.shadow_load);
             end
-            if (tail && term == 7'd72) begin
+            if (last_group && term == 7'd72) begin
                 assert (engine.peak.held_valid && engine.peak.held_last);
             end
 
             // the rule that the tail reading mutant proof assumes
             if (tail) begin
                 assert (engine.control.step[14:7] == 8'd0 && term <= 7'd72);
+            end
+            if (following) begin
+                assert (engine.search_active && engine.control.step[16:7] == 10'd0 && term <= 7'd72);
             end
         end
     end

@@ -9,6 +9,9 @@ module wrapper (
     input logic         capture_start,
     input logic         search_start,
     input logic [2:0]   search_profile,
+    input logic         search_follow,
+    input logic [2:0]   search_follow_profile,
+    input logic         search_stop,
     input logic         cancel,
     input logic         template_read_enable,
     input logic [5:0]   template_read_address
@@ -30,6 +33,8 @@ module wrapper (
     logic group_255;
     logic terms;
     logic after;
+    logic following;
+    logic last_group;
 
     // only the engine's control is kept, because no result is observed
     pilot_engine engine (
@@ -44,6 +49,9 @@ module wrapper (
         .capture_start         (capture_start),
         .search_start          (search_start),
         .search_profile        (search_profile),
+        .search_follow         (search_follow),
+        .search_follow_profile (search_follow_profile),
+        .search_stop           (search_stop),
         .cancel                (cancel),
         .engine_idle           (),
         .capture_started       (),
@@ -126,6 +134,7 @@ module wrapper (
         .second         (),
         .symbols        (),
         .decode         (),
+        .held           (),
         .first          (),
         .operand        (),
         .sum            (),
@@ -145,7 +154,9 @@ module wrapper (
     // Lemmas for the induction, from the cycle after the unit reset. A search
     // steps from term 120 of group 254 through group 255, where it primes the
     // window, its second register and the template, then through the terms
-    // of groups 0 to 255 and the tail of group 256 up to term 72.
+    // of groups 0 to 255 and the tail of group 256 up to term 72. A search
+    // that follows another starts at term 0 of group 0, and the last group of
+    // the search before runs through the metric in its group 0.
     always_ff @(posedge clk) begin
         started <= ~initial_step;
     end
@@ -157,6 +168,8 @@ module wrapper (
     assign group_255 = step[16:7] == 10'h3FF;
     assign terms = step[16:15] == 2'b00;
     assign after = step[16:15] == 2'b01;
+    assign following = engine.control.following;
+    assign last_group = after | following;
 
     always_comb begin
         if (!started) begin
@@ -168,12 +181,15 @@ module wrapper (
                 assert (terms || (after && step[14:7] == 8'd0 && term <= 7'd72) || (group_254 && term >= 7'd120) || group_255);
                 assert (tracker.read_done == ((group_255 && term >= 7'd2) || terms || after));
             end
+            if (following) begin
+                assert (active && step[16:7] == 10'd0 && term <= 7'd72);
+            end
             if (engine.shadow_load) begin
-                assert (active && term == 7'd2 && ((terms && step[14:7] != 8'd0) || after));
+                assert (active && term == 7'd2 && ((terms && (step[14:7] != 8'd0 || following)) || after));
             end
             for (int stage = 0; stage < 6; stage++) begin
                 if (engine.metric_pipeline.stage_valid[stage]) begin
-                    assert (active && ((terms && step[14:7] != 8'd0) || after));
+                    assert (active && ((terms && (step[14:7] != 8'd0 || following)) || after));
                     assert (term >= 7'(3 + stage) && term <= 7'(66 + stage));
                     assert (engine.metric_pipeline.stage_entry[stage] == 6'(term - 7'(3 + stage)));
                 end
@@ -181,20 +197,20 @@ module wrapper (
 
             // the tail's candidate pipeline, which ends the search at term 73
             for (int stage = 0; stage < 6; stage++) begin
-                if (active && after && term >= 7'(3 + stage) && term <= 7'(66 + stage)) begin
+                if (active && last_group && term >= 7'(3 + stage) && term <= 7'(66 + stage)) begin
                     assert (engine.metric_pipeline.stage_valid[stage]);
                 end
             end
             if (engine.peak.held_valid) begin
                 assert (active);
             end
-            if (active && after && term >= 7'd2) begin
+            if (active && last_group && term >= 7'd2) begin
                 assert (engine.shadow_group == 8'd255);
             end
-            if (active && after && term == 7'd2) begin
+            if (active && last_group && term == 7'd2) begin
                 assert (engine.shadow_load);
             end
-            if (active && after && term == 7'd72) begin
+            if (active && last_group && term == 7'd72) begin
                 assert (engine.peak.held_valid && engine.peak.held_last);
             end
 
@@ -234,31 +250,34 @@ module wrapper (
             if (active && ((group_255 && term >= 7'd18) || terms || (after && term <= 7'd10))) begin
                 assert (!taint.operand);
             end
-            if (active && ((terms && step >= 17'd3) || (after && term <= 7'd11))) begin
+            if (active && ((terms && (step >= 17'd3 || following)) || (after && term <= 7'd11))) begin
                 assert (!taint.sum);
             end
-            if (active && ((terms && step >= 17'd2) || after)) begin
+            if (active && ((terms && (step >= 17'd2 || following)) || after)) begin
+                assert (!taint.held);
+            end
+            if (active && ((terms && (step >= 17'd130 || following)) || after)) begin
                 assert (!taint.first);
             end
-            if (active && ((terms && step >= 17'd3) || after)) begin
+            if (active && ((terms && (step >= 17'd131 || following)) || after)) begin
                 assert (!taint.corrected);
             end
-            if (active && ((terms && step >= 17'd4) || after)) begin
+            if (active && ((terms && (step >= 17'd132 || following)) || after)) begin
                 assert (!taint.quadrant);
             end
-            if (active && ((terms && step >= 17'd5) || after)) begin
+            if (active && ((terms && (step >= 17'd133 || following)) || after)) begin
                 assert (!taint.reduced);
             end
-            if (active && ((terms && step >= 17'd6) || after)) begin
+            if (active && ((terms && (step >= 17'd134 || following)) || after)) begin
                 assert (!taint.square);
             end
-            if (active && ((terms && step >= 17'd8) || after)) begin
+            if (active && ((terms && (step >= 17'd136 || following)) || after)) begin
                 assert (!taint.pair_x && !taint.pair_y);
             end
-            if (active && ((terms && step >= 17'd9) || after)) begin
+            if (active && ((terms && (step >= 17'd137 || following)) || after)) begin
                 assert (!taint.delayed);
             end
-            if (active && ((terms && step >= 17'd10) || after)) begin
+            if (active && ((terms && (step >= 17'd138 || following)) || after)) begin
                 assert (!taint.metric && !taint.candidate);
             end
         end

@@ -10,6 +10,9 @@ module wrapper (
     input logic         capture_start,
     input logic         search_start,
     input logic [2:0]   search_profile,
+    input logic         search_follow,
+    input logic [2:0]   search_follow_profile,
+    input logic         search_stop,
     input logic         cancel,
     input logic         template_write_enable,
     input logic [5:0]   template_write_address,
@@ -64,6 +67,9 @@ module wrapper (
         .capture_start         (capture_start),
         .search_start          (search_start),
         .search_profile        (search_profile),
+        .search_follow         (search_follow),
+        .search_follow_profile (search_follow_profile),
+        .search_stop           (search_stop),
         .cancel                (cancel),
         .engine_idle           (original_engine_idle),
         .capture_started       (original_capture_started),
@@ -96,6 +102,9 @@ module wrapper (
         .capture_start         (capture_start),
         .search_start          (search_start),
         .search_profile        (search_profile),
+        .search_follow         (search_follow),
+        .search_follow_profile (search_follow_profile),
+        .search_stop           (search_stop),
         .cancel                (cancel),
         .engine_idle           (mutant_engine_idle),
         .capture_started       (mutant_capture_started),
@@ -168,6 +177,7 @@ module wrapper (
         .candidate_valid(original.candidate_valid),
         .symbols        (),
         .decode         (),
+        .held           (),
         .first          (),
         .operand        (),
         .sum            (),
@@ -200,6 +210,10 @@ module wrapper (
             assert (original.template_swap == mutant.template_swap);
             assert (original.template_negate_real == mutant.template_negate_real);
             assert (original.template_negate_imag == mutant.template_negate_imag);
+        end
+        if (!taint.held) begin
+            assert (original.template_feed.symbol_negate_real == mutant.template_feed.symbol_negate_real);
+            assert (original.template_feed.symbol_negate_imag == mutant.template_feed.symbol_negate_imag);
         end
         if (!taint.first) begin
             assert (original.first_negate_real == mutant.first_negate_real);

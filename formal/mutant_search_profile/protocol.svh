@@ -2,19 +2,10 @@
 
 `define TEMPLATE_ADDRESS_ON_SEARCH_READS
 
-// The sequencer holds search_profile while the search runs, which the
-// pilot_commands guarantee shows.
-logic [2:0] profile_before;
-
-always_ff @(posedge clk) begin
-    profile_before <= search_profile;
-end
-
-always_comb begin
-    if (!initial_step && original_search_active) begin
-        assume (search_profile == profile_before);
-    end
-end
+// No rule holds search_profile while a search runs, because the sequencer
+// moves it to the next listed profile while the following search runs. The
+// original takes follow_profile at the wrap and the mutant keeps taking
+// search_profile, so this proof fails on the current RTL.
 
 // lemmas for the induction
 always_comb begin

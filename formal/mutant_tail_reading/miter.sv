@@ -10,6 +10,9 @@ module miter (
     input logic         capture_start,
     input logic         search_start,
     input logic [2:0]   search_profile,
+    input logic         search_follow,
+    input logic [2:0]   search_follow_profile,
+    input logic         search_stop,
     input logic         cancel,
     input logic         template_write_enable,
     input logic [5:0]   template_write_address,
@@ -73,6 +76,9 @@ module miter (
         .capture_start         (capture_start),
         .search_start          (search_start),
         .search_profile        (search_profile),
+        .search_follow         (search_follow),
+        .search_follow_profile (search_follow_profile),
+        .search_stop           (search_stop),
         .cancel                (cancel),
         .engine_idle           (original_engine_idle),
         .capture_started       (original_capture_started),
@@ -105,6 +111,9 @@ module miter (
         .capture_start         (capture_start),
         .search_start          (search_start),
         .search_profile        (search_profile),
+        .search_follow         (search_follow),
+        .search_follow_profile (search_follow_profile),
+        .search_stop           (search_stop),
         .cancel                (cancel),
         .engine_idle           (mutant_engine_idle),
         .capture_started       (mutant_capture_started),
@@ -251,6 +260,7 @@ module miter (
         .second         (),
         .symbols        (),
         .decode         (),
+        .held           (),
         .first          (),
         .operand        (),
         .sum            (),
@@ -329,6 +339,10 @@ module miter (
             assert (original.template_swap == mutant.template_swap);
             assert (original.template_negate_real == mutant.template_negate_real);
             assert (original.template_negate_imag == mutant.template_negate_imag);
+        end
+        if (!taint.held) begin
+            assert (original.template_feed.symbol_negate_real == mutant.template_feed.symbol_negate_real);
+            assert (original.template_feed.symbol_negate_imag == mutant.template_feed.symbol_negate_imag);
         end
         if (!taint.first) begin
             assert (original.first_negate_real == mutant.first_negate_real);

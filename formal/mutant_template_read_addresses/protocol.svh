@@ -14,6 +14,24 @@ search_read_tracker tracker (
     .search_word         (search_word)
 );
 
+// The sequencer holds its follow inputs over the reads of the last group's
+// final word, which the pilot_commands guarantee shows.
+logic       follow_before;
+logic [2:0] follow_profile_before;
+
+always_ff @(posedge clk) begin
+    follow_before <= follow;
+    follow_profile_before <= follow_profile;
+end
+
+always_comb begin
+    if (!initial_step && !unit_reset && original_search_active && !cancel && original.step[16:7] == 10'h0FF
+        && original.step[6:4] == 3'd7 && original.step[3:0] != 4'd0) begin
+        assume (follow == follow_before);
+        assume (follow_profile == follow_profile_before);
+    end
+end
+
 // The port belongs to the search while it runs.
 always_ff @(posedge clk) begin
     if (original_search_active && original_template_read) begin

@@ -193,6 +193,7 @@ module miter (
         .write_data        (ahb_hwdata),
         .busy              (busy),
         .core_in_reset     (core_in_reset),
+        .core_port_reset   (core_reset),
         .core_unit_reset   (original_unit_reset),
         .acknowledge_toggle(acknowledge_toggle),
         .outcome           (outcome),
