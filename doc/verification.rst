@@ -199,8 +199,9 @@ These are not covered, or are covered only in part:
 * The ``failures`` run sets a frame start 7 cycles after the START write as
   one "as the capture begins to wait". The RTL does not take it, because
   the engine enters its wait on that edge, and captures the frame 256
-  cycles later. The run passes because its frames are all the same (see
-  seed 4, draw 107 below).
+  cycles later. The run passes because its frames are all the same. A
+  mutant that opens the capture clock on that edge takes the frame start,
+  and it survived the seed 4 draw on Release 1.2.1 for this reason.
 * Every case but ``ranking_ties`` plays one frame over and over, so a
   capture that takes a beat of the wrong frame is seen only there.
 * The locked cases put the pilot peak on the lanes of offsets 3 and 5 only
@@ -210,11 +211,27 @@ These are not covered, or are covered only in part:
   the peak search, which ``search`` pins to its last edge.
 * The lost reset of bit 31 shows only where a core reset meets the bit at
   1, since the bench starts every register at 0.
-* Several new proofs rest on hand-written k-induction lemmas tied to the
-  step constants of ``pilot_control``, and ``mutant_engine_idle`` and
+* Several proofs rest on hand-written k-induction lemmas tied to the step
+  constants of ``pilot_control`` and the state numbers of
+  ``acquisition_sequencer``, and ``mutant_engine_idle`` and
   ``mutant_capture_cancel`` assume no command and no cancel in their first
   cycle, which holds from the start of zeros of the mutants check but not
   from every power-up state.
+* The taint models under ``formal/common`` follow the template and metric
+  registers of the pilot engine by hand, and no check ties them to the RTL.
+  When the symbol-0 negations gained a second register, both taint
+  guarantees passed on the old model once their ports were connected, and
+  the model was brought up to date by reading the RTL (run F04).
+* ``guarantee_candidate_hold`` checks the peak search of the spectrum
+  engine, not the whole engine. The engine's idle state and its
+  accumulator data are free inputs there, which covers every behaviour of
+  the whole engine towards the candidate list.
+* ``mutant_search_profile`` (``pilot.control.profile`` loaded in every
+  cycle) fails on the RTL with back-to-back searches. It is not
+  equivalent: after the last term of a search, the mutant reads group 0 of
+  the following search with the templates of the profile before, until the
+  sequencer moves ``search_profile`` on. It is in no draw of seeds 1 to 5
+  on this RTL, and no test checks it.
 
 .. list-table:: Mutants the testbench does not kill
    :header-rows: 1
@@ -228,10 +245,11 @@ These are not covered, or are covered only in part:
      - Both copies start in one arbitrary state and every output is
        compared (sby, abc pdr, 3 s). The proof assumes two rules from the
        second cycle on. No candidate comes between a core reset or cancel
-       and the next search command outside the reset, and the lane clock
+       (a sequencer cancel, or the stop of a following search) and the next
+       search command outside the reset, and the lane clock
        runs in the cycle after a candidate. A second proof shows that
        ``pilot_engine`` keeps both rules once ``core_reset`` is high in its
-       first cycle (abc pdr, 6 s). Without either rule the proof fails.
+       first cycle (abc pdr, 11 s). Without either rule the proof fails.
    * - the enable of ``pilot.peak.held_quadrant_y`` stuck at 1
      - Equivalent at the ports of ``pilot_peak``
      - The proof assumes that the lane clock runs in the cycle of every
@@ -253,14 +271,14 @@ These are not covered, or are covered only in part:
      - Equivalent at the ports of ``hoylake_acq``
      - A fabric miter of the slave, the registers and the command crossing
        compares every signal to the core, every register port and the AHB
-       outputs (sby, abc pdr, 11 s). It assumes the interface's reset and
+       outputs (sby, abc pdr, 22 s). It assumes the interface's reset and
        AHB rules, and that the pilot search runs only while ``STATUS.BUSY``
        is 1. A proof of the fabric, the sequencer and the pilot engine shows
-       that rule after the power-up resets (abc pdr, 157 s). Two copies of
+       that rule after the power-up resets (abc pdr, 156 s). Two copies of
        ``pilot_engine`` give equal outputs once the search has read its own
-       template word (smtbmc with Yices, k-induction of depth 2, 205 s),
+       template word (smtbmc with Yices, k-induction of depth 2, 212 s),
        which rests on a proof that the word read before the search's own
-       first read never reaches the metric (abc pdr, 48 s). The sequencer,
+       first read never reaches the metric (abc pdr, 96 s). The sequencer,
        the spectrum engine and the handover logic are the same RTL in both
        tops and their inputs from the crossings are compared, so they are
        not in a miter. Without the rule the miter fails, and the rule fails
@@ -269,12 +287,14 @@ These are not covered, or are covered only in part:
 Mutant draws with seeds 1 to 5
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The draws of ``--only mutants --seed N`` for seeds 1 to 5 left 28
-survivors on the Release 1.2 bench. Each is answered below: 8 by a test, 18
-by a proof under ``formal/``, and 2 are open. ``runs/F03/`` gives every
-proof's assumptions and the proof or rule that covers each. Sign-off's
-mutants check uses its own prover and does not read these proofs, so a
-proved mutant still counts as a survivor there.
+The draws of ``--only mutants --seed N`` for seeds 1 to 5 on the RTL with
+back-to-back pilot searches left 17 survivors. Every other drawn mutant is
+caught by the bench, set aside or proved equivalent by the check itself.
+Each survivor is answered below: 16 by a proof under ``formal/`` and 1 is
+open. Run F03 gives each proof's assumptions and the proof that covers
+each, and run F04 the rules that are new on this RTL. Sign-off's mutants
+check uses its own prover and does not read these proofs, so a proved
+mutant still counts as a survivor there.
 
 .. list-table::
    :header-rows: 1
@@ -284,19 +304,12 @@ proved mutant still counts as a survivor there.
      - Module and change
      - Answer
    * - 1
-     - 2, 95, 107
-     - ``spectrum_engine`` ``~pass_start`` stuck at 1; ``pilot_control``
-       ``term_cycles[10]`` held at 0; ``pilot_engine`` host arm of the
-       template port enable stuck at 1
-     - proofs ``mutant_peak_accepted``, ``mutant_term_cycles``,
-       ``mutant_template_port_enable``
-   * - 1
-     - 6, 27
-     - ``candidate_ranking`` ``~step[3]`` stuck at 1; ``spectrum_capture``
-       ``waiting`` stuck at 1
-     - killed by ``ranking_ties``
+     - 3, 106
+     - ``spectrum_engine`` ``~pass_start`` stuck at 1; ``pilot_engine``
+       host arm of the template port enable stuck at 1
+     - proofs ``mutant_peak_accepted``, ``mutant_template_port_enable``
    * - 2
-     - 10, 11, 14, 21, 97
+     - 10, 11, 15, 21, 98
      - ``pilot_control`` template read in every reading cycle;
        ``pilot_metric`` ``next_part[1]`` stuck at 0; ``replay_control``
        ``running`` stuck at 1; ``accumulator_store`` read enable bit;
@@ -305,51 +318,21 @@ proved mutant still counts as a survivor there.
        ``mutant_template_read_every_term``, ``mutant_next_part``,
        ``mutant_replay_beat_end``, ``mutant_accumulator_returned``,
        ``mutant_engine_idle``
-   * - 2
-     - 18
-     - ``pilot_lane`` ``real_carry`` inverted (offset 3)
-     - killed by ``pilot_lanes``
    * - 3
-     - 18, 90, 103, 105, 109
-     - ``pilot_control`` reading past the last term and profile loaded in
-       every cycle; ``command_crossing`` ``template_sampled`` inverted;
-       ``pilot_peak`` enable of ``greater`` stuck at 1; ``spectrum_store``
-       ``abort`` stuck at 0 for copy B
-     - proofs ``mutant_tail_reading``, ``mutant_search_profile``,
-       ``mutant_template_sampled``, ``mutant_greater_enable``,
+     - 102, 104, 108
+     - ``command_crossing`` ``template_sampled`` inverted; ``pilot_peak``
+       enable of ``greater`` stuck at 1; ``spectrum_store`` ``abort`` stuck
+       at 0 for copy B
+     - proofs ``mutant_template_sampled``, ``mutant_greater_enable``,
        ``mutant_copy_b_enable``
    * - 4
-     - 8, 93
-     - ``peak_search`` ``window_valid[0]`` stuck at 1; constant bit of
-       ``compare_last`` on abort inverted
-     - killed by ``search``
-   * - 4
-     - 22
-     - ``pilot_lane`` ``swap[0]`` inverted (offset 5)
-     - killed by ``pilot_lanes``
-   * - 4
-     - 94, 97, 98, 106
+     - 95, 99, 100, 109
      - ``pilot_control`` load enable of ``shadow_group`` inverted;
        ``symbol_capture`` ``take_beat`` ignores cancel;
        ``correlation_array`` ``counting`` stuck at 1;
        ``fabric_registers`` ``busy`` term of ``abort_commit`` stuck at 1
      - proofs ``mutant_shadow_group``, ``mutant_capture_cancel``,
        ``mutant_frame_cycles``, ``mutant_abort_idle``
-   * - 4
-     - 107
-     - ``spectrum_engine`` functional enable of ``capture_clock_on`` stuck
-       at 1
-     - open: the mutant also takes a frame start on the beat sampled at the
-       edge on which the engine enters its wait, which the RTL ignores.
-       Hoylake-ACQ interface, Spectrum tap, does not settle which beat is
-       the first that a capture may take, so no test can be written from
-       it
-   * - 5
-     - 23, 106
-     - ``peak_search`` ``peak_value[255]`` inverted;
-       ``acquisition_sequencer`` ``state == STATE_PEAK_CHECK`` inverted in
-       ``capture_start``
-     - killed by ``search``
    * - 5
      - 90
      - ``correlation_array`` ``beat_valid`` stuck at 1 for ``sum_real``
@@ -360,10 +343,30 @@ proved mutant still counts as a survivor there.
        stuck at 0
      - open: ``formal/open_acquisition_toggle`` passes only under a rule
        that each engine is idle from the cycle after a cancel, reset or done
-       until its next command, and proving that rule timed out
+       until its next command, and proving that rule timed out in run F03
+   * - 5
+     - 98
+     - ``acquisition_sequencer`` last-profile compare stuck at 0 in
+       ``next_search``
+     - proof ``mutant_next_search_last`` (below)
 
-With the new tests, every draw of seeds 1 to 5 passes both bars of the
-mutants check on Release 1.2.1's bench (``runs/F03/seed_draws.txt``):
+Seed 5, draw 98 makes ``next_search`` fire also when the last listed
+profile fails its threshold. The attempt still fails, and the extra
+``next_search`` only moves ``candidate_index`` and ``search_profile``. No
+search runs then, because the last profile's search ended without a
+following one, and nothing reads the two registers before the next
+attempt's peak check loads them again. ``mutant_next_search_last`` shows
+this with both sequencers beside one pilot engine, which the original
+drives. Every sequencer output is compared, the profile only with a search
+start, the follow inputs only while the search runs, and the handover word
+only with the handover decision, since the engine and the handover logic
+take them only then (sby, k-induction of depth 2). It assumes that the
+spectrum engine holds its candidate list from the peak check to the end of
+the attempt, which ``guarantee_candidate_hold`` shows on the sequencer and
+the peak search.
+
+Every draw of seeds 1 to 5 passes both bars of the mutants check on this
+RTL:
 
 .. list-table::
    :header-rows: 1
@@ -371,38 +374,33 @@ mutants check on Release 1.2.1's bench (``runs/F03/seed_draws.txt``):
    * - Seed
      - All (at least 85%)
      - Control (at least 70%)
-     - Before, all / control
    * - 1
      - 29 of 30, 96.7%
-     - 18 of 20, 90.0%
-     - 27 / 18
+     - 19 of 20, 95.0%
    * - 2
      - 26 of 30, 86.7%
      - 19 of 20, 95.0%
-     - 25 / 19
    * - 3
-     - 29 of 30, 96.7%
-     - 16 of 20, 80.0%
-     - 29 / 16
+     - 30 of 30, 100%
+     - 17 of 20, 85.0%
    * - 4
      - 30 of 30, 100%
-     - 15 of 20, 75.0%
-     - 28 / 14
+     - 16 of 20, 80.0%
    * - 5
      - 30 of 30, 100%
-     - 18 of 20, 90.0%
-     - 29 / 17
+     - 17 of 20, 85.0%
 
 Every proof starts from the core reset that a power-up reset on
 ``rst_core_n`` applies. You can rerun all proofs with
-``scripts/prove_mutants.sh`` (50 minutes on a shared machine), which reports PASS or FAIL for
-each and fails when any proof fails or is undecided. Four mutations that
-are not equivalent must fail it, and do: ``tests/cases/formal_finish_on_cancel.json``,
-``tests/cases/formal_template_read_level.json``, which reads the template on
-the toggle's level instead of its edge, ``tests/cases/formal_abort_ignored.json``,
-an ABORT that never commits, and ``tests/cases/formal_peak_during_abort.json``,
-a peak search started during an abort. On Release 1.2.1 all 37 proofs
-passed (``runs/F03/formal_mutants.txt``).
+``scripts/prove_mutants.sh`` (50 minutes on a shared machine), which
+reports PASS or FAIL for each and fails when any proof fails or is
+undecided. Four mutations that are not equivalent must fail it, and do:
+``tests/cases/formal_finish_on_cancel.json``,
+``tests/cases/formal_template_read_level.json``, which reads the template
+on the toggle's level instead of its edge,
+``tests/cases/formal_abort_ignored.json``, an ABORT that never commits, and
+``tests/cases/formal_peak_during_abort.json``, a peak search started during
+an abort. On the RTL with back-to-back searches, 38 of the 39 proofs passed and ``mutant_search_profile`` failed, as Known weaknesses explains, and the four negative mutations failed as they must (run F04).
 
 Two more mutants of the draw are killed only by ``reset_fab``:
 
