@@ -90,7 +90,7 @@
       "+test=reset_core,core_reset_edges",
       "+test=reset_fab",
       "+test=reset_minimum +seed=7",
-      "+test=reset_minimum +seed=3"
+      "+test=reset_minimum,profile_follow +seed=3"
     ]
   },
   "spec": "doc/specification.rst",

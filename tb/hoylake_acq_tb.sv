@@ -1524,6 +1524,7 @@ module hoylake_acq_tb;
             "ranking_ties":  limit = 200000;
             "pilot_lanes":   limit = 300000;
             "search_length": limit = 700000;
+            "profile_follow": limit = 300000;
             default:         limit = 1000;
         endcase
         limit_total += limit;
@@ -1578,6 +1579,7 @@ module hoylake_acq_tb;
             "ranking_ties":  test_ranking_ties();
             "pilot_lanes":   test_pilot_lanes();
             "search_length": test_search_length();
+            "profile_follow": test_profile_follow();
             default:         known = 0;
         endcase
         end

@@ -111,3 +111,61 @@
         symbols.markers_allowed = -1;
         spectrum.starts_allowed = -1;
     endtask
+
+    // ------------------------------------------------------------------
+    // profile of a following search
+
+    // r2_same_rate lists profiles 2 and 4, and only profile 4's pilot passes. A marker on the beat
+    // that holds the pilot's first symbol moves the peak from offset 300 to offset 0, into group 0
+    // of the search that follows profile 2's. That search starts straight after the last term of
+    // the search before, so the peak is right only if terms 16 to 95 of group 0 already take
+    // template words 1 to 5 of profile 4. The two templates must differ in those words for a
+    // template of the wrong profile to show.
+    task automatic test_profile_follow();
+        bit ready;
+        logic [63:0] words [2][8];
+        int halves [2];
+        logic [2:0] listed [2];
+        logic [10:0] offset;
+        int beat;
+
+        phase = "profile follow";
+        load_case("r2_same_rate", ready);
+        if (!ready)
+            return;
+
+        // check the listing and the templates that the case gives
+        listed = '{case_expect[2][2:0], case_expect[2][5:3]};
+        check(expected_outcome() == OUTCOME_LOCKED && expected_candidates() == 2 && case_expect[1][2:0] == listed[1],
+              $sformatf("bench: r2_same_rate does not lock on the second of two listed profiles (CANDIDATES %08h HANDOVER %08h)",
+                        case_expect[2], case_expect[1]));
+        halves = '{0, 0};
+        for (int i = 0; i < case_write_count; i++) begin
+            logic [11:0] address;
+            address = case_writes[i][43:32];
+            if (!is_template(address))
+                continue;
+            for (int n = 0; n < 2; n++) begin
+                if (address[8:6] != listed[n])
+                    continue;
+                words[n][address[5:3]][32 * address[2] +: 32] = case_writes[i][31:0];
+                halves[n]++;
+            end
+        end
+        check(halves[0] == 16 && halves[1] == 16,
+              $sformatf("bench: r2_same_rate writes %0d and %0d template halves of profiles %0d and %0d, not 16",
+                        halves[0], halves[1], listed[0], listed[1]));
+        for (int k = 1; k <= 5; k++)
+            check(words[0][k] != words[1][k],
+                  $sformatf("bench: template word %0d of profiles %0d and %0d is %016h and %016h", k, listed[0],
+                            listed[1], words[0][k], words[1][k]));
+
+        // put the marker on the beat of the pilot's first symbol
+        offset = case_expect[1][13:3];
+        beat = int'(offset) / 4;
+        note($sformatf("profile follow: profiles %0d then %0d, pilot at offset %0d, markers on beat %0d move it to offset %0d of group 0",
+                       listed[0], listed[1], offset, beat, offset % 4));
+        case_marker_beat = beat;
+        run_case("r2_same_rate", 0, 0, 1, 0);
+        case_marker_beat = 0;
+    endtask
