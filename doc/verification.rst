@@ -84,10 +84,13 @@ and share one watchdog, because the bench rules allow twelve runs.
        the fabric reset. Each must get ERROR while the fabric still sees the
        core in reset. With no gap the transfer is performed normally, and no
        acquisition, interrupt or strobe is left behind.
-   * - ``reset_minimum`` (two seeds)
+   * - ``reset_minimum`` (two seeds), with ``profile_follow`` after seed 3
      - both resets at their minimum lengths, alone and together, from a
        random point of an acquisition and at each phase of a transfer
-       between the clocks
+       between the clocks. ``profile_follow`` then plays ``r2_same_rate``
+       with the marker on beat 75, which moves the pilot peak of the second
+       listed profile to offset 0, in group 0 of the search that follows
+       the first profile's, whose templates differ from it in words 1 to 5
 
 Sequence bit
 ------------
@@ -227,11 +230,13 @@ These are not covered, or are covered only in part:
   accumulator data are free inputs there, which covers every behaviour of
   the whole engine towards the candidate list.
 * ``mutant_search_profile`` (``pilot.control.profile`` loaded in every
-  cycle) fails on the RTL with back-to-back searches. It is not
-  equivalent: after the last term of a search, the mutant reads group 0 of
-  the following search with the templates of the profile before, until the
-  sequencer moves ``search_profile`` on. It is in no draw of seeds 1 to 5
-  on this RTL, and no test checks it.
+  cycle) is not equivalent on the RTL with back-to-back searches, so its
+  proof is refuted. After the last term of a search, the mutant reads
+  group 0 of the following search with the templates of the profile
+  before, until the sequencer moves ``search_profile`` on. ``profile_follow``
+  kills it (7 checks fail, the acquisition fails as a weak pilot), and the
+  proof is kept as a negative test that must fail. It is in no draw of
+  seeds 1 to 5 on this RTL.
 
 .. list-table:: Mutants the testbench does not kill
    :header-rows: 1
@@ -394,13 +399,18 @@ Every proof starts from the core reset that a power-up reset on
 ``rst_core_n`` applies. You can rerun all proofs with
 ``scripts/prove_mutants.sh`` (50 minutes on a shared machine), which
 reports PASS or FAIL for each and fails when any proof fails or is
-undecided. Four mutations that are not equivalent must fail it, and do:
+undecided. It leaves out a proof whose folder holds a ``refuted`` file,
+which ``make formal-mutants`` runs as a negative test. Four mutations that
+are not equivalent must fail it, and do:
 ``tests/cases/formal_finish_on_cancel.json``,
 ``tests/cases/formal_template_read_level.json``, which reads the template
 on the toggle's level instead of its edge,
 ``tests/cases/formal_abort_ignored.json``, an ABORT that never commits, and
 ``tests/cases/formal_peak_during_abort.json``, a peak search started during
-an abort. On the RTL with back-to-back searches, 38 of the 39 proofs passed and ``mutant_search_profile`` failed, as Known weaknesses explains, and the four negative mutations failed as they must (run F04).
+an abort. On the RTL with back-to-back searches, 38 of the 39 proofs
+passed and ``mutant_search_profile`` failed, as Known weaknesses explains,
+and the four negative mutations failed as they must (run F04,
+``runs/F04/formal_mutants.txt``).
 
 Two more mutants of the draw are killed only by ``reset_fab``:
 

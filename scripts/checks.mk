@@ -118,7 +118,8 @@ check-handoff:
 		hoylake_acq_SS.spef hoylake_acq_TT.spef hoylake_acq_FF.spef))
 	$(MAKE) -k check-pin-order check-handoff-sdc check-abstract check-parasitics check-views hold-report
 
-# Prove the surviving mutants equivalent, then three mutations that are not, which must fail
+# Prove the surviving mutants equivalent, then the mutations that are not and
+# the refuted proof, which must all fail
 formal-mutants:
 	@status=0; \
 	scripts/prove_mutants.sh --work $(CHECK_BUILD)/formal || status=1; \
@@ -137,6 +138,10 @@ formal-mutants:
 	scripts/expect_failure.sh formal-spectrum 'failed assertion' $(CHECK_BUILD)/formal_negative_spectrum/driver.log \
 		scripts/prove_mutants.sh --only mutant_peak_accepted --mutant tests/cases/formal_peak_during_abort.json \
 		--work $(CHECK_BUILD)/formal_negative_spectrum \
+	|| status=1; \
+	scripts/expect_failure.sh formal-refuted 'mutant_search_profile: task prove: (FAIL|UNKNOWN)' \
+		$(CHECK_BUILD)/formal_refuted/driver.log \
+		scripts/prove_mutants.sh --only mutant_search_profile --work $(CHECK_BUILD)/formal_refuted \
 	|| status=1; \
 	exit $$status
 

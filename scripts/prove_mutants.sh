@@ -47,7 +47,11 @@ proofs=()
 for directory in "$root"/formal/mutant_* "$root"/formal/guarantee_*; do
     [ -f "$directory/proof.sby" ] || continue
     name=$(basename "$directory")
-    if [ -z "$only" ] || [ "$name" = "$only" ]; then
+    if [ "$name" = "$only" ]; then
+        proofs+=("$name")
+    elif [ -z "$only" ] && [ -f "$directory/refuted" ]; then
+        echo "prove_mutants: $name: left out, refuted ($(head -1 "$directory/refuted")); make formal-mutants runs it as a negative test"
+    elif [ -z "$only" ]; then
         proofs+=("$name")
     fi
 done
