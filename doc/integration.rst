@@ -17,8 +17,8 @@ constraints and the pin report) are also committed in ``handoff/``, which
 ``make handoff`` fills from the build. Every whole sign-off run compares
 them with the ones that it built. The GDS, DEF, SPEF and netlists stay
 build products, and Hoylake-ACQ release notes give their checksums. The
-figures on this page come from run R06, the ``make signoff`` of Release
-1.1, except where a section names R05 or R08.
+figures on this page come from run R09, the ``make signoff`` of Release
+1.3, except where a section names another run.
 
 .. list-table::
    :header-rows: 1
@@ -110,10 +110,10 @@ mode, load and transition points: every group within 1.0 ps, ``handover``
 within 0.2 ps, and the largest single port 1.1 ps (``ahb_hrdata[21]``,
 hold, SS, 40 fF). At R06, with ``write_timing_model``'s load axis, the
 ``handover`` outputs were 3.1 to 3.2 ps optimistic for setup at 40 fF.
-Release 1.2.1's models (run R08) agree at all 42 points: every group
-within 1.0 ps and the largest single port 1.3 ps (``scan_out[31]``, setup,
-FF, 40 fF), with the output transitions of every arc within 1.96% of the
-block's port slews.
+Release 1.3's models (run R09) agree at all 42 points: every group
+within 1.1 ps (``irq``, FF, 40 fF) and the largest single port 1.3 ps
+(``scan_out[31]``, setup, FF, 40 fF), with the output transitions of every
+arc within 1.95% of the block's port slews.
 
 The hand-off SDC is written by ``write_sdc`` in the timed session. Each port
 delay is a plain number that includes the block's clock insertion at that
@@ -123,10 +123,10 @@ SDC a corner. The SPEF files of the three corners are equal, because the
 kit has one set of extraction rules.
 
 The netlist is flat, and its cell and net names keep the module path of
-the RTL (``registers/_06884_``, ``handover/word[5]$_SDFFE_PP0P_``). Release
-1.2.1 names every cell and net as Release 1.1 did; only the seven nets of
-the metal change are new (``handover_sequence`` and the six beside it). The
-SPEF uses the same names, with ``/`` as its divider. OpenSTA and OpenROAD
+the RTL (``registers/_06884_``, ``handover/word[5]$_SDFFE_PP0P_``).
+Release 1.3 is synthesized again, so its generated names (``_NNNNN_``)
+differ from Release 1.2.1's. The SPEF uses the same names, with ``/`` as
+its divider. OpenSTA and OpenROAD
 read it whole on the netlist (``read_verilog``, ``link_design``). A block
 read into OpenROAD from the DEF alone has no module instances, and there
 the SPEF reader misses the pins and nets inside modules with only a
@@ -168,8 +168,8 @@ offset between the two clocks at the pins adds straight to the skew of every
 crossing. You must drive ``clk_fab`` from the chip clock controller with its
 edges aligned to ``clk_core`` at the block's pins.
 
-The trees were measured on the extracted block of run R05 (flow stage
-report, 7_eco). The top must balance the insertion of the neighbours' flops
+The trees were measured on the extracted block of run R09 (flow stage
+report, 7_eco), and the port registers by sign-off's clocks check. The top must balance the insertion of the neighbours' flops
 (the equalizer, the FFT and the AHB fabric) against the mean arrival,
 because the port budgets count from it.
 
@@ -184,53 +184,46 @@ because the port budgets count from it.
      - Port registers from the mean
    * - ``CLK_CORE``
      - SS
-     - 263.1
-     - 244.5
-     - 293.0
-     - at most 27.0
+     - 272.2
+     - 256.4
+     - 317.7
+     - at most 16.0
    * - ``CLK_CORE``
      - FF
-     - 167.2
-     - 150.2
-     - 191.2
-     - at most 24.0
+     - 175.0
+     - 160.8
+     - 213.8
+     - at most 21.9
    * - ``CLK_FAB``
      - SS
-     - 272.5
-     - 267.0
-     - 278.6
-     - at most 6.1
+     - 280.0
+     - 274.1
+     - 283.7
+     - at most 5.9
    * - ``CLK_FAB``
      - FF
-     - 174.9
-     - 169.7
-     - 180.5
-     - at most 5.6
+     - 177.8
+     - 172.4
+     - 181.5
+     - at most 5.4
 
-At TT the mean arrivals are 201.0 ps (``CLK_CORE``) and 208.5 ps
-(``CLK_FAB``), from the sign-off run. The two trees' means stand 9.3 ps
+At TT the mean arrivals are 209.3 ps (``CLK_CORE``) and 213.3 ps
+(``CLK_FAB``), from the sign-off run. The two trees' means stand 7.8 ps
 apart at SS, ``CLK_FAB`` the later. An offset between ``clk_core`` and
 ``clk_fab`` at the pins adds to that. Every path of the block, crossings
-included, keeps at least 72.5 ps of setup and 2.8 ps of hold in the flow's
-timing of R05, so an offset at the pins must stay well under the hold
+included, keeps at least 104.0 ps of setup and 7.8 ps of hold in the flow's
+timing of R09, so an offset at the pins must stay well under the hold
 figure.
 
 Clock trunk spacing
 ~~~~~~~~~~~~~~~~~~~
 
-The roots and trunks of the clock trees (32 nets, ``clknet_0_*``,
+The roots and trunks of the clock trees (``clknet_0_*``,
 ``clock_match_clk_fab_*``, ``delaynet_*`` and the gated clocks' roots)
-carry the tree's non-default rule of double width and double spacing. At
-51 places on M1 and M2 such a net stands closer than that rule to a rail
-or to a signal net. The kit's rules are met there, and sign-off's ``drc``
-and ``routing`` pass (``routing`` holds these nets to the LEF's spacing).
-The detailed router reports the 51 on Release 1.1's routed block, read
-from its DEF or from its database, with no change near them and with or
-without the fillers, and on the changed block of Release 1.2. Release 1.1's
-own ECO router ended at 0 violations on the same wiring, and why it did
-was not found. ``runs/R08/router_markers.txt`` lists each with its layer, place
-and nets. A top that checks the block's wiring against its non-default
-rules will see them, and their coupling is in the block's SPEF.
+carry the tree's non-default rule of double width and double spacing. The
+detailed router and the ECO's router ended with 0 violations on R09's
+block, and sign-off's ``routing`` check holds these nets to the LEF's
+spacing, not to that rule's.
 
 Port budgets
 ------------
@@ -322,8 +315,8 @@ template again.
 Scan
 ----
 
-The block has full scan in 32 chains of 295 to 296 flops, from
-``scan_in[i]`` to ``scan_out[i]``, with one lockup latch (R05). For shift, the tester drives ``SCAN_CLK``
+The block has full scan in 32 chains of 296 to 297 flops, from
+``scan_in[i]`` to ``scan_out[i]``, with one lockup latch. For shift, the tester drives ``SCAN_CLK``
 at 100 MHz onto ``clk_core`` and ``clk_fab`` from one source and holds
 ``scan_en`` at 1. Capture runs at the same clock with ``scan_en`` at 0, and
 the ``shift`` constraints time it. ``scan_en`` must be at 1 for a full
@@ -341,42 +334,14 @@ The scan stitch step writes a chain report, a plain text file with one line
 per chain element in shift order. Your pattern tools must follow it, because
 ASAP7's scan flop has only an inverted output.
 
-From Release 1.2 the block has one non-scan register. The handover sequence
-bit (bit 31 of ``eq_handover_word``) was added in the metal layers from a
-spare ``DFFHQNx1`` (``spare_north_r0c11_dff_0``), which has no scan input,
-so it joins no chain and the chains stay as Release 1.1 stitched them. It is
-clocked by ``clk_core`` in shift and capture like its neighbours and loads
-its functional next state in every cycle. Treat it as a non-scan register in
-your pattern tools. With full-scan patterns the following cannot be tested:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Logic
-     - Why scan misses it
-   * - the register itself (``spare_north_r0c11_dff_0``)
-     - it is neither loaded nor unloaded by a chain
-   * - its next-state logic (``spare_north_r0c11_xor2_0``,
-       ``spare_north_r0c11_nand2_0``, ``spare_north_r0c11_inv_1``)
-     - its only load is the register
-   * - the bit's drivers (``spare_north_r0c11_inv_0``,
-       ``spare_north_r0c11_buf_0``, ``spare_north_r0c13_buf_0``) and the
-       ``A1`` term of the ``HANDOVER`` read (``registers/_10553_``)
-     - their value comes from the register alone, so a pattern cannot set it
-
-The testbench exercises all of it in functional simulation (Hoylake-ACQ
-verification, Sequence bit).
-
 Hold
 ----
 
-Hold was timed on the changed block of R08 (Release 1.2.1) with its
-extracted SPEF read whole, one session a corner and mode (``make
-hold-report``). Every figure equals R06's (Release 1.1) but the worst
-``shift`` hold at SS, 12.8 ps for 12.7. The flow repairs hold at
-global route with the margin that extraction takes back, and the ECO
-repairs what is left under 5 ps at every corner, because the SRAM paths
-rest on typical-only views.
+Hold was timed on the block of R09 (Release 1.3) with its extracted SPEF,
+one session a corner and mode (``make hold-report``). The flow repairs
+hold at global route with the margin that extraction takes back, and the
+ECO repairs what is left under 5 ps at every corner, because the SRAM
+paths rest on typical-only views.
 
 .. list-table::
    :header-rows: 1
@@ -388,34 +353,32 @@ rest on typical-only views.
      - Endpoints under 5 ps
    * - SS
      - ``func`` / ``shift``
-     - 15.6 / 12.8
+     - 11.0 / 11.0
      - 0 / 0
      - 0 / 0
    * - TT
      - ``func`` / ``shift``
-     - 9.4 / 9.4
+     - 10.5 / 10.5
      - 0 / 0
      - 0 / 0
    * - FF
      - ``func`` / ``shift``
-     - 5.6 / 5.6
+     - 7.8 / 7.8
      - 0 / 0
      - 0 / 0
 
-Sign-off, which extracts afresh, reads hold of +15.6, +9.4 and +5.6 ps in
-``func`` at SS, TT and FF (runs R06 and R08). Hold inside a block can read a few
-picoseconds worse in flat timing of the chip than in the block alone, so
-time the chip flat before you rely on the FF figure. The hold buffers are
-3,656 ``BUFx2_ASAP7_75t_R`` cells named ``hold<N>``, 266.5 µm² or 2.74% of
-the standard-cell area (limit 8%). The worst paths are the pilot capture's
-symbol words into their scan inputs. The report with the three worst paths
-of each corner and mode is in ``runs/R08/hold_report.txt``. The report
-times 20,530 endpoints in ``func`` and 30,034 in ``shift``, one fewer than
-R06. The metal change adds two (the new register's D and
-``eq_handover_word[31]``, now driven) and takes three away: ``registers/_10553_``
-pins A2 and A3 and ``registers/_10554_`` pin B2 stop being endpoints,
-because the net ``eq_handover_word[31]`` no longer holds the A1 term of
-``registers/_10553_`` at a tied 0.
+Sign-off, which extracts afresh, reads hold of +11.0, +10.5 and +7.8 ps in
+``func`` at SS, TT and FF, and +7.7, +10.5 and +7.8 ps in ``shift``. In
+``shift`` at SS its worst path starts at ``scan_in[19]``, which the report
+reads at more than 11.0 ps, and the gap was not traced. Hold inside a
+block can read a few picoseconds worse in flat timing of the chip than in
+the block alone, so time the chip flat before you rely on the FF figure.
+The hold buffers are 4,761 ``BUFx2_ASAP7_75t_R`` cells named
+``hold<N>``, 347.1 µm² or 3.54% of the standard-cell area (limit 8%). The
+worst paths are the pilot capture's symbol words and the spectrum tap's
+data into their scan inputs. The report with the three worst paths of each
+corner and mode is in ``runs/R09/hold_report.txt``, and it times 20,594
+endpoints in ``func`` and 30,123 in ``shift``.
 
 Power
 -----
@@ -431,7 +394,7 @@ script writes these points to a file, which the block's IR check uses as its
 sources.
 
 The block's static drop is held to 3% of the supply per rail, counted from
-those feed points. At R05 it was 2.55% of the supply on ``VDD`` and 2.71%
+those feed points. At R09 it was 2.54% of the supply on ``VDD`` and 2.71%
 on ``VSS``. The drops of the levels add, so the chip's own drop from
 the package through the bumps must be budgeted from the chip's limit on top
 of the block's figure.
@@ -479,9 +442,9 @@ Open items
 
    * - Item
      - State
-   * - Clock trunk spacing
-     - 51 places where a trunk misses its own double-spacing rule (above);
-       why Release 1.1's router ended without them is not known
+   * - Hold report against sign-off, ``shift`` at SS
+     - 11.0 ps in the report, 7.7 ps in sign-off on a path from
+       ``scan_in[19]``; not traced
    * - Flat timing of a top with the block's netlist and SPEF
      - not run here
    * - Paths through the SRAMs

@@ -4,13 +4,86 @@ Hoylake-ACQ release notes
 Each release is one commit on which ``make signoff`` rebuilt the block from
 a clean clone and the sign-off command gave its verdict, except Release
 1.1.1, whose views were rebuilt on Release 1.1's block, as its section
-says. From Release 1.2 the rebuild starts from Release 1.1's routed block,
-committed in ``start/``, and changes only metal on it. The hand-off views
+says. Releases 1.2 and 1.2.1 were rebuilt from Release 1.1's routed block,
+committed in ``start/``, with a change in the metal layers only, and
+Release 1.3 is laid out again from its RTL. The hand-off views
 that a top reads are committed in ``handoff/``. The GDS, DEF, SPEF and
 netlists stay build products, so their checksums are given here. You can
 compare a build of your own with ``make checksums``, which sums the GDS
 without the dates in its header (``scripts/gds_digest.py``), because the GDS
 writer stamps the time of the run there.
+
+Release 1.3
+-----------
+
+Release 1.3 is commit ``dd21b87``. ``make signoff`` rebuilt it from its RTL on
+a clean clone of ``43c6687`` (run R09), and ``signoff run --release`` on
+that block with its views committed ended SIGNOFF PASS with 31 checks
+passed, ``rebuilt`` 14 of 14, ``record`` 19 of 19 and ``faults`` 2 of 2.
+The RTL changes,
+so the block is laid out again from synthesis, and the metal change of
+Releases 1.2 and 1.2.1 is no longer part of the build.
+
+Changes from 1.2.1:
+
+* **Transfers at the start of a core reset.** The fabric's copy of the core
+  reset also samples the core port's reset register, so
+  ``STATUS.CORE_RESET`` is set at the first ``clk_fab`` edge after the port
+  samples ``rst_core_n`` low, and a core-side read, a template read or a
+  ``START`` taken from the third ``clk_core`` edge after that one gets
+  ERROR. A template read whose round trip meets a core reset, and a
+  core-side read whose read-after-write wait state meets one, end with
+  ERROR after their wait states. Before, such reads could complete with
+  OKAY and the value that the reset had just cleared (Hoylake-ACQ
+  interface, What a reset of one domain does).
+* **Listed pilot searches back to back.** The pilot engine goes on from the
+  last term of a search directly to term 0 of the next listed profile, with
+  no priming, and the sequencer stops that search when the one before
+  passes. Each further listed profile that is searched adds exactly 32,768
+  cycles to ``ACQ_CYCLES``, where it added 32,981 (Hoylake-ACQ interface,
+  Acquisition sequence).
+* **Pilot-search figure.** The bench's figure ``search_cycles`` is the
+  growth of ``ACQ_CYCLES`` per further listed profile searched, measured by
+  the ``search_length`` test, in place of the ``SEARCH_CYCLES`` register,
+  which counts from the first term to the last and so always reads 32,768.
+* **Tests.** ``core_reset_edges`` checks every transfer kind at every
+  fabric edge from P-6 to P+6 around the start of a core reset, and
+  ``search_length`` the length of listed searches. Both fail on Release
+  1.2.1's RTL (run F04). ``profile_follow`` puts the pilot peak of a
+  following search in its group 0, which kills a mutant that reads that
+  group with the profile before. The proofs of ``make formal-mutants``
+  follow the new RTL, and seed 5 draw 98 has a new proof (run F04).
+* **Documents.** The interface states the ``clk_core`` and ``clk_fab`` edges
+  of ``STATUS.CORE_RESET``, which transfers get ERROR around a core reset,
+  the wait states and ERROR rules, when ``ahb_hreadyout`` falls in a fabric
+  reset, the first frame start that can be taken, the length of each wait,
+  the ABORT commit point at the ports, and marker to strobe counted as one
+  cycle in every document.
+* **Layout.** New layout from synthesis with the flow of Release 1.1, whose
+  global route now repairs slew and capacitance 10% inside the limits.
+  Sign-off reads setup +109.7 ps at SS and hold +7.8 ps at FF (``func``)
+  and +7.7 ps at SS (``shift``). The CLK_CORE tree has 317.7 ps of
+  insertion and 61.3 ps of skew at SS, and 4,761 hold buffers take 3.54%
+  of the standard-cell area (run R09). The sequence bit's register is a
+  scan flop in a chain, so every register of the block is in a chain.
+
+Checksums of the 1.3 build products (run R09):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``hoylake_acq.def``
+     - ``0401677ac3cd756509422cf234226a015d46894698e0a100b1ddff884797fbc2``
+   * - ``hoylake_acq.v``
+     - ``16d86dde4f32600414cf2deaffaa156082a30c1f0b2012383962c567c89d3e8b``
+   * - ``hoylake_acq.lef``
+     - ``bd7e20b3bc0c2af89553f3dedf2c02227a0e4117949a81cc01903e99acf68391``
+   * - ``hoylake_acq_SS.spef`` (without ``*DATE``)
+     - ``d1664110c24c1b62019986c3aebedb98e0e8948c1c3e9e3be618447eeef10a6f``
+   * - ``hoylake_acq.gds`` (dates zeroed)
+     - ``e2b00289f986a68602629addb05f97207c3ce23c807a98be9e2e8b5c380a6098``
 
 Release 1.2.1
 -------------

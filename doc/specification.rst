@@ -1013,9 +1013,10 @@ every lane, so those paths will draw hold buffers at FF.
 Measured figures
 ----------------
 
-The layout figures come from run R06, the clean rebuild that ``make
-signoff`` made at commit ``998cdef`` (Release 1.1). The records are in
-``runs/``.
+The layout figures come from run R09, the clean rebuild that ``make
+signoff`` made at commit ``43c6687`` (Release 1.3). The bench figures
+come from the release run of R09's block at commit ``dd21b87``. The records
+are in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -1025,42 +1026,41 @@ signoff`` made at commit ``998cdef`` (Release 1.1). The records are in
      - Measured
    * - Cells, area after synthesis
      - about 70,000 cells, about 8,600 µm² (corrected plan)
-     - 68,591 cells, 8,601 µm² at four lanes
+     - 68,358 cells, 8,591 µm² at four lanes
    * - Core size
      - 210.924 x 162.000 µm, frozen
-     - 210.924 x 162.000 µm, 52.6% at the floorplan
+     - 210.924 x 162.000 µm, 52.5% at the floorplan
    * - Lane region density after repair
      - at most 65%
-     - 38.8% (correlation), 60.7% (pilot)
+     - 36.2% (correlation), 57.9% (pilot)
    * - Setup and hold, both modes
      - met at SS with 5% OCV, hold also at TT and FF
-     - ``func`` setup +78.9 ps at SS, hold +5.6 ps at FF, at least
-       +9.4 ps at SS and TT; ``shift`` hold +5.6 ps at FF (sign-off)
+     - ``func`` setup +109.7 ps at SS, hold +7.8 ps at FF, at least
+       +10.5 ps at SS and TT; ``shift`` hold +7.7 ps at SS, +7.8 ps at FF
+       (sign-off)
    * - ``CLK_CORE`` insertion, skew
      - at most 350 ps, at most 80 ps
-     - 290.1 ps, 45.9 ps at SS
+     - 317.7 ps, 61.3 ps at SS
    * - ``CLK_FAB`` skew, insertion match
      - at most 80 ps, within 20 ps
-     - 10.6 ps, 8.3 ps at SS
+     - 9.6 ps, 7.7 ps at SS
    * - Scan chain balance
      - within 5%
-     - 32 chains of 295 to 296 flops, 1 lockup latch
+     - 32 chains of 296 to 297 flops, 1 lockup latch
    * - SLVT share
      - at most 28% of cells
-     - 22.3% of cells
+     - 22.2% of cells
    * - Hold buffers
      - under 8% of standard-cell area
-     - 3,656 buffers, 2.74% of standard-cell area
+     - 4,761 buffers, 3.54% of standard-cell area
    * - Static IR drop
      - at most 3% per rail
-     - 2.55% (VDD), 2.71% (VSS) at sign-off
+     - 2.54% (VDD), 2.71% (VSS) at sign-off
    * - ``frame_cycles`` x lanes
      - 262,144
      - 65,536 x 4 = 262,144 (bench)
-   * - ``search_cycles``
-     - 32,768
-     - 32,768 (bench)
-   * - Growth of ``ACQ_CYCLES`` per further listed profile searched
+   * - Pilot search (``search_cycles``, the growth of ``ACQ_CYCLES`` per
+       further listed profile searched)
      - 32,768
      - 32,768 (bench, workload run)
    * - Marker to strobe
@@ -1069,4 +1069,4 @@ signoff`` made at commit ``998cdef`` (Release 1.1). The records are in
    * - Spare cells
      - every functional register within 25 µm of an island, about 2% of
        standard-cell area
-     - 70 islands, worst register 19.4 µm, 200.0 µm² (2.06%)
+     - 70 islands, worst register 19.4 µm, 200.0 µm² (2.04%)

@@ -147,18 +147,13 @@ every cycle, all twelve runs fail. ``--only faults`` passes 2 of 2.
 Measured figures
 ----------------
 
-The cycle figures come from the sign-off run ``--only
-lock,design,bench,coverage,mutants,goals`` on the RTL of commit ``dbb7391``.
-The coverage and mutant figures come from the runs ``--only design,bench``,
-``--only mutants`` and ``--only coverage`` on the testbench of commit
-``a1a3528``, whose RTL is the same. Release 1.1 changes no RTL or
-testbench, and its whole sign-off run R06 passed the bench (16 of 16
-items), coverage (100% of lines and branches with the exclusions) and
-mutants (93.3% killed, 90.0% of control mutants) again. On Release 1.2's
-RTL and testbench, the run ``--only bench,coverage,mutants`` passed the
-bench (16 of 16 items), coverage (1,081 of 1,081 lines and 443 of 443
-branches with the exclusions) and mutants (28 of 30 caught, 93.3%, and 18
-of 20 control mutants, 90.0%), with the same four survivors.
+The figures come from the release run of Release 1.3 (``signoff run
+--release`` on run R09's block at commit ``dd21b87``,
+``runs/R09/release.txt``). It passed the bench (16 of 16 items), coverage
+(1,104 of 1,104 lines and 452 of 452 branches with the exclusions) and
+mutants (28 of 30 caught, 93.3%, and 18 of 20 control mutants, 90.0%),
+with the four survivors below. The twelve runs took 27.1 s of simulation
+together.
 
 .. list-table::
    :header-rows: 1
@@ -168,7 +163,8 @@ of 20 control mutants, 90.0%), with the same four survivors.
    * - ``frame_cycles``
      - 65,536 (four lanes, so 262,144 products per frame)
    * - ``search_cycles``
-     - 32,768
+     - 32,768, the growth of ``ACQ_CYCLES`` per further listed profile
+       searched (``search_length``)
    * - ``marker_to_strobe_cycles``
      - 1
    * - Line and branch coverage
@@ -229,6 +225,15 @@ These are not covered, or are covered only in part:
   engine, not the whole engine. The engine's idle state and its
   accumulator data are free inputs there, which covers every behaviour of
   the whole engine towards the candidate list.
+* An ERROR response whose first cycle meets the first edge of a fabric
+  reset is cut short, and the transfer completes with OKAY after the reset
+  (Hoylake-ACQ interface, What a reset of one domain does). No bench run
+  takes an erroring transfer into a fabric reset, so this case is not
+  checked.
+* After a pilot search passes, the search of the next listed profile has
+  already started and runs a few cycles until the sequencer stops it. No
+  result register changes then, and the bench checks the results, not the
+  activity.
 * ``mutant_search_profile`` (``pilot.control.profile`` loaded in every
   cycle) is not equivalent on the RTL with back-to-back searches, so its
   proof is refuted. After the last term of a search, the mutant reads

@@ -288,3 +288,15 @@ link; a scratch folder outside the clone is shown as ``<scratch>``.
      -
      -
      - ``F04_reset_edges_search_length.rst``
+   * - R09
+     - ``43c6687``
+     - Release 1.3: the RTL mends of F04 laid out from synthesis, ECO,
+       views, sign-off (``rebuilt`` open on the 1.2.1 views), then
+       ``--release`` at ``dd21b87``
+     - +109.7 (sign-off)
+     - 0
+     - +7.7 (sign-off, SS ``shift``), +7.8 (FF)
+     - 0 congested edges
+     - 0
+     - 9,792
+     - ``R09_release_13.rst``

@@ -7,62 +7,82 @@ polarization order on the equalizer's symbol tap, and hands the result to the
 equalizer, which then switches to pilot-aided mode. It is one flat ASAP7
 block at 1.0 GHz with nine SRAM macros, configured over AHB-Lite.
 
-![Routed wiring](runs/R06/wiring.png)
+![Routed wiring](runs/R09/wiring.png)
 
-The picture shows the routed block of run R06 (Release 1.1, whose base
-layers and upper metals Release 1.2 keeps) on M4 to M7 (M4 orange, M5 blue,
-M6 magenta, M7 green): the store, accumulator and pilot macro columns
-across the middle, with the correlation lanes between the store columns and
-the pilot lanes east of the accumulators, and the template macro at the
-south edge. `runs/R06/placement.png` shows the placement with the 70 spare
-islands in yellow.
+The picture shows the routed block of run R09 (Release 1.3) on M4 to M7
+(M4 orange, M5 blue, M6 magenta, M7 green): the store, accumulator and
+pilot macro columns across the middle, with the correlation lanes between
+the store columns and the pilot lanes east of the accumulators, and the
+template macro at the south edge. `runs/R09/placement.png` shows the
+placement with the 70 spare islands in yellow.
 
 ## Status
 
-Release 1.2.1 makes the hand-off true of the signed-off layout of Release
-1.2 and changes no geometry. The changed block is written with Release
-1.1's 116 module instances again (`start/hoylake_acq_1.1.hierarchy`,
-`flow/hierarchy.tcl`), so every session that reads its SPEF finds every pin
-and net, as on Release 1.1. Every such session now stops when a pin or net
-of its SPEF is not found (`flow/parasitics.tcl`). The models, the hold
-report and the clock-tree figures were built again on the SPEF read whole
-and agree with Release 1.1's (run R08). The block is **signed off** at
-Release 1.2.1: `make signoff` on a clean clone of commit `4052ab2` rebuilt
-it (run R08), and `signoff run --release` on that block at commit
-`7d92d30`, which adds the views that R08 built, ended SIGNOFF PASS with 32
-checks passed, `rebuilt` 14 of 14, `record` 19 of 19 and `faults` 2 of 2
-(`runs/R08/release.txt`). `signoff/pending` is empty.
+Release 1.3 mends two rules that Release 1.2.1 broke at its ports, and is
+laid out again from its RTL:
 
-![Metal change](runs/R07/8_metal_change.png)
+- No port accepts a transfer while the logic behind it is in reset. A
+  template read whose round trip met the start of a core reset, or a
+  core-side read taken just after the core logic entered reset, completed
+  with OKAY and the value that the reset had cleared. The fabric now sees
+  the core in reset from the port's reset register, and such transfers get
+  ERROR (Hoylake-ACQ interface, What a reset of one domain does).
+- A pilot search takes 32,768 cycles. Each further listed profile added
+  32,981 cycles to an acquisition, because every search primed for 136
+  steps and its result was checked after its pipeline tail. The engine now
+  runs the listed searches back to back, and each further search adds
+  exactly 32,768. The bench measures that growth as the figure
+  `search_cycles`, which the register `SEARCH_CYCLES` could not show.
 
-The picture shows the changed block of Release 1.2 with the twelve rerouted
-nets (M2 blue, M3 magenta, M4 yellow, M5 green) and the seven used spares
-in red, over the macro outlines. Release 1.2.1 writes the same layout (DEF
-sum `54af1bd9...`, no mask changed against R07). `runs/R07/8_metal_change_zoom.png`
-shows the north-east corner with the handover registers, islands
-`north_r0c11` and `north_r0c13`, and the port pin.
+Both are tested by the bench (`core_reset_edges`, `search_length`), and
+both tests fail on Release 1.2.1's RTL (run F04). The block is **signed
+off** at Release 1.3: `make signoff` on a clean clone of commit `43c6687`
+rebuilt it from its RTL (run R09), and `signoff run --release` on that block
+at commit `dd21b87`, which adds the views that R09 built, ended
+SIGNOFF PASS with 31 checks passed, `rebuilt` 14 of 14, `record` 19 of 19 and `faults` 2 of 2
+(`runs/R09/release.txt`). `signoff/pending` is empty.
 
 Open:
 
-- The detailed router marks 51 spacing markers on Release 1.1's routed
-  block itself, each between a clock net with the tree's double-spacing
-  rule and a rail or a signal net on M1 or M2. It marks the same 51 on the
-  DEF and on Release 1.1's database with no change near them, with or
-  without the fillers, while signoff's `drc` passes there, since the rule
-  is the clock tree's own. Release 1.1's ECO router ended at 0 violations
-  on the same wiring, and why was not found (`runs/R08/router_markers.txt`, Hoylake-ACQ
-  integration notes, Clock trunk spacing).
-- Of the 28 survivors of the mutant draws with seeds 1 to 5, 8 are now
-  killed by tests and 18 are proved equivalent in `make formal-mutants`,
-  which sign-off's mutants check does not read, so they still count as
-  survivors there. Two are open: seed 4 draw 107 turns on a cycle that the
-  specification does not settle (the first frame start that a capture may
-  take), and seed 5 draw 92 is proved only under engine rules that are not
-  proved themselves (Hoylake-ACQ verification, Mutant draws).
-- The spare register of the sequence bit has no scan input and joins no
-  chain (Hoylake-ACQ integration notes, Scan).
+- `make hold-report` reads the worst `shift` hold at SS as 11.0 ps on the
+  views, where sign-off reads 7.7 ps on a path from `scan_in[19]`. The gap
+  was not traced (run R09).
+- Of the 17 survivors of the mutant draws with seeds 1 to 5 on this RTL,
+  16 are proved equivalent in `make formal-mutants`, which sign-off's
+  mutants check does not read, so they still count as survivors there.
+  Seed 5 draw 92 is proved only under engine rules that are not proved
+  themselves (Hoylake-ACQ verification, Mutant draws).
+- An ERROR response whose first cycle meets the first edge of a fabric
+  reset is cut short: the transfer completes with OKAY after the reset,
+  as the interface states for transfers lost in a fabric reset.
 - No top has been timed flat with the block, and the SRAM paths rest on
   typical-only views.
+
+## Release 1.3
+
+Release 1.3 is commit `dd21b87`. The RTL changes in `fabric_registers`,
+`ahb_slave`, `acquisition_sequencer`, `pilot_engine`, `pilot_control`,
+`pilot_template` and `pilot_peak`, and the block is laid out from synthesis
+with Release 1.1's flow:
+
+| Item | Result (run R09 unless named) |
+| --- | --- |
+| `STATUS.CORE_RESET` first seen by a transfer taken at | P+3, where P is the edge at which the core port samples the reset (Release 1.2.1: P+4) |
+| Template reads taken from P-1 to P+2 | ERROR after their wait states (Release 1.2.1: OKAY with 0) |
+| Growth of `ACQ_CYCLES` per further listed profile searched | 32,768 (Release 1.2.1: 32,981), run F04 |
+| Tests | `core_reset_edges`, `search_length` and `profile_follow`; 39 proofs in `make formal-mutants`, one of them kept as a negative test |
+| Setup, worst (sign-off, SS) | +109.7 ps (R06: +78.9 ps) |
+| Hold, worst (sign-off, FF) | +7.8 ps in `func`, +7.7 ps in `shift` at SS |
+| Detailed route | 0 violations; the ECO routed 106 nets clean in one session |
+| Scan | 32 chains of 296 to 297 flops; the sequence bit's register is in a chain |
+| Mutant draws, seeds 1 to 5 | every seed passes both bars |
+
+`make signoff SIGNOFF_FLAGS=--record` at `43c6687` ran uninterrupted for
+3 h 8 min and ended SIGNOFF OPEN with 29 checks passed and only `rebuilt`
+open, since the committed views were Release 1.2.1's. The commits from
+`43c6687` to `dd21b87` add tests, proofs, documents and a comment in
+`rtl/fabric_registers.sv`, whose synthesis is byte for byte R09's
+`1_synth.v`. What changed is listed in Hoylake-ACQ release notes.
 
 ## Release 1.2.1
 
@@ -177,38 +197,35 @@ freeze fixed it, held by a locked goal on the die area.
 
 ## Targets
 
-Every figure is from run R08, `make signoff` at commit `4052ab2` on Release
-1.1's routed block with the metal change, except where a row names another
-run. The clock-tree rows are R08's own `check-targets`, on the SPEF read
-whole.
+Every figure is from run R09, `make signoff` at commit `43c6687`, except
+where a row names another run. The clock-tree rows are R09's own
+`check-targets` on the extracted block.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Correlation products per frame (frame cycles x lanes) | 262,144 | 65,536 x 4 = 262,144 | bench, R08 |
-| Pilot search cycles | 32,768 | 32,768 | bench, R08 |
-| Frame marker to handover strobe | at most 4 cycles | 1 | bench, R08 |
-| Setup, func, SS / TT / FF (sign-off) | WNS >= 0 | +78.9 / +169.9 / +204.5 ps | R08 |
-| Hold, func, SS / TT / FF (sign-off) | >= 0, project 5 ps | +15.6 / +9.4 / +5.6 ps | R08 |
-| Hold, shift, SS / TT / FF (sign-off) | >= 0, project 5 ps | +15.2 / +9.4 / +5.6 ps | R08 |
-| New paths of the metal change, setup / hold | >= 0, project 5 ps | +151.4 ps / +49.8 ps (R07, on the partly read SPEF: +134.3 / +40.0) | R08 (`make metal-report`) |
-| CLK_CORE insertion (latest register, SS) | at most 350 ps | 290.1 ps, as R06 | R08 |
-| CLK_CORE skew (SS) | at most 80 ps | 45.9 ps, as R06 | R08 |
-| CLK_FAB skew (SS) | at most 80 ps | 10.6 ps, as R06 | R08 |
-| Insertion match of the two trees (means, SS) | within 20 ps | 8.3 ps, as R06 | R08 |
-| Port registers from the mean arrival | sign-off's clocks check | passed | R08 |
-| Detailed-route violations | 0 | 0 by sign-off's `routing` and `drc` checks; the router marks 51 places where Release 1.1's clock trunks miss their own double-spacing rule, none on a patched net | R08 (`runs/R08/router_markers.txt`) |
-| Die area (locked goal) | 35,795 to 35,805 um2 | 35,799.4 um2 | R08 |
-| Utilization at the floorplan | 53% | 52.6% | R08 |
-| Lane region density | at most 65% | 38.8%, 60.7% (placement unchanged since) | R06 |
-| Scan chains balanced | within 5% | 295 to 296 flops in 32 chains, the new register in none | R08 |
-| SLVT share of cells | at most 28% | 22.3% | R08 |
-| Hold buffers, share of standard-cell area | under 8% | 3,656, 2.74% | R08 |
-| Static IR drop per rail (sign-off, 72 bump points a rail) | 3% | VDD 2.55%, VSS 2.71% | R08 |
-| Spare islands | every functional register within 25 um | 70 islands, worst register 19.4 um | R08 |
-| Spare cells, share of standard-cell area | about 2% | 1,400 spares and 70 ties, 200.0 um2, 2.06%; 7 used | R08 |
-| Cells changed by the metal change (`frozen`) | 0 | 0 added, removed, resized, moved; 12 nets rerouted | R08 |
-| Timing models against the block, every port group | within 3 ps at 1, 10 and 40 fF and 10 and 90 ps | 42 of 42 points, every group within 1.0 ps, the largest port 1.3 ps | R08 |
-| Model output transitions against the block's port slews, every arc | within 5% | worst +1.96% | R08 |
+| Correlation products per frame (frame cycles x lanes) | 262,144 | 65,536 x 4 = 262,144 | bench, R09 |
+| Pilot search cycles (growth of `ACQ_CYCLES` per further listed profile searched) | 32,768 | 32,768 | bench, F04 and the release run of R09 |
+| Frame marker to handover strobe | at most 4 cycles | 1 | bench, R09 |
+| Setup, func, SS / TT / FF (sign-off) | WNS >= 0 | +109.7 / +167.8 / +200.8 ps | R09 |
+| Hold, func, SS / TT / FF (sign-off) | >= 0, project 5 ps | +11.0 / +10.5 / +7.8 ps | R09 |
+| Hold, shift, SS / TT / FF (sign-off) | >= 0, project 5 ps | +7.7 / +10.5 / +7.8 ps | R09 |
+| CLK_CORE insertion (latest register, SS) | at most 350 ps | 317.7 ps | R09 |
+| CLK_CORE skew (SS) | at most 80 ps | 61.3 ps | R09 |
+| CLK_FAB skew (SS) | at most 80 ps | 9.6 ps | R09 |
+| Insertion match of the two trees (means, SS) | within 20 ps | 7.7 ps | R09 |
+| Port registers from the mean arrival | sign-off's clocks check | passed | R09 |
+| Detailed-route violations | 0 | 0 (router, ECO router, sign-off's `routing` and `drc`) | R09 |
+| Die area (locked goal) | 35,795 to 35,805 um2 | 35,799.4 um2 | R09 |
+| Utilization at the floorplan | 53% | 52.5% | R09 |
+| Lane region density | at most 65% | 36.2%, 57.9% | R09 |
+| Scan chains balanced | within 5% | 296 to 297 flops in 32 chains | R09 |
+| SLVT share of cells | at most 28% | 22.2% | R09 |
+| Hold buffers, share of standard-cell area | under 8% | 4,761, 3.54% | R09 |
+| Static IR drop per rail (sign-off, 72 bump points a rail) | 3% | VDD 2.54%, VSS 2.71% | R09 |
+| Spare islands | every functional register within 25 um | 70 islands, worst register 19.4 um | R09 |
+| Spare cells, share of standard-cell area | about 2% | 1,400 spares and 70 ties, 200.0 um2, 2.04% | R09 |
+| Timing models against the block, every port group | within 3 ps at 1, 10 and 40 fF and 10 and 90 ps | 42 of 42 points, every group within 1.1 ps, the largest port 1.3 ps | R09 |
+| Model output transitions against the block's port slews, every arc | within 5% | worst +1.95% | R09 |
 
 The SRAMs have a typical timing view only, so sign-off counts the paths
 that touch them as estimates.
@@ -220,24 +237,21 @@ densities, it does not trace scan chains, and it does not check the
 hand-off views. These project scripts do, and each is seen to fail on a
 planted bad input:
 
-| Command | What it checks | Result at R08 unless named |
+| Command | What it checks | Result at R09 unless named |
 | --- | --- | --- |
-| `make check-targets` | CLK_CORE insertion and skew, CLK_FAB skew, the match of the trees, hold-buffer and SLVT shares, scan balance, utilization and region density | all 8 items pass at SS, the 4 at TT and FF too, and the planted fault fails |
+| `make check-targets` | CLK_CORE insertion and skew, CLK_FAB skew, the match of the trees, hold-buffer and SLVT shares, scan balance, utilization and region density | all 11 items pass at SS, the 4 at TT and FF too, and the planted fault fails |
 | `make check-scan-shift` | a random pattern through every chain of the final netlist in Icarus, with the `scan_en` assertion behind the shift false path | all 32 chains shift, and the cut chain and the `scan_en` glitch both fail as they should |
 | `make check-four-state` | no control output unknown after reset, on the synthesized and the final netlist | passes on both, and the netlist with `rst_fab_n` cut fails |
-| `make check-floorplan` | aspect, utilization, keep-outs, macro pin clearance, halo, pins, layers, scan and density on the placement (runs in CI) | all items pass, and all 13 planted faults fail (CI) |
+| `make check-floorplan` | aspect, utilization, keep-outs, macro pin clearance, halo, pins, layers, scan and density on the placement (also in CI) | all 12 items pass, and all 13 planted faults fail |
 | `make check-parasitics` | each hand-off SPEF read on the block under the guard of `flow/parasitics.tcl`, which stops on any pin or net not found | SS, TT and FF read with every pin and net found; on the block read flat from its DEF the guard stops |
-| `make check-handoff` | pin order, hand-off SDC read alone, LEF against GDS, the SPEF check above, each Liberty model against the netlist and SPEF within 3 ps at 10 fF and 0 ps, at 1, 10 and 40 fF and at 10 and 90 ps, the output transitions of every arc against the block's port slews within 5% at the same points, a clock-to-output arc for every output that the block drives, and the hold report | all pass: the models agree at all 42 points (every group within 1.0 ps) and their output transitions within 1.96%, and the hold report's worst slacks equal R06's; the swapped pins, the block's own SDC, a moved pin, a cut obstruction, the flat block, a model with `set_driving_cell`, a model without its transition axes, a model with one clock-to-output transition scaled by 1.2, a shift model with the `scan_en` to `scan_out[0]` transition scaled by 1.2 and a model without one output's arcs fail |
-| `make check-spares` | every island of the plan with its cells, tie connections and open outputs, the worst distance from a functional register to an island, and each line of the metal patch table (`flow/metal_patch.txt`) against the block | all 11 items pass: 7 spares used in 2 islands, 31 of 31 table lines hold, 1,393 unused spares as before; a missing island, a driven spare output, a floating spare input and a used spare's pin on a net other than the table's each fail |
-| `make mask-diff` | the GDS of the metal change against Release 1.1's, layer by layer (flattened XOR), every changed layer within the masks that the change may alter | 9 layers changed, M1 to M5 and V1 to V4, all allowed; against R07's GDS with none allowed, no layer changed; `make mask-diff-fault` plants an M3 bar and takes a V2 cut out, and the comparison fails on exactly those two layers |
-| `make formal-mutants` | equivalence of the mutants that the testbench does not kill, and the guarantees they rest on (sby) | 37 proofs pass, among them 28 added in Release 1.2.1 for the survivors of the draws with seeds 1 to 5, and four non-equivalent mutations fail (`runs/F03/formal_mutants.txt`) |
+| `make check-handoff` | pin order, hand-off SDC read alone, LEF against GDS, the SPEF check above, each Liberty model against the netlist and SPEF within 3 ps at 10 fF and 0 ps, at 1, 10 and 40 fF and at 10 and 90 ps, the output transitions of every arc against the block's port slews within 5% at the same points, a clock-to-output arc for every output that the block drives, and the hold report | all pass: the models agree at all 42 points (every group within 1.1 ps) and their output transitions within 1.95%, and the hold report finds no endpoint under 5 ps; the swapped pins, the block's own SDC, a moved pin, a cut obstruction, the flat block, a model with `set_driving_cell`, a model without its transition axes, a model with one clock-to-output transition scaled by 1.2, a shift model with the `scan_en` to `scan_out[0]` transition scaled by 1.2, a model without one output's arcs and a hold report without a section fail |
+| `make check-spares` | every island of the plan with its cells, tie connections and open outputs, and the worst distance from a functional register to an island | all 9 items pass with no spare used; a missing island, a driven spare output and a floating spare input each fail |
+| `make formal-mutants` | equivalence of the mutants that the testbench does not kill, and the guarantees they rest on (sby) | 38 proofs pass at `48c659b`, and five checks that must fail do: four non-equivalent mutations and the refuted proof of the profile mutant, which `profile_follow` kills (`runs/F04/formal_mutants_48c659b.txt`) |
 
-`make signoff` runs `check-targets`, `check-scan-shift`, `check-four-state`,
-`check-spares`, `check-handoff`, `mask-diff` and the metal change's path
-report beside sign-off. `check-floorplan` runs in CI on the placement of the
-RTL, since the metal change places nothing, and `make formal-mutants` runs
-on its own. `make router-probe`, `make router-probe-db` and `make
-router-check` look for the router's markers on the start block (run R08).
+`make signoff` runs `check-floorplan`, `check-targets`, `check-scan-shift`,
+`check-four-state`, `check-spares` and `check-handoff` beside sign-off.
+`check-floorplan` also runs in CI on the placement of the RTL, and `make
+formal-mutants` runs on its own (about 50 minutes).
 
 ## Tools
 
@@ -259,8 +273,8 @@ design, bench, coverage and mutants beside the flow through global
 placement (which stops on a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database, and
 the floorplan and scan check of `scripts/check_floorplan.sh` with its planted
-faults. CI calls it from `.ci/run`, and took 10 minutes with an empty HOME on a
-clean clone of `cb4a825`. The goals, whose die-area bound needs the layout, are
+faults. CI calls it from `.ci/run`, and took 11 minutes with an empty HOME on a
+clean clone of `dd7f145`. The goals, whose die-area bound needs the layout, are
 judged by the whole run.
 
 ## Building
