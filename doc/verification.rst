@@ -375,8 +375,8 @@ spectrum engine holds its candidate list from the peak check to the end of
 the attempt, which ``guarantee_candidate_hold`` shows on the sequencer and
 the peak search.
 
-Every draw of seeds 1 to 5 passes both bars of the mutants check on this
-RTL:
+Every draw of seeds 1 to 5 passes both bars of the mutants check on
+Release 1.3's RTL and bench (``runs/F04/seed_draws.txt``):
 
 .. list-table::
    :header-rows: 1
