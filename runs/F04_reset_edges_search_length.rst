@@ -87,4 +87,11 @@ and on the mended RTL all twelve runs pass (``runs/F04/bench_mended_rtl.txt``):
      - 51 in ``reset_core``, 2 in ``workload``
      - 0
 
+With the ``goals`` check added, the run on Release 1.2.1's RTL ends
+SIGNOFF FAIL: the workload run prints ``FIGURE search_cycles 32981`` and
+fails, so sign-off keeps no bench figure and ``goals`` stops with an error
+on ``bench_search_cycles`` among others (``runs/F04/goal_released_rtl.txt``).
+On the mended RTL the figure is 32,768 and ``goals`` passes (run R09's
+release run).
+
 The bench's simulated time rose from 3,829 us to 4,247 us over all runs.
