@@ -76,6 +76,7 @@ module ahb_slave (
     logic        launch_error;
     logic        launch_control_wait;
     logic        control_refused;
+    data_phase   error_phase;
 
     // register unit reset
     always_ff @(posedge clk_fab) begin
@@ -123,6 +124,12 @@ module ahb_slave (
     assign launch_control_wait = launch_write & control & (busy_effective | core_in_reset);
     assign control_refused = ahb_hwdata[0] & ~ahb_hwdata[1];
 
+    // begin an ERROR response only where the unit reset cannot cut it
+    // The port-registered reset is seen one edge before the unit reset, which
+    // would clear the response after its first cycle. A transfer that would
+    // begin one at that edge keeps HRESP at OKAY and is lost to the reset.
+    assign error_phase = fab_reset ? PHASE_NONE : PHASE_ERROR_FIRST;
+
     // read after write waits one cycle so the write takes effect first
     assign previous_write = (phase == PHASE_WRITE) | ((phase == PHASE_ERROR_SECOND) & write);
 
@@ -164,9 +171,9 @@ module ahb_slave (
             ahb_hrdata <= 32'd0;
             template_read_toggle <= 1'b0;
         end else if (launch && launch_error) begin
-            phase <= PHASE_ERROR_FIRST;
+            phase <= error_phase;
             ahb_hreadyout <= 1'b0;
-            ahb_hresp <= 1'b1;
+            ahb_hresp <= ~fab_reset;
         end else if (launch && launch_control_wait) begin
             phase <= PHASE_CONTROL_WAIT;
             ahb_hreadyout <= 1'b0;
@@ -205,8 +212,8 @@ module ahb_slave (
                         phase <= PHASE_TEMPLATE_FIRST;
                         template_read_toggle <= ~template_read_toggle;
                     end else if (address_is_core_side & core_in_reset) begin
-                        phase <= PHASE_ERROR_FIRST;
-                        ahb_hresp <= 1'b1;
+                        phase <= error_phase;
+                        ahb_hresp <= ~fab_reset;
                     end else begin
                         phase <= PHASE_NONE;
                         ahb_hreadyout <= 1'b1;
@@ -224,8 +231,8 @@ module ahb_slave (
                 // still sees it here.
                 PHASE_TEMPLATE_SECOND: begin
                     if (core_in_reset) begin
-                        phase <= PHASE_ERROR_FIRST;
-                        ahb_hresp <= 1'b1;
+                        phase <= error_phase;
+                        ahb_hresp <= ~fab_reset;
                     end else begin
                         phase <= PHASE_NONE;
                         ahb_hreadyout <= 1'b1;
@@ -235,8 +242,8 @@ module ahb_slave (
 
                 PHASE_CONTROL_WAIT: begin
                     if (control_refused) begin
-                        phase <= PHASE_ERROR_FIRST;
-                        ahb_hresp <= 1'b1;
+                        phase <= error_phase;
+                        ahb_hresp <= ~fab_reset;
                     end else begin
                         phase <= PHASE_WRITE;
                         ahb_hreadyout <= 1'b1;
