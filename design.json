@@ -88,7 +88,7 @@
       "+test=review,search",
       "+test=handover",
       "+test=reset_core,core_reset_edges",
-      "+test=reset_fab",
+      "+test=reset_fab,fab_reset_errors",
       "+test=reset_minimum +seed=7",
       "+test=reset_minimum,profile_follow +seed=3"
     ]

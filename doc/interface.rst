@@ -130,6 +130,9 @@ A template read taken before its window returns the word.
   except that a register write has no effect. A template write taken at
   the first edge completes with OKAY and is written to the macro, so its
   word holds the written value after the reset.
+* No ERROR response begins at the first edge. A transfer that would get
+  one there, at its address phase or at the end of its wait states, is
+  lost like the others.
 * ``STATUS.CORE_RESET`` is not reset by ``rst_fab_n``. It follows the
   core's reset level through the fabric reset, so from the first cycle after
   the fabric reset it shows a core that is still in reset. A ``START``
@@ -140,10 +143,8 @@ A template read taken before its window returns the word.
   ``ahb_hreadyout`` low and performed once the logic is out of reset.
 * A transfer taken at an earlier edge of the reset, or still in its data
   phase after the second edge, is lost. It completes with OKAY after the
-  reset, has no effect, and a read returns 0. Note that when its ERROR
-  response has begun, the first ERROR cycle is followed by wait states
-  before that OKAY. The slave keeps no state across its own reset, so it
-  cannot answer such a transfer.
+  reset, has no effect, and a read returns 0. The slave keeps no state
+  across its own reset, so it cannot answer such a transfer.
 
 Both together behave as each alone, and the block ends idle with every
 register at its reset value.

@@ -73,7 +73,7 @@ and share one watchdog, because the bench rules allow twelve runs.
        both phases of P against ``clk_fab``. Each response, its wait states
        and its data are checked against Hoylake-ACQ interface, What a reset
        of one domain does
-   * - ``reset_fab``
+   * - ``reset_fab``, with ``fab_reset_errors`` after it
      - a fabric reset alone in mid-traffic and an access in the first cycle
        after it ends, a fabric reset of 32 cycles while busy (``ACQ_CYCLES``
        must stop within 24 cycles of the edge that takes the reset), and
@@ -84,6 +84,18 @@ and share one watchdog, because the bench rules allow twelve runs.
        the fabric reset. Each must get ERROR while the fabric still sees the
        core in reset. With no gap the transfer is performed normally, and no
        acquisition, interrupt or strobe is left behind.
+       ``fab_reset_errors`` then takes refused transfers into a fabric reset
+       of four cycles, with F the edge at which the port first samples
+       ``rst_fab_n`` low: a read of ``0xA00``, an unaligned read of
+       ``0x976``, writes to ``ID`` and ``RESULT`` and a ``START`` while busy,
+       each taken at F-2, F and F+2 (core edges, two to a fabric cycle), a
+       ``RESULT`` read after a write and a
+       template read whose refusal comes from a core reset timed to meet
+       them at F or F+2. The bus master checks the response at every cycle,
+       and the test checks each response, its wait states and the data of
+       a lost read: an ERROR that begins by F completes with its second
+       cycle, and from F+2 none begins and the transfer completes with OKAY
+       after the reset
    * - ``reset_minimum`` (two seeds), with ``profile_follow`` after seed 3
      - both resets at their minimum lengths, alone and together, from a
        random point of an acquisition and at each phase of a transfer
@@ -225,11 +237,6 @@ These are not covered, or are covered only in part:
   engine, not the whole engine. The engine's idle state and its
   accumulator data are free inputs there, which covers every behaviour of
   the whole engine towards the candidate list.
-* An ERROR response whose first cycle meets the first edge of a fabric
-  reset is cut short, and the transfer completes with OKAY after the reset
-  (Hoylake-ACQ interface, What a reset of one domain does). No bench run
-  takes an erroring transfer into a fabric reset, so this case is not
-  checked.
 * After a pilot search passes, the search of the next listed profile has
   already started and runs a few cycles until the sequencer stops it. No
   result register changes then, and the bench checks the results, not the

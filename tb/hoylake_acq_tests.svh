@@ -2380,6 +2380,174 @@
     endtask
 
     // ------------------------------------------------------------------
+    // ERROR responses at the start of a fabric reset
+
+    localparam int FAB_ERROR_UNMAPPED     = 0;
+    localparam int FAB_ERROR_UNALIGNED    = 1;
+    localparam int FAB_ERROR_WRITE_ID     = 2;
+    localparam int FAB_ERROR_WRITE_RESULT = 3;
+    localparam int FAB_ERROR_START        = 4;
+    localparam int FAB_ERROR_CORE_READ    = 5;
+    localparam int FAB_ERROR_TEMPLATE     = 6;
+
+    function automatic string fab_error_kind_name(input int kind);
+        case (kind)
+            FAB_ERROR_UNMAPPED:     return "read of unmapped A00";
+            FAB_ERROR_UNALIGNED:    return "unaligned read of 976";
+            FAB_ERROR_WRITE_ID:     return "write to ID";
+            FAB_ERROR_WRITE_RESULT: return "write to RESULT";
+            FAB_ERROR_START:        return "START while busy";
+            FAB_ERROR_CORE_READ:    return "RESULT read after a write, into a core reset";
+            default:                return "template read, into a core reset";
+        endcase
+    endfunction
+
+    function automatic string fab_edge_name(input int offset);
+        if (offset < 0)
+            return $sformatf("F-%0d", -offset);
+        if (offset == 0)
+            return "F";
+        return $sformatf("F+%0d", offset);
+    endfunction
+
+    // One transfer that is refused, taken at F + offset, where F is the core edge (a fabric edge) at
+    // which the fabric reset port first samples rst_fab_n low, held low for four fabric cycles. The
+    // unit registers follow one fabric edge after the port register, so the edge F+2 is the last at
+    // which the slave is out of reset, and the edge F+4 clears its outputs.
+    //
+    // The refusal, and with it the first ERROR cycle, comes at the edge B: the address phase's edge
+    // for a refused address, the end of the CONTROL wait state for START, the end of the
+    // read-after-write wait state for the RESULT read, and the end of the template round trip.
+    // The two core-reset kinds have a core reset timed, as in the core reset edges test, so that
+    // the fabric sees it at B and not at the address phase. An ERROR that begins at B <= F ends at
+    // B+2 with HREADYOUT 1. From B = F+2 none may begin: HRESP stays at OKAY, HREADYOUT stays 0 to
+    // the end of the reset, and the transfer completes with OKAY once the slave is idle again,
+    // with no effect and read data 0. The bus master checks the response shape at every cycle:
+    // a first ERROR cycle must be followed by the second.
+    task automatic fab_reset_error_edge(input int kind, input int offset, output string outcome);
+        longint reset_edge;
+        longint planned;
+        longint refusal;
+        longint core_edge;
+        longint taken;
+        bit want_error;
+        int want_waits;
+        bit error;
+        int waits;
+        int n;
+        logic [31:0] data;
+        string where;
+
+        where = $sformatf("%s at %s", fab_error_kind_name(kind), fab_edge_name(offset));
+        phase = $sformatf("fabric reset errors, %s", where);
+        if (kind == FAB_ERROR_START) begin
+            probe_setup();
+            clear_interrupts();
+            start_acquisition();
+        end
+
+        // plan the edges
+        fab_tick();
+        reset_edge = core_cycle + 20;
+        planned = reset_edge + offset;
+        case (kind)
+            FAB_ERROR_START, FAB_ERROR_CORE_READ: refusal = planned + 2;
+            FAB_ERROR_TEMPLATE:                   refusal = planned + 4;
+            default:                              refusal = planned;
+        endcase
+        core_edge = kind == FAB_ERROR_CORE_READ ? planned - 1 : planned;
+        want_error = refusal <= reset_edge;
+        want_waits = int'(want_error ? (refusal - planned) / 2 : (reset_edge + 10 - planned) / 2 + 1);
+
+        fork
+            begin
+                wait_fab_until(reset_edge - 2);
+                rst_fab_n = 0;
+                fab_ticks(FAB_RESET_MINIMUM);
+                rst_fab_n = 1;
+            end
+            begin
+                if (kind == FAB_ERROR_CORE_READ || kind == FAB_ERROR_TEMPLATE) begin
+                    wait_until(core_edge - 1);
+                    rst_core_n = 0;
+                    core_ticks(CORE_RESET_MINIMUM);
+                    rst_core_n = 1;
+                end
+            end
+            begin
+                wait_fab_until(planned - 6);
+                if (kind == FAB_ERROR_CORE_READ)
+                    void'(bus_write(REG_IRQ_ENABLE, 32'hF));
+                else
+                    void'(bus_idle());
+                case (kind)
+                    FAB_ERROR_UNMAPPED:     n = bus_read_any(12'hA00);
+                    FAB_ERROR_UNALIGNED:    n = bus_read_any(12'h976);
+                    FAB_ERROR_WRITE_ID:     n = bus_write(REG_ID, 32'h1);
+                    FAB_ERROR_WRITE_RESULT: n = bus_write(REG_RESULT, 32'h1);
+                    FAB_ERROR_START:        n = bus_write(REG_CONTROL, CONTROL_START);
+                    FAB_ERROR_CORE_READ:    n = bus_read_any(REG_RESULT);
+                    default:                n = bus_read_any(EDGE_TEMPLATE_ADDRESS);
+                endcase
+                want_response[n] = EITHER;
+                want_check[n] = 0;
+                want_min_wait[n] = 0;
+                want_max_wait[n] = 2 * FAB_RESET_MINIMUM + 8;
+                bus_go();
+            end
+        join
+        model_fab_reset();
+
+        // the transfer under test; a protocol fault has already failed in the queue
+        taken = master.result_taken[1];
+        error = master.result_error[1];
+        waits = master.result_waits[1];
+        data = master.result_rdata[1];
+        check(taken == planned, $sformatf("bench: %s taken at %0d, planned %0d", where, taken, planned));
+        check(master.result_fault[1] == "", $sformatf("%s: %s", where, master.result_fault[1]));
+        check(error == want_error && waits == want_waits,
+              $sformatf("%s: %s after %0d wait states, expected %s after %0d", where, response_name(int'(error)),
+                        waits, response_name(int'(want_error)), want_waits));
+        if (!error && !master.queue_write[1])
+            check_value($sformatf("%s with OKAY", where), data, 32'h0);
+        if (master.result_fault[1] != "")
+            outcome = "fault";
+        else
+            outcome = $sformatf("%s/%0d", response_name(int'(error)), waits);
+
+        // after the resets
+        core_ticks(2 * CORE_RESET_MINIMUM);
+        check_outputs_after_reset(0, 1);
+        void'(bus_read(REG_ID));
+        void'(bus_read_expect(REG_STATUS, 32'h0, 32'h3));
+        bus_go();
+        if (kind == FAB_ERROR_START)
+            core_ticks(PROBE_WAIT);
+    endtask
+
+    task automatic test_fab_reset_errors();
+        string outcome;
+        string line;
+
+        phase = "fabric reset errors setup";
+        probe_setup();
+        for (int kind = FAB_ERROR_UNMAPPED; kind <= FAB_ERROR_TEMPLATE; kind++) begin
+            int first;
+            int last;
+            first = kind == FAB_ERROR_TEMPLATE ? -4 : -2;
+            last = kind >= FAB_ERROR_CORE_READ ? 0 : 2;
+            line = "";
+            for (int offset = first; offset <= last; offset += 2) begin
+                fab_reset_error_edge(kind, offset, outcome);
+                line = {line, " ", fab_edge_name(offset), " ", outcome};
+            end
+            note($sformatf("fabric reset errors: %s, response/wait states:%s", fab_error_kind_name(kind), line));
+        end
+        probe_setup();
+        probe("the fabric reset errors");
+    endtask
+
+    // ------------------------------------------------------------------
     // both resets at their minimum lengths from a random state
 
     task automatic test_reset_minimum(input int seed);

@@ -52,9 +52,6 @@ Open:
   mutants check does not read, so they still count as survivors there.
   Seed 5 draw 92 is proved only under engine rules that are not proved
   themselves (Hoylake-ACQ verification, Mutant draws).
-- An ERROR response whose first cycle meets the first edge of a fabric
-  reset is cut short: the transfer completes with OKAY after the reset,
-  as the interface states for transfers lost in a fabric reset.
 - No top has been timed flat with the block, and the SRAM paths rest on
   typical-only views.
 
