@@ -288,6 +288,18 @@ link; a scratch folder outside the clone is shown as ``<scratch>``.
      -
      -
      - ``F04_reset_edges_search_length.rst``
+   * - F05
+     - ``800208c``
+     - test ``fab_reset_errors`` on Release 1.3's ``ahb_slave`` (fails in
+       the seven cases whose ERROR began at the first edge of the fabric
+       reset) and on the mended RTL of ``1f9005b`` (all twelve runs pass)
+     - not timed
+     -
+     -
+     -
+     -
+     -
+     - ``F05_fabric_reset_errors.rst``
    * - R09
      - ``43c6687``
      - Release 1.3: the RTL mends of F04 laid out from synthesis, ECO,
