@@ -326,7 +326,7 @@ mutant still counts as a survivor there.
        host arm of the template port enable stuck at 1
      - proofs ``mutant_peak_accepted``, ``mutant_template_port_enable``
    * - 2
-     - 10, 11, 15, 21, 98
+     - 10, 11, 15, 21, 99
      - ``pilot_control`` template read in every reading cycle;
        ``pilot_metric`` ``next_part[1]`` stuck at 0; ``replay_control``
        ``running`` stuck at 1; ``accumulator_store`` read enable bit;
@@ -382,8 +382,10 @@ spectrum engine holds its candidate list from the peak check to the end of
 the attempt, which ``guarantee_candidate_hold`` shows on the sequencer and
 the peak search.
 
-Every draw of seeds 1 to 5 passes both bars of the mutants check on
-Release 1.3's RTL and bench (``runs/F04/seed_draws.txt``):
+Every draw of seeds 1 to 5 passes both bars of the mutants check on the
+RTL and bench of ``428a0f5`` (``runs/F05/seed_draws.txt``), with the
+survivors of Release 1.3's draws (``runs/F04/seed_draws.txt``). Only the
+number of seed 2's ``pilot_engine`` survivor moved, from 98 to 99:
 
 .. list-table::
    :header-rows: 1
