@@ -66,4 +66,9 @@ data 0.
        begins by F, OKAY with 5 to 7 wait states from F+2
      - ``F05/bench_mended_rtl.txt``
 
-The mutants and coverage checks were not part of these runs.
+The mutants and coverage checks were not part of these runs. Beside run
+R10's layout, ``make formal-mutants`` at ``1f9005b`` passed all 38 proofs,
+and its five must-fail checks failed as they should
+(``F05/formal_mutants_1f9005b.txt``). ``--only mutants --seed N`` for seeds
+1 to 5 on ``428a0f5`` passed both bars with the survivors of Release 1.3's
+draws (``F05/seed_draws.txt``).
