@@ -158,14 +158,16 @@ read_db $odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Read the mode's constraints as sign-off reads them, on the built tree
+# Read the mode's constraints as sign-off reads them, on the built tree and
+# after the parasitics: the SDC picks the reference pin of its port budgets
+# from the clock arrivals, which move by tens of ps once the wires are read.
+read_parasitics $spef
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 sta::set_analysis_type_cmd on_chip_variation
 sta::set_recovery_removal_checks_enabled 1
 sta::set_gated_clk_checks_enabled 1
-read_parasitics $spef
 puts "hold_report: read"
 
 set output [open $result w]
