@@ -300,6 +300,18 @@ link; a scratch folder outside the clone is shown as ``<scratch>``.
      -
      -
      - ``F05_fabric_reset_errors.rst``
+   * - H02
+     - ``a5c04ac``
+     - the hold report's SS ``shift`` figure against sign-off's, on run
+       R09's block: the SDC's reference pin read before and after the SPEF
+     - not timed
+     -
+     -
+     - +7.7 (hold report after the fix, SS ``shift``), was +11.0
+     -
+     -
+     -
+     - ``H02_hold_report_order.rst``
    * - R09
      - ``43c6687``
      - Release 1.3: the RTL mends of F04 laid out from synthesis, ECO,
