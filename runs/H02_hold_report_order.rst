@@ -33,7 +33,7 @@ times the path both ways on R09's block and SS SPEF
 Fix
 ---
 
-The hold report reads the SPEF before the SDC. On R09's block it then reads
+``a5c04ac``: the hold report reads the SPEF before the SDC. On R09's block it then reads
 SS ``shift`` as 7.7 ps, sign-off's figure; every other corner and mode is
 unchanged (``H02/probe_and_report.txt``).
 
