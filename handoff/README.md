@@ -13,11 +13,10 @@ compares each file here with the one just built.
 | `hoylake_acq_<mode>_<corner>.sdc` | plain constraints that a top reads alone with the model of the same corner and mode |
 | `hoylake_acq_pins.txt` | every signal pin with its edge, order, position and layer |
 
-The files come from `make signoff` at commit `4052ab2` on a clean clone
-(run R08, Release 1.2.1: Release 1.1's routed block with the metal-only
-change of the handover sequence bit, written with Release 1.1's module
-instances). The models were written from the block's own extraction, read
-with every pin and net found. The GDS, DEF, SPEF and both netlists are
+The files come from `make signoff` at commit `1f9005b` on a clean clone
+(run R10, Release 1.4: the block laid out again from its RTL). The models
+were written one session a corner and mode, from the block's own
+extraction, with every pin and net found. The GDS, DEF, SPEF and both netlists are
 build products, and their checksums are given in Hoylake-ACQ release notes.
 How a top uses the views is described in Hoylake-ACQ
 integration, Hand-off views.
