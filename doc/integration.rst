@@ -17,8 +17,8 @@ constraints and the pin report) are also committed in ``handoff/``, which
 ``make handoff`` fills from the build. Every whole sign-off run compares
 them with the ones that it built. The GDS, DEF, SPEF and netlists stay
 build products, and Hoylake-ACQ release notes give their checksums. The
-figures on this page come from run R09, the ``make signoff`` of Release
-1.3, except where a section names another run.
+figures on this page come from run R10, the ``make signoff`` of Release
+1.4, except where a section names another run.
 
 .. list-table::
    :header-rows: 1
@@ -110,9 +110,9 @@ mode, load and transition points: every group within 1.0 ps, ``handover``
 within 0.2 ps, and the largest single port 1.1 ps (``ahb_hrdata[21]``,
 hold, SS, 40 fF). At R06, with ``write_timing_model``'s load axis, the
 ``handover`` outputs were 3.1 to 3.2 ps optimistic for setup at 40 fF.
-Release 1.3's models (run R09) agree at all 42 points: every group
-within 1.1 ps (``irq``, FF, 40 fF) and the largest single port 1.3 ps
-(``scan_out[31]``, setup, FF, 40 fF), with the output transitions of every
+Release 1.4's models (run R10) agree at all 42 points: every group
+within 1.1 ps (``irq``, SS, 40 fF) and the largest single port 1.3 ps
+(``scan_out[31]``, FF, 40 fF), with the output transitions of every
 arc within 1.95% of the block's port slews.
 
 The hand-off SDC is written by ``write_sdc`` in the timed session. Each port
@@ -124,8 +124,9 @@ kit has one set of extraction rules.
 
 The netlist is flat, and its cell and net names keep the module path of
 the RTL (``registers/_06884_``, ``handover/word[5]$_SDFFE_PP0P_``).
-Release 1.3 is synthesized again, so its generated names (``_NNNNN_``)
-differ from Release 1.2.1's. The SPEF uses the same names, with ``/`` as
+Each release that is laid out from its RTL (1.3 and 1.4) is synthesized
+again, so its generated names (``_NNNNN_``) differ from the release
+before. The SPEF uses the same names, with ``/`` as
 its divider. OpenSTA and OpenROAD
 read it whole on the netlist (``read_verilog``, ``link_design``). A block
 read into OpenROAD from the DEF alone has no module instances, and there
@@ -168,7 +169,7 @@ offset between the two clocks at the pins adds straight to the skew of every
 crossing. You must drive ``clk_fab`` from the chip clock controller with its
 edges aligned to ``clk_core`` at the block's pins.
 
-The trees were measured on the extracted block of run R09 (flow stage
+The trees were measured on the extracted block of run R10 (flow stage
 report, 7_eco), and the port registers by sign-off's clocks check. The top must balance the insertion of the neighbours' flops
 (the equalizer, the FFT and the AHB fabric) against the mean arrival,
 because the port budgets count from it.
@@ -184,35 +185,35 @@ because the port budgets count from it.
      - Port registers from the mean
    * - ``CLK_CORE``
      - SS
-     - 272.2
-     - 256.4
-     - 317.7
-     - at most 16.0
+     - 267.9
+     - 254.0
+     - 302.9
+     - at most 27.2
    * - ``CLK_CORE``
      - FF
-     - 175.0
-     - 160.8
-     - 213.8
-     - at most 21.9
+     - 170.4
+     - 158.6
+     - 204.9
+     - at most 30.7
    * - ``CLK_FAB``
      - SS
-     - 280.0
-     - 274.1
-     - 283.7
-     - at most 5.9
+     - 276.3
+     - 269.3
+     - 282.1
+     - at most 7.0
    * - ``CLK_FAB``
      - FF
-     - 177.8
-     - 172.4
-     - 181.5
-     - at most 5.4
+     - 175.7
+     - 169.8
+     - 181.3
+     - at most 5.9
 
-At TT the mean arrivals are 209.3 ps (``CLK_CORE``) and 213.3 ps
-(``CLK_FAB``), from the sign-off run. The two trees' means stand 7.8 ps
+At TT the mean arrivals are 204.7 ps (``CLK_CORE``) and 210.5 ps
+(``CLK_FAB``), from the sign-off run. The two trees' means stand 8.4 ps
 apart at SS, ``CLK_FAB`` the later. An offset between ``clk_core`` and
 ``clk_fab`` at the pins adds to that. Every path of the block, crossings
-included, keeps at least 104.0 ps of setup and 7.8 ps of hold in the flow's
-timing of R09, so an offset at the pins must stay well under the hold
+included, keeps at least 73.9 ps of setup and 9.2 ps of hold in the flow's
+timing of R10, so an offset at the pins must stay well under the hold
 figure.
 
 Clock trunk spacing
@@ -221,7 +222,7 @@ Clock trunk spacing
 The roots and trunks of the clock trees (``clknet_0_*``,
 ``clock_match_clk_fab_*``, ``delaynet_*`` and the gated clocks' roots)
 carry the tree's non-default rule of double width and double spacing. The
-detailed router and the ECO's router ended with 0 violations on R09's
+detailed router and the ECO's router ended with 0 violations on R10's
 block, and sign-off's ``routing`` check holds these nets to the LEF's
 spacing, not to that rule's.
 
@@ -337,7 +338,7 @@ ASAP7's scan flop has only an inverted output.
 Hold
 ----
 
-Hold was timed on the block of R09 (Release 1.3) with its extracted SPEF,
+Hold was timed on the block of R10 (Release 1.4) with its extracted SPEF,
 one session a corner and mode (``make hold-report``). The flow repairs
 hold at global route with the margin that extraction takes back, and the
 ECO repairs what is left under 5 ps at every corner, because the SRAM
@@ -353,32 +354,33 @@ paths rest on typical-only views.
      - Endpoints under 5 ps
    * - SS
      - ``func`` / ``shift``
-     - 11.0 / 11.0
+     - 11.2 / 11.2
      - 0 / 0
      - 0 / 0
    * - TT
      - ``func`` / ``shift``
-     - 10.5 / 10.5
+     - 12.2 / 12.2
      - 0 / 0
      - 0 / 0
    * - FF
      - ``func`` / ``shift``
-     - 7.8 / 7.8
+     - 9.2 / 9.2
      - 0 / 0
      - 0 / 0
 
-Sign-off, which extracts afresh, reads hold of +11.0, +10.5 and +7.8 ps in
-``func`` at SS, TT and FF, and +7.7, +10.5 and +7.8 ps in ``shift``. In
-``shift`` at SS its worst path starts at ``scan_in[19]``, which the report
-reads at more than 11.0 ps, and the gap was not traced. Hold inside a
+Sign-off, which extracts afresh, reads the same worst hold at every corner
+and mode. The report reads the SPEF before the constraints, as sign-off
+does, because the port budgets hang on a register chosen from the clock
+arrivals (run H02). Hold inside a
 block can read a few picoseconds worse in flat timing of the chip than in
 the block alone, so time the chip flat before you rely on the FF figure.
-The hold buffers are 4,761 ``BUFx2_ASAP7_75t_R`` cells named
-``hold<N>``, 347.1 µm² or 3.54% of the standard-cell area (limit 8%). The
-worst paths are the pilot capture's symbol words and the spectrum tap's
-data into their scan inputs. The report with the three worst paths of each
-corner and mode is in ``runs/R09/hold_report.txt``, and it times 20,594
-endpoints in ``func`` and 30,123 in ``shift``.
+The hold buffers are 5,008 ``BUFx2_ASAP7_75t_R`` cells named
+``hold<N>``, 365.1 µm² or 3.72% of the standard-cell area (limit 8%). The
+worst paths run into scan inputs: in the spectrum accumulator and search at
+SS and FF, and from the pilot peak into a pilot lane at TT. The report with
+the three worst paths of each corner and mode is in
+``runs/R10/hold_report.txt``, and it times 20,591 endpoints in ``func`` and
+30,120 in ``shift``.
 
 Power
 -----
@@ -394,7 +396,7 @@ script writes these points to a file, which the block's IR check uses as its
 sources.
 
 The block's static drop is held to 3% of the supply per rail, counted from
-those feed points. At R09 it was 2.54% of the supply on ``VDD`` and 2.71%
+those feed points. At R10 it was 2.54% of the supply on ``VDD`` and 2.70%
 on ``VSS``. The drops of the levels add, so the chip's own drop from
 the package through the bumps must be budgeted from the chip's limit on top
 of the block's figure.

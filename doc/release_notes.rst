@@ -6,12 +6,61 @@ a clean clone and the sign-off command gave its verdict, except Release
 1.1.1, whose views were rebuilt on Release 1.1's block, as its section
 says. Releases 1.2 and 1.2.1 were rebuilt from Release 1.1's routed block,
 committed in ``start/``, with a change in the metal layers only, and
-Release 1.3 is laid out again from its RTL. The hand-off views
+Releases 1.3 and 1.4 are laid out again from their RTL. The hand-off views
 that a top reads are committed in ``handoff/``. The GDS, DEF, SPEF and
 netlists stay build products, so their checksums are given here. You can
 compare a build of your own with ``make checksums``, which sums the GDS
 without the dates in its header (``scripts/gds_digest.py``), because the GDS
 writer stamps the time of the run there.
+
+Release 1.4
+-----------
+
+Release 1.4 is commit ``e76927d``. ``make signoff`` rebuilt it from its
+RTL on a clean clone of ``1f9005b`` (run R10), and ``signoff run --release``
+on that block with its views committed ended SIGNOFF PASS with 31 checks
+passed, ``rebuilt`` 14 of 14, ``record`` 19 of 19 and ``faults`` 2 of 2. The RTL
+changes, so the block is laid out again from synthesis.
+
+Changes from 1.3:
+
+* **ERROR responses at the start of a fabric reset.** No ERROR response
+  begins at the first ``clk_fab`` edge after the port samples ``rst_fab_n``
+  low. A transfer that would get one there, at its address phase or at the
+  end of its wait states, is lost to the reset like the other transfers
+  still in their data phase, and completes with OKAY after the reset.
+  Before, it got the first ERROR cycle only, then wait states and OKAY,
+  which breaks the two-cycle ERROR response of AMBA 3 AHB-Lite
+  (Hoylake-ACQ interface, What a reset of one domain does).
+* **Tests.** ``fab_reset_errors`` takes refused transfers of every kind into
+  a fabric reset and checks the response at every cycle. It fails on
+  Release 1.3's RTL in the seven cases whose ERROR began at that edge (run
+  F05). ``make formal-mutants`` passes its 38 proofs on the new RTL.
+* **Hold report.** ``make hold-report`` reads the SPEF before the SDC, as
+  sign-off does, so the reference pin of the port budgets is chosen from
+  the clock arrivals with their wires (run H02).
+* **Layout.** New layout from synthesis with the flow of Release 1.3.
+  Sign-off reads setup +73.9 ps at SS and hold +9.2 ps at FF in both modes.
+  The CLK_CORE tree has 302.9 ps of insertion and 48.9 ps of skew at SS,
+  and 5,008 hold buffers take 3.72% of the standard-cell area (run R10).
+
+Checksums of the 1.4 build products (run R10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - SHA-256
+   * - ``hoylake_acq.def``
+     - ``6e86067961d7ec581408eafa7fcbc5caae1cdfa4eaacba698f90ec6f55755a93``
+   * - ``hoylake_acq.v``
+     - ``4bd823bb396efd15186b7c3a10084dd4f69cb468d207b85bf212cfb6ce000a93``
+   * - ``hoylake_acq.lef``
+     - ``e3e44e585228c2d357ccf8b8d6a9bfdf5a6397305b52c6ae3d864fba8d4a42f0``
+   * - ``hoylake_acq_SS.spef`` (without ``*DATE``)
+     - ``c99a9b8679ccbaecb2a21a830c87bea3d4b2d3f6a1e8d0c89281d34fe7e68f9c``
+   * - ``hoylake_acq.gds`` (dates zeroed)
+     - ``32424892ae782f6b469fb07e5056e5d2639c87ed9af7c132f590fc6d22bcb665``
 
 Release 1.3
 -----------

@@ -1013,10 +1013,9 @@ every lane, so those paths will draw hold buffers at FF.
 Measured figures
 ----------------
 
-The layout figures come from run R09, the clean rebuild that ``make
-signoff`` made at commit ``43c6687`` (Release 1.3). The bench figures
-come from the release run of R09's block at commit ``dd21b87``. The records
-are in ``runs/``.
+The layout and bench figures come from run R10, the clean rebuild that
+``make signoff`` made at commit ``1f9005b`` (Release 1.4). The records are
+in ``runs/``.
 
 .. list-table::
    :header-rows: 1
@@ -1026,36 +1025,36 @@ are in ``runs/``.
      - Measured
    * - Cells, area after synthesis
      - about 70,000 cells, about 8,600 µm² (corrected plan)
-     - 68,358 cells, 8,591 µm² at four lanes
+     - 68,631 cells, 8,602 µm² at four lanes
    * - Core size
      - 210.924 x 162.000 µm, frozen
-     - 210.924 x 162.000 µm, 52.5% at the floorplan
+     - 210.924 x 162.000 µm, 52.6% at the floorplan
    * - Lane region density after repair
      - at most 65%
-     - 36.2% (correlation), 57.9% (pilot)
+     - 36.5% (correlation), 57.9% (pilot)
    * - Setup and hold, both modes
      - met at SS with 5% OCV, hold also at TT and FF
-     - ``func`` setup +109.7 ps at SS, hold +7.8 ps at FF, at least
-       +10.5 ps at SS and TT; ``shift`` hold +7.7 ps at SS, +7.8 ps at FF
-       (sign-off)
+     - ``func`` setup +73.9 ps at SS, hold +9.2 ps at FF, at least
+       +11.2 ps at SS and TT; ``shift`` hold the same as ``func`` at every
+       corner (sign-off)
    * - ``CLK_CORE`` insertion, skew
      - at most 350 ps, at most 80 ps
-     - 317.7 ps, 61.3 ps at SS
+     - 302.9 ps, 48.9 ps at SS
    * - ``CLK_FAB`` skew, insertion match
      - at most 80 ps, within 20 ps
-     - 9.6 ps, 7.7 ps at SS
+     - 12.8 ps, 8.4 ps at SS
    * - Scan chain balance
      - within 5%
      - 32 chains of 296 to 297 flops, 1 lockup latch
    * - SLVT share
      - at most 28% of cells
-     - 22.2% of cells
+     - 22.7% of cells
    * - Hold buffers
      - under 8% of standard-cell area
-     - 4,761 buffers, 3.54% of standard-cell area
+     - 5,008 buffers, 3.72% of standard-cell area
    * - Static IR drop
      - at most 3% per rail
-     - 2.54% (VDD), 2.71% (VSS) at sign-off
+     - 2.54% (VDD), 2.70% (VSS) at sign-off
    * - ``frame_cycles`` x lanes
      - 262,144
      - 65,536 x 4 = 262,144 (bench)
@@ -1069,4 +1068,4 @@ are in ``runs/``.
    * - Spare cells
      - every functional register within 25 µm of an island, about 2% of
        standard-cell area
-     - 70 islands, worst register 19.4 µm, 200.0 µm² (2.04%)
+     - 70 islands, worst register 19.55 µm, 200.0 µm² (2.04%)

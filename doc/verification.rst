@@ -159,13 +159,13 @@ every cycle, all twelve runs fail. ``--only faults`` passes 2 of 2.
 Measured figures
 ----------------
 
-The figures come from the release run of Release 1.3 (``signoff run
---release`` on run R09's block at commit ``dd21b87``,
-``runs/R09/release.txt``). It passed the bench (16 of 16 items), coverage
-(1,104 of 1,104 lines and 452 of 452 branches with the exclusions) and
+The figures come from the release run of Release 1.4 (``signoff run
+--release`` on run R10's block at commit ``e76927d``,
+``runs/R10/release.txt``). It passed the bench (16 of 16 items), coverage
+(1,105 of 1,105 lines and 454 of 454 branches with the exclusions) and
 mutants (28 of 30 caught, 93.3%, and 18 of 20 control mutants, 90.0%),
-with the four survivors below. The twelve runs took 27.1 s of simulation
-together.
+with the four survivors below. Run alone on the machine in run F05, the
+bench check, its build included, ended 29 s after the run began.
 
 .. list-table::
    :header-rows: 1
@@ -424,7 +424,9 @@ on the toggle's level instead of its edge,
 an abort. On the RTL with back-to-back searches, 38 of the 39 proofs
 passed and ``mutant_search_profile`` failed, as Known weaknesses explains,
 and the four negative mutations failed as they must (run F04,
-``runs/F04/formal_mutants.txt``).
+``runs/F04/formal_mutants.txt``). On the RTL of Release 1.4 (``1f9005b``)
+the 38 proofs pass, and the four negative mutations and the refuted proof
+fail as they must (run F05, ``runs/F05/formal_mutants_1f9005b.txt``).
 
 Two more mutants of the draw are killed only by ``reset_fab``:
 

@@ -324,3 +324,15 @@ link; a scratch folder outside the clone is shown as ``<scratch>``.
      - 0
      - 9,792
      - ``R09_release_13.rst``
+   * - R10
+     - ``1f9005b``
+     - Release 1.4: the ERROR mend of F05 laid out from synthesis, ECO,
+       views, sign-off (``rebuilt`` failed on the 1.3 views), then
+       ``--release`` at ``e76927d``
+     - +73.9 (sign-off)
+     - 0
+     - +9.2 (sign-off, FF, both modes)
+     - 0 congested edges
+     - 0
+     - 9,822
+     - ``R10_release_14.rst``

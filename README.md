@@ -7,53 +7,76 @@ polarization order on the equalizer's symbol tap, and hands the result to the
 equalizer, which then switches to pilot-aided mode. It is one flat ASAP7
 block at 1.0 GHz with nine SRAM macros, configured over AHB-Lite.
 
-![Routed wiring](runs/R09/wiring.png)
+![Routed wiring](runs/R10/wiring.png)
 
-The picture shows the routed block of run R09 (Release 1.3) on M4 to M7
+The picture shows the routed block of run R10 (Release 1.4) on M4 to M7
 (M4 orange, M5 blue, M6 magenta, M7 green): the store, accumulator and
 pilot macro columns across the middle, with the correlation lanes between
 the store columns and the pilot lanes east of the accumulators, and the
-template macro at the south edge. `runs/R09/placement.png` shows the
+template macro at the south edge. `runs/R10/placement.png` shows the
 placement with the 70 spare islands in yellow.
 
 ## Status
 
-Release 1.3 mends two rules that Release 1.2.1 broke at its ports, and is
-laid out again from its RTL:
+Release 1.4 mends one rule of AMBA 3 AHB-Lite that Release 1.3 broke when
+`rst_fab_n` is asserted in mid-traffic, and is laid out again from its RTL.
+An ERROR response has two cycles. A refused transfer whose ERROR began at
+the first `clk_fab` edge after the port sampled `rst_fab_n` low got only
+the first cycle: the slave's reset then cleared HRESP, and the transfer
+completed with OKAY after the reset. No ERROR response now begins at that
+edge. The transfer is lost to the reset like the others still in their data
+phase (Hoylake-ACQ interface, What a reset of one domain does).
 
-- No port accepts a transfer while the logic behind it is in reset. A
-  template read whose round trip met the start of a core reset, or a
-  core-side read taken just after the core logic entered reset, completed
-  with OKAY and the value that the reset had cleared. The fabric now sees
-  the core in reset from the port's reset register, and such transfers get
-  ERROR (Hoylake-ACQ interface, What a reset of one domain does).
-- A pilot search takes 32,768 cycles. Each further listed profile added
-  32,981 cycles to an acquisition, because every search primed for 136
-  steps and its result was checked after its pipeline tail. The engine now
-  runs the listed searches back to back, and each further search adds
-  exactly 32,768. The bench measures that growth as the figure
-  `search_cycles`, which the register `SEARCH_CYCLES` could not show.
-
-Both are tested by the bench (`core_reset_edges`, `search_length`), and
-both tests fail on Release 1.2.1's RTL (run F04). The block is **signed
-off** at Release 1.3: `make signoff` on a clean clone of commit `43c6687`
-rebuilt it from its RTL (run R09), and `signoff run --release` on that block
-at commit `dd21b87`, which adds the views that R09 built, ended
-SIGNOFF PASS with 31 checks passed, `rebuilt` 14 of 14, `record` 19 of 19 and `faults` 2 of 2
-(`runs/R09/release.txt`). `signoff/pending` is empty.
+The bench test `fab_reset_errors` fails on Release 1.3's slave and passes
+on the mend (run F05). The block is **signed off** at Release 1.4: `make
+signoff` on a clean clone of commit `1f9005b` rebuilt it from its RTL (run
+R10), and `signoff run --release` on that block at commit `e76927d`, which
+adds the views that R10 built, ended SIGNOFF PASS with 31 checks passed, `rebuilt` 14 of 14, `record` 19 of 19 and `faults` 2 of 2
+(`runs/R10/release.txt`). `signoff/pending` is empty.
 
 Open:
 
-- `make hold-report` reads the worst `shift` hold at SS as 11.0 ps on the
-  views, where sign-off reads 7.7 ps on a path from `scan_in[19]`. The gap
-  was not traced (run R09).
+- The ECO stage, the stage reports, `check-targets`, the views and the
+  block session of `check-views` read a mode SDC before their parasitics,
+  so the reference pin of their port budgets is chosen from clock
+  arrivals without wires. On R09's block that made the hold report read a
+  port path 40.8 ps better than sign-off, until the report was mended
+  (run H02). The others are unchanged in this release; what the order
+  does to the ECO's hold repair and to the views was not measured.
 - Of the 17 survivors of the mutant draws with seeds 1 to 5 on this RTL,
   16 are proved equivalent in `make formal-mutants`, which sign-off's
   mutants check does not read, so they still count as survivors there.
   Seed 5 draw 92 is proved only under engine rules that are not proved
   themselves (Hoylake-ACQ verification, Mutant draws).
+- Setup at SS is +73.9 ps, 35.8 ps under R09's. Detailed routing gained
+  6 ps over global route where R09's gained 60 ps; the cause was not
+  traced (run R10).
 - No top has been timed flat with the block, and the SRAM paths rest on
   typical-only views.
+
+## Release 1.4
+
+Release 1.4 is commit `e76927d`. The RTL changes in `ahb_slave`
+only, and the block is laid out from synthesis with Release 1.3's flow:
+
+| Item | Result (run R10 unless named) |
+| --- | --- |
+| Refused transfer whose ERROR would begin at the first edge of a fabric reset | lost to the reset, OKAY after it with 5 to 7 wait states (Release 1.3: first ERROR cycle, then wait states and OKAY), run F05 |
+| ERROR begun one edge earlier | completes with its second cycle, as before |
+| Tests | `fab_reset_errors`; 38 proofs in `make formal-mutants` pass at `1f9005b` |
+| Setup, worst (sign-off, SS) | +73.9 ps (R09: +109.7 ps) |
+| Hold, worst (sign-off, FF) | +9.2 ps in both modes (R09: +7.8 ps, and +7.7 ps in `shift` at SS) |
+| Detailed route | 0 violations; the ECO routed 126 nets clean in one session |
+| Scan | 32 chains of 296 to 297 flops |
+| Mutant draws, seeds 1 to 5 | every seed passes both bars, with Release 1.3's survivors (`runs/F05/seed_draws.txt`) |
+| Hold report | reads the SPEF before the SDC, as sign-off does, and now gives sign-off's figure at every corner and mode (run H02) |
+
+`make signoff SIGNOFF_FLAGS=--record` at `1f9005b` ran uninterrupted for
+2 h 48 min and ended SIGNOFF FAIL with 29 checks passed and only `rebuilt`
+failed, since the committed views were Release 1.3's. The commits from
+`1f9005b` to `e76927d` add the test, proofs, records and documents, and
+mend the hold report's reading order; no stage reads them. What changed is
+listed in Hoylake-ACQ release notes.
 
 ## Release 1.3
 
@@ -194,35 +217,35 @@ freeze fixed it, held by a locked goal on the die area.
 
 ## Targets
 
-Every figure is from run R09, `make signoff` at commit `43c6687`, except
-where a row names another run. The clock-tree rows are R09's own
+Every figure is from run R10, `make signoff` at commit `1f9005b`, except
+where a row names another run. The clock-tree rows are R10's own
 `check-targets` on the extracted block.
 
 | Target (specification) | Limit | Measured | Run |
 | --- | --- | --- | --- |
-| Correlation products per frame (frame cycles x lanes) | 262,144 | 65,536 x 4 = 262,144 | bench, R09 |
-| Pilot search cycles (growth of `ACQ_CYCLES` per further listed profile searched) | 32,768 | 32,768 | bench, F04 and the release run of R09 |
-| Frame marker to handover strobe | at most 4 cycles | 1 | bench, R09 |
-| Setup, func, SS / TT / FF (sign-off) | WNS >= 0 | +109.7 / +167.8 / +200.8 ps | R09 |
-| Hold, func, SS / TT / FF (sign-off) | >= 0, project 5 ps | +11.0 / +10.5 / +7.8 ps | R09 |
-| Hold, shift, SS / TT / FF (sign-off) | >= 0, project 5 ps | +7.7 / +10.5 / +7.8 ps | R09 |
-| CLK_CORE insertion (latest register, SS) | at most 350 ps | 317.7 ps | R09 |
-| CLK_CORE skew (SS) | at most 80 ps | 61.3 ps | R09 |
-| CLK_FAB skew (SS) | at most 80 ps | 9.6 ps | R09 |
-| Insertion match of the two trees (means, SS) | within 20 ps | 7.7 ps | R09 |
-| Port registers from the mean arrival | sign-off's clocks check | passed | R09 |
-| Detailed-route violations | 0 | 0 (router, ECO router, sign-off's `routing` and `drc`) | R09 |
-| Die area (locked goal) | 35,795 to 35,805 um2 | 35,799.4 um2 | R09 |
-| Utilization at the floorplan | 53% | 52.5% | R09 |
-| Lane region density | at most 65% | 36.2%, 57.9% | R09 |
-| Scan chains balanced | within 5% | 296 to 297 flops in 32 chains | R09 |
-| SLVT share of cells | at most 28% | 22.2% | R09 |
-| Hold buffers, share of standard-cell area | under 8% | 4,761, 3.54% | R09 |
-| Static IR drop per rail (sign-off, 72 bump points a rail) | 3% | VDD 2.54%, VSS 2.71% | R09 |
-| Spare islands | every functional register within 25 um | 70 islands, worst register 19.4 um | R09 |
-| Spare cells, share of standard-cell area | about 2% | 1,400 spares and 70 ties, 200.0 um2, 2.04% | R09 |
-| Timing models against the block, every port group | within 3 ps at 1, 10 and 40 fF and 10 and 90 ps | 42 of 42 points, every group within 1.1 ps, the largest port 1.3 ps | R09 |
-| Model output transitions against the block's port slews, every arc | within 5% | worst +1.95% | R09 |
+| Correlation products per frame (frame cycles x lanes) | 262,144 | 65,536 x 4 = 262,144 | bench, R10 |
+| Pilot search cycles (growth of `ACQ_CYCLES` per further listed profile searched) | 32,768 | 32,768 | bench, R10 |
+| Frame marker to handover strobe | at most 4 cycles | 1 | bench, R10 |
+| Setup, func, SS / TT / FF (sign-off) | WNS >= 0 | +73.9 / +163.1 / +194.5 ps | R10 |
+| Hold, func, SS / TT / FF (sign-off) | >= 0, project 5 ps | +11.2 / +12.2 / +9.2 ps | R10 |
+| Hold, shift, SS / TT / FF (sign-off) | >= 0, project 5 ps | +11.2 / +12.2 / +9.2 ps | R10 |
+| CLK_CORE insertion (latest register, SS) | at most 350 ps | 302.9 ps | R10 |
+| CLK_CORE skew (SS) | at most 80 ps | 48.9 ps | R10 |
+| CLK_FAB skew (SS) | at most 80 ps | 12.8 ps | R10 |
+| Insertion match of the two trees (means, SS) | within 20 ps | 8.4 ps | R10 |
+| Port registers from the mean arrival | sign-off's clocks check | passed | R10 |
+| Detailed-route violations | 0 | 0 (router, ECO router, sign-off's `routing` and `drc`) | R10 |
+| Die area (locked goal) | 35,795 to 35,805 um2 | 35,799.4 um2 | R10 |
+| Utilization at the floorplan | 53% | 52.6% | R10 |
+| Lane region density | at most 65% | 36.5%, 57.9% | R10 |
+| Scan chains balanced | within 5% | 296 to 297 flops in 32 chains | R10 |
+| SLVT share of cells | at most 28% | 22.7% | R10 |
+| Hold buffers, share of standard-cell area | under 8% | 5,008, 3.72% | R10 |
+| Static IR drop per rail (sign-off, 72 bump points a rail) | 3% | VDD 2.54%, VSS 2.70% | R10 |
+| Spare islands | every functional register within 25 um | 70 islands, worst register 19.55 um | R10 |
+| Spare cells, share of standard-cell area | about 2% | 1,400 spares and 70 ties, 200.0 um2, 2.04% | R10 |
+| Timing models against the block, every port group | within 3 ps at 1, 10 and 40 fF and 10 and 90 ps | 42 of 42 points, every group within 1.1 ps, the largest port 1.3 ps | R10 |
+| Model output transitions against the block's port slews, every arc | within 5% | worst +1.95% | R10 |
 
 The SRAMs have a typical timing view only, so sign-off counts the paths
 that touch them as estimates.
@@ -234,7 +257,7 @@ densities, it does not trace scan chains, and it does not check the
 hand-off views. These project scripts do, and each is seen to fail on a
 planted bad input:
 
-| Command | What it checks | Result at R09 unless named |
+| Command | What it checks | Result at R10 unless named |
 | --- | --- | --- |
 | `make check-targets` | CLK_CORE insertion and skew, CLK_FAB skew, the match of the trees, hold-buffer and SLVT shares, scan balance, utilization and region density | all 11 items pass at SS, the 4 at TT and FF too, and the planted fault fails |
 | `make check-scan-shift` | a random pattern through every chain of the final netlist in Icarus, with the `scan_en` assertion behind the shift false path | all 32 chains shift, and the cut chain and the `scan_en` glitch both fail as they should |
@@ -243,7 +266,7 @@ planted bad input:
 | `make check-parasitics` | each hand-off SPEF read on the block under the guard of `flow/parasitics.tcl`, which stops on any pin or net not found | SS, TT and FF read with every pin and net found; on the block read flat from its DEF the guard stops |
 | `make check-handoff` | pin order, hand-off SDC read alone, LEF against GDS, the SPEF check above, each Liberty model against the netlist and SPEF within 3 ps at 10 fF and 0 ps, at 1, 10 and 40 fF and at 10 and 90 ps, the output transitions of every arc against the block's port slews within 5% at the same points, a clock-to-output arc for every output that the block drives, and the hold report | all pass: the models agree at all 42 points (every group within 1.1 ps) and their output transitions within 1.95%, and the hold report finds no endpoint under 5 ps; the swapped pins, the block's own SDC, a moved pin, a cut obstruction, the flat block, a model with `set_driving_cell`, a model without its transition axes, a model with one clock-to-output transition scaled by 1.2, a shift model with the `scan_en` to `scan_out[0]` transition scaled by 1.2, a model without one output's arcs and a hold report without a section fail |
 | `make check-spares` | every island of the plan with its cells, tie connections and open outputs, and the worst distance from a functional register to an island | all 9 items pass with no spare used; a missing island, a driven spare output and a floating spare input each fail |
-| `make formal-mutants` | equivalence of the mutants that the testbench does not kill, and the guarantees they rest on (sby) | 38 proofs pass at `48c659b`, and five checks that must fail do: four non-equivalent mutations and the refuted proof of the profile mutant, which `profile_follow` kills (`runs/F04/formal_mutants_48c659b.txt`) |
+| `make formal-mutants` | equivalence of the mutants that the testbench does not kill, and the guarantees they rest on (sby) | 38 proofs pass at `1f9005b`, and five checks that must fail do: four non-equivalent mutations and the refuted proof of the profile mutant, which `profile_follow` kills (`runs/F05/formal_mutants_1f9005b.txt`) |
 
 `make signoff` runs `check-floorplan`, `check-targets`, `check-scan-shift`,
 `check-four-state`, `check-spares` and `check-handoff` beside sign-off.
