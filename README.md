@@ -18,14 +18,12 @@ placement with the 70 spare islands in yellow.
 
 ## Status
 
-Release 1.4 mends one rule of AMBA 3 AHB-Lite that Release 1.3 broke when
-`rst_fab_n` is asserted in mid-traffic, and is laid out again from its RTL.
-An ERROR response has two cycles. A refused transfer whose ERROR began at
-the first `clk_fab` edge after the port sampled `rst_fab_n` low got only
-the first cycle: the slave's reset then cleared HRESP, and the transfer
-completed with OKAY after the reset. No ERROR response now begins at that
-edge. The transfer is lost to the reset like the others still in their data
-phase (Hoylake-ACQ interface, What a reset of one domain does).
+Release 1.4 changes the AHB-Lite slave and is laid out again from its
+RTL. No ERROR response begins at the first `clk_fab` edge after the port
+samples `rst_fab_n` low, so every ERROR response has both of its cycles. A
+transfer that would get one there is lost to the reset like the others
+still in their data phase (Hoylake-ACQ interface, What a reset of one
+domain does).
 
 The bench test `fab_reset_errors` fails on Release 1.3's slave and passes
 on the mend (run F05). The block is **signed off** at Release 1.4: `make
@@ -293,8 +291,8 @@ design, bench, coverage and mutants beside the flow through global
 placement (which stops on a constraint that matches nothing, an illegal macro
 or an unconnected supply), `signoff run --early` on the placed database, and
 the floorplan and scan check of `scripts/check_floorplan.sh` with its planted
-faults. CI calls it from `.ci/run`, and took 11 minutes with an empty HOME on a
-clean clone of `dd7f145`. The goals, whose die-area bound needs the layout, are
+faults. CI calls it from `.ci/run`, and took 9 minutes with an empty HOME on a
+clean clone of `fec70cc`. The goals, whose die-area bound needs the layout, are
 judged by the whole run.
 
 ## Building
